@@ -1,0 +1,145 @@
+Spikenard-DEMOD interface
+=========================
+
+This guide lists what you see at the ports of ``demod`` and of the carrier
+partition, and what each register does. Number formats and the signal
+processing are in the Spikenard-DEMOD specification.
+
+Top ports
+---------
+
+All ports are single-bit unless a width is given. ``k`` is 0 to 3.
+
+=====================  =====  =========  ==========  ==========================================
+Port                   Dir    Clock      Edge        Function
+=====================  =====  =========  ==========  ==========================================
+``clk_smp``            in     (clock)    west        133 MHz master, 25 MHz in scan shift
+``clk_cfg``            in     (clock)    west        20 MHz register port clock
+``rst_n``              in     async      west        reset, active low
+``test_mode``          in     static     west        1 in scan modes
+``scan_en``            in     clk_smp    west        scan shift enable
+``scan_in[7:0]``       in     clk_smp    west        scan chain inputs
+``scan_out[7:0]``      out    clk_smp    west        scan chain outputs
+``smpk_data[15:0]``    in     clk_smp    north       sample, I in [15:8], Q in [7:0]
+``smpk_valid``         in     clk_smp    north       sample valid
+``llrk_data[24:0]``    out    clk_sym    south       {L4, L3, L2, L1, L0}
+``llrk_valid``         out    clk_sym    south       LLR word valid
+``llrk_sof``           out    clk_sym    south       first symbol of a frame
+``llr_clk``            out    (clock)    south west  ``clk_sym`` forwarded for the decoders
+``cfg_req``            in     clk_cfg    west        request
+``cfg_write``          in     clk_cfg    west        1 write, 0 read
+``cfg_addr[7:0]``      in     clk_cfg    west        register address
+``cfg_wdata[15:0]``    in     clk_cfg    west        write data
+``cfg_ack``            out    clk_cfg    west        acknowledge
+``cfg_rdata[15:0]``    out    clk_cfg    west        read data, valid with ``cfg_ack``
+=====================  =====  =========  ==========  ==========================================
+
+The LLR ports change on the rising edge of ``clk_sym``, which ``llr_clk``
+carries. Sample ports are taken on every rising edge of ``clk_smp``.
+
+Partition ports
+---------------
+
+Every partition port is registered on both sides of the boundary.
+
+=========================  =====  =========  ==========================================
+Port                       Dir    Clock      Function
+=========================  =====  =========  ==========================================
+``clk_smp``                in     (clock)    carrier's ``clk_smp`` leaf
+``clk_sym``                in     (clock)    carrier's ``clk_sym`` leaf
+``rst_smp``                in     clk_smp    synchronous reset, active high
+``rst_sym``                in     clk_sym    synchronous reset, active high
+``smp_data[15:0]``         in     clk_smp    sample
+``smp_valid``              in     clk_smp    sample valid
+``smp_index[7:0]``         in     clk_smp    sample-history word of the sample
+``coef_we``                in     clk_smp    shadow bank write
+``coef_addr[4:0]``         in     clk_smp    sub-filter [4:3], bin [2:0]
+``coef_data[23:0]``        in     clk_smp    bin, I [23:12], Q [11:0]
+``coef_swap``              in     clk_smp    swap request, one-cycle pulse
+``coef_swapped``           out    clk_smp    swap done, one-cycle pulse
+``set_mod``                in     clk_sym    1 for 32-APSK
+``set_radius1[7:0]``       in     clk_sym    ring 1 radius
+``set_radius2[7:0]``       in     clk_sym    ring 2 radius
+``set_radius3[7:0]``       in     clk_sym    ring 3 radius
+``set_ring_edge1[15:0]``   in     clk_sym    slicer threshold, ring 1 to 2
+``set_ring_edge2[15:0]``   in     clk_sym    slicer threshold, ring 2 to 3
+``set_pd_weight[11:0]``    in     clk_sym    phase detector weights, ring 1 in [3:0]
+``set_kp[3:0]``            in     clk_sym    proportional gain shift
+``set_ki[3:0]``            in     clk_sym    integral gain shift
+``set_frame_len[11:0]``    in     clk_sym    frame length in symbols
+``set_sync_thresh[5:0]``   in     clk_sym    unique-word threshold
+``set_llr_shift[3:0]``     in     clk_sym    LLR scale shift
+``stat_lock``              out    clk_sym    frame sync locked
+``stat_sync``              out    clk_sym    frame sync in verify or locked
+``err_data[13:0]``         out    clk_sym    {err_I, err_Q}
+``err_index[7:0]``         out    clk_sym    sample-history word of the symbol
+``err_pilot``              out    clk_sym    symbol is a pilot
+``err_lock``               out    clk_sym    frame sync locked at the symbol
+``err_valid``              out    clk_sym    error valid
+``llr_data[24:0]``         out    clk_sym    LLRs
+``llr_valid``              out    clk_sym    LLR valid
+``llr_sof``                out    clk_sym    start of frame
+``test_mode``              in     static     scan mode
+``scan_en``                in     clk_smp    scan shift enable
+``scan_in[7:0]``           in     clk_smp    scan chain inputs
+``scan_out[7:0]``          out    clk_smp    scan chain outputs, tied low in RTL
+=========================  =====  =========  ==========================================
+
+Register map
+------------
+
+Addresses are 8 bits and data 16 bits. Bits not listed read 0 and ignore
+writes. An unmapped address reads 0, ignores writes and is acknowledged like
+any other.
+
+Global registers, in the ``clk_cfg`` domain:
+
+=======  ================  ====  ========  =============================================
+Address  Name              Type  Reset     Function
+=======  ================  ====  ========  =============================================
+0x00     ``ID``            RO    0x5D01    design identifier
+0x01     ``CARRIER_EN``    RW    0x0000    [3:0] carrier enables
+0x02     ``SOFT_RESET``    W1    0x0000    [3:0] carrier ``clk_smp``, [7:4] carrier ``clk_sym``, [8] engine; reads 0
+0x03     ``RESET_BUSY``    RO    0x0000    same bits, high while the pulse or an enable sequence runs
+0x04     ``SEED_BANK``     RW    0x0000    [0] seed bank that the engine reads
+0x05     ``SEED_ADDR``     RW    0x0000    [7:0] word of the other bank to write; advances after each word
+0x06     ``SEED_DATA_I``   RW    0x0000    I half of the next seed word
+0x07     ``SEED_DATA_Q``   W     0x0000    Q half; the write stores ``{I, Q}`` at ``SEED_ADDR``
+=======  ================  ====  ========  =============================================
+
+Engine registers, in ``clk_adp`` over the register bus:
+
+=======  ==================  ====  ========  =============================================
+Address  Name                Type  Reset     Function
+=======  ==================  ====  ========  =============================================
+0x08     ``ENGINE_CMD``      W     0x0000    [1:0] carrier, [3:2] profile; a write loads that seed
+0x09     ``ENGINE_STATUS``   RO    0x0000    [3:0] swap pending, [7:4] training, [11:8] seeded, [12] busy
+0x0A     ``TAP_SELECT``      RW    0x0000    [1:0] carrier, [7:4] tap
+0x0B     ``TAP_I``           RO    0x0000    I of the selected tap (``h >>> 8``)
+0x0C     ``TAP_Q``           RO    0x0000    Q of the selected tap
+0x0D     ``UPDATES``         RO    0x0000    swapped updates of the selected carrier, modulo 2^16
+0x0E     ``DROPS``           RO    0x0000    dropped updates of the selected carrier, modulo 2^16
+=======  ==================  ====  ========  =============================================
+
+Carrier registers at site ``k``, address ``0x20 + 0x10 k + offset``, in
+``clk_adp`` and reset by ``rst_n`` only:
+
+======  ================  ====  ========  =============================================
+Offset  Name              Type  Reset     Function
+======  ================  ====  ========  =============================================
+0x0     ``MODE``          RW    0x0000    [0] 32-APSK, [2:1] adaptation: 0 off, 1 training, 2 decision
+0x1     ``RADIUS12``      RW    0x0000    [7:0] R1, [15:8] R2
+0x2     ``RADIUS3``       RW    0x0000    [7:0] R3, [11:8] ``LLR_SHIFT``
+0x3     ``RING_EDGE1``    RW    0x0000    slicer threshold, ring 1 to 2
+0x4     ``RING_EDGE2``    RW    0x0000    slicer threshold, ring 2 to 3
+0x5     ``PD_WEIGHT``     RW    0x0000    [3:0] ring 1, [7:4] ring 2, [11:8] ring 3
+0x6     ``LOOP_GAIN``     RW    0x0000    [3:0] ``kp``, [7:4] ``ki``
+0x7     ``FRAME``         RW    0x0200    [11:0] frame length ``F``
+0x8     ``SYNC``          RW    0x001C    [5:0] unique-word threshold ``T``
+0x9     ``LMS``           RW    0x0000    [2:0] ``MU``, [8:4] ``LEAK``
+0xA     ``TRAIN``         RW    0x0000    training updates before decision mode
+0xB     ``STATUS``        RO    0x0000    [0] ``stat_lock``, [1] ``stat_sync``
+======  ================  ====  ========  =============================================
+
+Settings reach the partition on ``clk_sym`` two ``clk_adp`` cycles after the
+write is acknowledged.

@@ -1,0 +1,489 @@
+Spikenard-DEMOD specification
+=============================
+
+Spikenard-DEMOD demodulates four 16-APSK or 32-APSK carriers at two samples
+per symbol. Each carrier has its own hardened partition (``carrier``, instances
+``u_carrier0`` to ``u_carrier3``) with an overlap-save equalizer, a
+decision-directed carrier loop, a frame synchronizer, an error generator and a
+max-log LLR demapper. The top (``demod``) holds what the carriers share: the
+LMS adaptation engine, ten SRAMs, the clock dividers and gates, the resets and
+the register port.
+
+This document is the reference for the RTL, the reference model and the
+testbench. Every number format, rounding rule and latency that a bit-exact
+model needs is given here once. Port and register details for users of the
+block are in the interface guide (Spikenard-DEMOD interface), and layout
+figures in the floorplan section below.
+
+Design parameter
+----------------
+
+``EQ_TAPS`` in ``demod_pkg`` sets the number of complex equalizer taps at
+half-symbol spacing. It takes 4, 8 or 12. The sub-filter count is
+``P = EQ_TAPS / 4``. It is never overridden at an instance. Budgets in this
+document are checked at ``EQ_TAPS = 12``.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity. ``sat_n(v)`` clips ``v`` to the range of an
+``n``-bit signed number, except where a symmetric range is stated. No step
+rounds to nearest.
+
+============================  ===========  ===============================
+Quantity                      Width        Scale
+============================  ===========  ===============================
+input sample I, Q             8 signed     full scale 128
+FFT bin ``X`` I, Q            12 signed    sum of 8 samples
+spectrum bin ``H`` I, Q       12 signed    tap 1.0 gives 512
+equalizer output ``z`` I, Q   12 signed    unit gain gives 4 x input
+rotated symbol ``r`` I, Q     12 signed    as ``z``
+NCO phase accumulator         32 unsigned  2^32 is one turn
+sine and cosine               9 signed     255 is 1.0
+ring radius register          8 unsigned   units of 4 LSB of ``r``
+error I, Q                    7 signed     ``r`` units / 4
+tap accumulator I, Q          24 signed    tap 1.0 gives 2^21
+tap I, Q (seed, readback)     16 signed    tap 1.0 gives 8192
+LLR                           5 signed     range -15 to 15
+============================  ===========  ===============================
+
+Frame structure
+---------------
+
+A frame is ``F`` symbols long (register ``FRAME``, 64 to 4095). Its first 32
+symbols are the pilot field, a fixed unique word on the inner ring. The rest
+are data symbols. Pilot symbol ``i`` (0 to 31, in order of arrival) lies at
+``45 + 90 * a_i`` degrees, where ``a_i`` is its quadrant code:
+
+==========  =========================================
+``a_i``     sign of I and Q
+==========  =========================================
+0           I positive, Q positive
+1           I negative, Q positive
+2           I negative, Q negative
+3           I positive, Q negative
+==========  =========================================
+
+The unique word is given by two 32-bit constants. Bit ``31 - i`` of
+``UW_I = 0x1ACFFC1D`` is 1 when pilot ``i`` has negative I, and bit ``31 - i``
+of ``UW_Q = 0x5B7A3C4E`` is 1 when it has negative Q.
+
+Constellation
+-------------
+
+Both modulations are symmetric under a turn of 90 degrees and under mirroring
+at either axis, which the slicer and the demapper use. Each quadrant holds a
+template of points, listed here for the first quadrant with the unit vector
+that the design uses (``round(255 cos)``, ``round(255 sin)``):
+
+=====  ======  =========  ==========  =============  =============
+Point  Ring    Angle      Unit vector 32-APSK label  16-APSK label
+=====  ======  =========  ==========  =============  =============
+0      1       45         180, 180    000            00
+1      2       15         246, 66     001            01
+2      2       45         180, 180    011            11
+3      2       75         66, 246     010            10
+4      3       11.25      250, 50     101            (none)
+5      3       33.75      212, 142    111            (none)
+6      3       56.25      142, 212    110            (none)
+7      3       78.75      50, 250     100            (none)
+=====  ======  =========  ==========  =============  =============
+
+A symbol carries five bits ``b4 b3 b2 b1 b0`` in 32-APSK and four bits
+``b4 b3 b2 b1`` in 16-APSK. ``b4`` is 1 for negative I and ``b3`` for negative
+Q. The low bits are the label of the point in the template, mirrored into the
+symbol's quadrant. Ring ``n`` has radius ``4 * Rn`` in ``r`` units, where
+``Rn`` is the radius register.
+
+Carrier partition
+-----------------
+
+Samples and blocks
+~~~~~~~~~~~~~~~~~~
+
+``smp_data[15:8]`` is I and ``smp_data[7:0]`` is Q. Each cycle with
+``smp_valid`` high adds one sample to the block being filled. ``smp_valid`` low
+only pauses the fill. Four valid samples make block ``b`` with new samples
+``x(4b)`` to ``x(4b+3)``. Block ``b`` is transformed as the 8-sample frame
+``f = [x(4b-4) .. x(4b+3)]``, four old samples then four new ones. After
+``rst_smp`` the old half is zero and the next valid sample is ``x(0)``.
+
+Each sample arrives with ``smp_index``, the sample-history word that holds it.
+The site writes samples ``x(2w)`` and ``x(2w+1)`` into one word, and both it
+and the partition count valid samples from the same ``clk_smp`` reset, so
+``x(4b)`` and ``x(4b+2)`` always start a word.
+
+Forward FFT (``ose_fft``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 8-point FFT is computed from two 4-point DFTs, of the even frame positions
+``(f0, f2, f4, f6)`` and the odd ones ``(f1, f3, f5, f7)``. For a 4-point input
+``(a, b, c, d)``:
+
+* ``D0 = a + b + c + d``
+* ``D1 = (a - c) - j(b - d)``
+* ``D2 = a - b + c - d``
+* ``D3 = (a - c) + j(b - d)``
+
+With ``E`` the even and ``O`` the odd result, and ``R(v) = (181 * v) >>> 8``:
+
+* ``T0 = O0``
+* ``T1 = R(O1.I + O1.Q) + j R(O1.Q - O1.I)``
+* ``T2 = O2.Q - j O2.I``
+* ``T3 = R(O3.Q - O3.I) + j R(-O3.I - O3.Q)``
+* ``X(k) = E(k) + T(k)`` and ``X(k+4) = E(k) - T(k)`` for ``k = 0 .. 3``
+
+All sums are exact. ``X`` fits 12 bits. One block is transformed every four
+valid samples, and the bins go to the filter bank two a cycle, bins 0 and 1
+first, then 2 and 3, 4 and 5, 6 and 7.
+
+Sub-filter bank (``subfilter_bank``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank keeps the bins of the last ``P`` blocks. For block ``b`` and bin
+``k``:
+
+``Y(k) = sum over p = 0 .. P-1 of H_p(k) * X_(b-p)(k)``
+
+with exact complex products (``(hI xI - hQ xQ) + j(hI xQ + hQ xI)``) and an
+exact sum. Blocks before the last ``rst_smp`` count as zero.
+
+Two spectrum banks of ``P x 8`` bins each are held. ``coef_we`` writes
+``coef_data`` (I in ``[23:12]``, Q in ``[11:0]``) to bin ``coef_addr[2:0]`` of
+sub-filter ``coef_addr[4:3]`` of the shadow bank. A ``coef_swap`` pulse makes
+the shadow bank active between two blocks: at once when no block is in the
+multipliers, else from the next block. ``coef_swapped`` pulses once when that
+happens. A second ``coef_swap`` before the first has taken effect is
+merged with it. The banks and the bank select are not reset, so a carrier
+reset keeps the spectra in use. A write to the shadow bank in the cycle of a
+swap goes to the bank that was shadow before the swap.
+
+Inverse FFT (``ose_ifft``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only positions 4 and 6 of the 8-point IFFT are kept, since positions 0 to 3
+are aliased and 5 and 7 are the half-symbol phase that is dropped. Without the
+1/8:
+
+* ``A4 = sum over k of (-1)^k Y(k)``
+* ``A6 = Y0 - jY1 - Y2 + jY3 + Y4 - jY5 - Y6 + jY7``
+
+The block gives two symbols, ``z(2b) = sat12(A4 >>> 10)`` and then
+``z(2b+1) = sat12(A6 >>> 10)`` (I and Q alike). The equalizer output is
+therefore ``z(n) = sum over j of h(j) x(2n - j)`` scaled as in the table
+above. Symbol ``2b`` takes the ``smp_index`` of ``x(4b)`` and symbol ``2b+1``
+that of ``x(4b+2)``.
+
+Symbol handover (``sym_cdc``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sym_cdc`` holds each symbol pair in ``clk_smp`` registers and hands one
+symbol per ``clk_sym`` cycle to the carrier loop. The crossing is timed as a
+synchronous path, since both clocks come from one leaf. A pair is held under
+an enable for two ``clk_smp`` cycles before ``clk_sym`` samples it.
+
+Carrier loop (``carrier_loop``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop pipeline advances once per symbol, not once per cycle: every stage
+register loads when a symbol enters the rotator. With symbols in every
+``clk_sym`` cycle this is one stage per cycle. The six stages are:
+
+====  =====================  ==============================================
+Step  Name                   Function
+====  =====================  ==============================================
+1     rotate, multiply       products of ``z`` and the held cosine and sine
+2     rotate, sum            ``r``
+3     slice                  ring, point and quadrant of ``r``
+4     phase detect           phase error ``pe``
+5     loop filter            integrator and phase accumulator
+6     NCO table              cosine and sine of the new phase
+====  =====================  ==============================================
+
+Symbol ``n`` is therefore rotated by the phase that holds the updates of
+symbols 0 to ``n - 6``, and symbols 0 to 5 after ``rst_sym`` use phase 0.
+
+*Rotator.* With ``c`` and ``s`` the cosine and sine of phase ``theta``:
+``rI = sat12((zI c + zQ s) >>> 8)`` and ``rQ = sat12((zQ c - zI s) >>> 8)``.
+
+*NCO table.* ``theta = phi[31:22]``, ``q = theta[9:8]``, ``i = theta[7:0]``.
+``S(i) = round(255 sin(pi i / 512))`` for ``i = 0 .. 256`` (``S(256) = 255``).
+
+===  =============  =============
+q    cosine         sine
+===  =============  =============
+0    S(256 - i)     S(i)
+1    -S(i)          S(256 - i)
+2    -S(256 - i)    -S(i)
+3    S(i)           -S(256 - i)
+===  =============  =============
+
+*Slicer.* ``m = (rI^2 + rQ^2) >> 8``. In 32-APSK the ring is 1 if
+``m < RING_EDGE1``, 2 if ``m < RING_EDGE2``, else 3. In 16-APSK it is 1 if
+``m < RING_EDGE1``, else 2. With ``aI = |rI|`` and ``aQ = |rQ|`` (12 bits
+unsigned), the template point is:
+
+* ring 1: point 0
+* ring 2: point 1 if ``256 aQ < 148 aI``, else point 2 if ``148 aQ < 256 aI``,
+  else point 3
+* ring 3: point 4 if ``256 aQ < 106 aI``, else point 5 if ``aQ < aI``, else
+  point 6 if ``106 aQ < 256 aI``, else point 7
+
+The decided point's unit vector ``(uI, uQ)`` is the template's, negated in I
+when ``rI < 0`` and in Q when ``rQ < 0``.
+
+*Phase detector.* ``v = (rQ uI - rI uQ) >>> 8`` and
+``pe = sat12((v * w) >>> 2)``, where ``w`` is the 4-bit weight of the decided
+ring (register ``PD_WEIGHT``). The weight lets you favour the rings whose
+angle is most reliable.
+
+*Loop filter.* ``kp`` and ``ki`` are 4-bit shifts (register ``LOOP_GAIN``).
+For each symbol, with ``pe`` sign-extended to 32 bits and ``step`` from the
+frame synchronizer:
+
+* ``phi <= phi + integ + (pe << kp) + (step << 30)`` (modulo 2^32)
+* ``integ <= sat32(integ + (pe << ki))``
+
+Both start at zero after ``rst_sym``. The loop latency is 6 ``clk_sym`` cycles
+from rotator input to the phase applied to a later symbol, within the limit
+of 6.
+
+Frame synchronizer (``frame_sync``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rotated symbol ``r`` gets a quadrant code ``a(r)`` from the signs of
+``rI`` and ``rQ`` as in the pilot table (a zero counts as positive). Over the
+last 32 symbols, position ``i = 0`` the oldest, the term codes are
+``t_i = (a(r_i) - a_i) mod 4``, and ``N_q`` counts the terms equal to ``q``.
+When the received field is the unique word turned by ``q`` quarter turns, all
+32 terms equal ``q``. ``Q`` is the ``q`` with the largest count (the lowest on
+a tie), and ``T`` is the threshold (register ``SYNC``).
+
+==========  ===================================================  =============
+State       At a symbol it judges                                Next state
+==========  ===================================================  =============
+hunt        every symbol: if ``N_Q >= T``                        verify
+verify      expected end of the pilot field: ``N_0 >= T``        locked
+verify      there: else if ``N_Q >= T``                          verify
+verify      there: else                                          hunt
+locked      expected end of the pilot field: ``N_0 >= T``        locked, misses 0
+locked      there: else if ``N_Q >= T``                          locked
+locked      there: else, misses + 1, and at 4 misses             hunt
+==========  ===================================================  =============
+
+Whenever a judged symbol has ``N_Q >= T`` with ``Q`` not 0, ``step = Q`` is
+sent to the loop with that symbol's phase error, which turns the phase by
+``Q`` quarter turns, and the frame position is set so that this symbol is
+position 31. In every other symbol ``step`` is 0. The frame position then
+counts symbols modulo ``F``. Position 31 is the expected end of the pilot
+field. This resolves the 90-degree ambiguity that a decision-directed loop
+cannot see, whatever the starting phase.
+
+Only in the locked state are positions 0 to 31 flagged as pilots, is position
+0 marked as start of frame (``llr_sof``) and are ``err_lock`` and
+``stat_lock`` high. ``stat_sync`` is high in verify and locked.
+
+Error generator (``err_gen``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each symbol the reference ``d`` is the pilot point when the symbol is
+flagged as a pilot, else the decided point. A point of ring ``n`` with unit
+vector ``(u, v)`` in the first quadrant has the coordinates
+``((Rn u) >>> 6, (Rn v) >>> 6)``, with the signs of its quadrant applied after
+the shift. The error ``e = (d - r)`` is turned back by the symbol's own phase,
+into the equalizer's output frame:
+
+* ``err_I = sat7((eI c - eQ s) >>> 10)``
+* ``err_Q = sat7((eQ c + eI s) >>> 10)``
+
+``err_data`` is ``{err_I, err_Q}``, with the symbol's ``err_index``,
+``err_pilot`` and ``err_lock``. One error leaves for every symbol.
+
+LLR demapper (``llr_demap``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demapper works on ``w = r >>> 2`` (I and Q) folded into the first
+quadrant, ``aI = |wI|`` and ``aQ = |wQ|``. For each template point ``d`` with
+unit vector ``(u, v)`` and radius register ``R`` of its ring:
+
+* ``Xd = (aI u) >>> 8`` and ``Yd = (aQ v) >>> 8``
+* ``Sd = Xd + Yd`` and ``Dd = Yd - Xd``
+* ``M1d = R^2 - 2 R Sd`` (the point in the symbol's quadrant)
+* ``M2d = R^2 - 2 R Dd`` (its mirror across the Q axis)
+* ``M4d = R^2 + 2 R Dd`` (its mirror across the I axis)
+
+These are squared distances less the common ``|w|^2``. The nearest point with
+a given low-bit label is always in the symbol's own quadrant, so the max-log
+LLRs are exact over the template. Points 0 to 7 take part in 32-APSK and 0 to
+3 in 16-APSK. A positive LLR favours a 0 bit.
+
+* ``L4 = min M2 - min M1``, negated when ``wI < 0``
+* ``L3 = min M4 - min M1``, negated when ``wQ < 0``
+* each low bit: ``min`` of ``M1`` over points labelled 1 less ``min`` over
+  points labelled 0
+
+Each LLR is ``L >>> LLR_SHIFT``, clipped to -15 to 15. ``llr_data`` is
+``{L4, L3, L2, L1, L0}``, five bits each. In 16-APSK the bits are
+``b4 b3 b2 b1`` and ``L0`` is 0. Every symbol gets LLRs, pilots included, so
+the output has no gaps.
+
+Top
+---
+
+Clocks
+~~~~~~
+
+``clk_smp`` (7.518 ns) enters at the west edge. ``clkgen`` runs a 2-bit phase
+counter on the ungated ``clk_smp``. ``sym_phase`` is high in the cycle before
+each ``clk_sym`` rising edge and ``adp_phase`` in the cycle before each
+``clk_adp`` rising edge. Both enables reach the five clock sites through
+register pipelines of equal depth. At each site, clock-gate wrappers cut the
+local ``clk_smp`` leaf:
+
+==================  ====================================================
+Gate                Enable
+==================  ====================================================
+carrier ``clk_smp``  ``carrier_on or rst_global``
+carrier ``clk_sym``  ``(sym_phase and carrier_on) or rst_global``
+site ``clk_adp``     ``adp_phase or rst_global``
+west ``clk_adp``     ``adp_phase or rst_global``
+west ``clk_sym``     ``sym_phase or rst_global``
+==================  ====================================================
+
+``carrier_on`` is high while the carrier is enabled and also while its domain
+resets run during an enable or disable sequence. ``rst_global`` is high only
+from ``rst_n`` until the enables reach every site, so a single-domain reset
+never runs a divided clock at full rate. The west ``clk_sym`` leaf is
+forwarded on ``llr_clk``, and the decoders sample the LLR ports on it.
+
+Resets
+~~~~~~
+
+``rst_n`` is asynchronous and active low. A two-flop synchronizer on the
+ungated ``clk_smp`` makes ``rst_global_smp``, and one on ``clk_cfg`` makes
+``rst_cfg``. ``rst_global`` stays high until the enable pipelines deliver
+divided enables to every site, then ``rst_sym`` and ``rst_adp`` end two
+``clk_adp`` periods later. Every reset is synchronous and active high, and
+reaches its sites through pipelines of equal depth.
+
+A register write can also reset one domain alone, as a fixed pulse of 16
+cycles of that domain's clock:
+
+=====================  ==============================================  ==================================
+Reset                  Clears                                          Other domains
+=====================  ==============================================  ==================================
+carrier ``clk_smp``    block fill, FFT, filter bank pipeline,          the carrier loop sees no symbols;
+                       ``sym_cdc``, the site's sample write address    errors stop; an update in flight
+                                                                       is dropped
+carrier ``clk_sym``    carrier loop, frame sync, error generator,      the equalizer keeps running; its
+                       demapper, LLR port, site error write            symbols are discarded
+engine ``clk_adp``     engine schedule, taps (to zero), pending        partitions keep their spectra;
+                       swaps, seeded flags                             adaptation stops until reseeded
+=====================  ==============================================  ==================================
+
+Settings at the sites, the register bus and the spectrum banks are reset by
+``rst_n`` only, or not at all (spectra). While a domain is in reset its ports
+accept nothing: samples are dropped, no coefficients are written and no
+errors are stored.
+
+Carrier enable
+~~~~~~~~~~~~~~
+
+Clearing a carrier's bit in ``CARRIER_EN`` asserts both its domain resets,
+waits 16 ``clk_sym`` cycles and then closes its gates, so ``llr_valid`` rests
+low. Setting the bit opens the gates under reset, and releases the resets 16
+``clk_sym`` cycles later.
+
+Sites
+~~~~~
+
+Site ``k`` holds carrier ``k``'s input registers, its two history SRAMs, its
+settings, the coefficient relay and the partition's clock gates.
+
+* Sample history: samples are written two to a word, ``{x(2w+1), x(2w)}`` at
+  address ``w`` (each ``{I, Q}``, 16 bits, ``x(2w)`` in ``[15:0]``), on
+  ``clk_smp``. The address advances once a word and restarts at 0 after the
+  carrier's ``clk_smp`` reset.
+* Error history: ``{lock, pilot, err_I, err_Q}`` of each symbol at
+  ``err_index``, on ``clk_sym`` (bit 15 lock, bit 14 pilot).
+* Block report: when the error of an odd index is written, the block
+  ``{index - 1, index}`` is complete. The site reports it to the engine in
+  ``clk_adp`` with its index and whether both errors are pilots and locked.
+* Coefficient relay: bins from the coefficient bus are held in ``clk_adp``
+  registers and written to the partition by a ``clk_smp`` load register in
+  the first ``clk_smp`` cycle of the ``clk_adp`` period.
+* Update tracking (``clk_adp``): an update opens with its first bin write. If
+  the carrier's ``clk_smp`` reset is seen at any time after that, the swap is
+  not passed on and the update is reported as dropped. Otherwise the swap goes
+  to the partition, and the site reports swapped once ``coef_swapped`` has
+  come back. The report is held until the engine takes it.
+
+Adaptation engine (``adapt_engine``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine serves the carriers in turn, 0 to 3, on ``clk_adp``. A carrier
+whose adaptation is off, whose taps were never seeded, or that is disabled
+is passed over in one cycle. A seed command waits for the end of the running
+turn and is served before the next.
+
+A turn for carrier ``k``:
+
+1. Wait for a fresh block report. In training, only a block whose two errors
+   are both pilots counts. In decision mode, a block whose errors carry the
+   lock flag. After ``F/2 + 16`` ``clk_adp`` cycles without one, the turn
+   ends.
+2. Read the block's two errors at addresses ``n0`` and ``n0 + 1`` and the
+   sample words ``n0 - 6`` to ``n0 + 1``.
+3. Form the gradient for every tap ``j``:
+   ``g(j) = e(n0) conj(x(2 n0 - j)) + e(n0+1) conj(x(2 n0 + 2 - j))``,
+   exact, with ``e conj(x) = (eI xI + eQ xQ) + j(eQ xI - eI xQ)``.
+4. Update every tap: ``h <= sat24(h - (h >>> LEAK) + (g << MU))``, where the
+   leak term is left out for ``LEAK = 0``.
+5. Transform each sub-filter: taps ``h(4p) .. h(4p+3)`` (``h >>> 8``, 16 bits)
+   zero-padded to 8 go through the FFT above, and ``H_p(k) = sat12(F(k) >>> 4)``.
+6. Send the ``8P`` bins over the coefficient bus, sub-filter 0 first, bins in
+   order, one a cycle, then ask for a swap.
+7. Wait for the site's report, swapped or dropped. Either ends the turn.
+
+Training runs until ``TRAIN`` updates of the carrier have been swapped in,
+then the carrier is in decision mode. Adaptation mode 2 starts in decision
+mode. A seed command loads ``h = seed << 8`` for taps ``0 .. EQ_TAPS-1`` from
+word ``64 k + 16 profile + j`` of the active seed bank, clears the training
+count, and sends the spectra as steps 5 to 7.
+
+*Acquisition.* A turn in training waits at most one frame and 16 cycles. With
+four carriers training at once on aligned frames, each carrier therefore gets
+one update per four frames, and reaches decision mode within
+``4 F TRAIN`` symbols (about 1 ms for ``F`` = 512 and ``TRAIN`` = 32).
+
+*Read distance.* The engine reads the sample history only at words that the
+site wrote at least two ``clk_adp`` cycles before, and at most 200 words behind
+the write address. A turn starts on a block report, so the newest word it
+reads is about 20 words behind the write address. The SRAMs have no conflict
+handling, and no read and write meet at one address.
+
+Register port
+~~~~~~~~~~~~~
+
+Requests follow a four-phase handshake on ``clk_cfg``. You raise ``cfg_req``
+with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, the port raises
+``cfg_ack`` (with ``cfg_rdata`` valid for a read), you drop ``cfg_req``, and
+the port drops ``cfg_ack``. Registers in the ``clk_cfg`` domain answer in two
+cycles. Others go over the register bus to ``clk_adp`` and answer within 24
+``clk_cfg`` cycles, or 48 while the engine reset pulse runs.
+
+Latencies
+~~~~~~~~~
+
+======================================================  ===========  =========
+Path                                                    Cycles       Limit
+======================================================  ===========  =========
+rotator input to phase applied                          6 clk_sym    6
+last sample of a block to its update in use             see below    84 clk_adp
+======================================================  ===========  =========
+
+The update latency is met in the RTL with the schedule above: partition to
+error 10, error write and read 2, read and gradient 12, tap update 6,
+transform and transfer overlapped 36, swap and relay 4, margin 14 (all in
+``clk_adp``). The RTL assertion in the engine measures every update.
