@@ -487,3 +487,65 @@ The update latency is met in the RTL with the schedule above: partition to
 error 10, error write and read 2, read and gradient 12, tap update 6,
 transform and transfer overlapped 36, swap and relay 4, margin 14 (all in
 ``clk_adp``). The RTL assertion in the engine measures every update.
+
+Floorplan and clocking
+----------------------
+
+Data enters at the north edge and leaves at the south edge, so each carrier is
+a vertical slice of the die. From west to east you find the west region
+(register port, clock root, engine and the two seed tables), then the four
+partitions in a row. The north band runs along the whole north edge and holds
+the eight history SRAMs over a logic strip with the sites. A channel under the
+partitions holds the LLR output buffers.
+
+==========================  ==================  ======================================
+Item                        Size (um)           Derivation
+==========================  ==================  ======================================
+sample history (2P 256x32)  703 x 137           kit macro
+error history (2P 256x16)   420 x 137           kit macro
+seed table (1P 256x32)      417 x 119           kit macro
+SRAM pair                   1,123 wide          703 + 420
+north band                  4,492 of SRAMs      4 pairs packed from the west end
+west region                 550 wide            two seed tables side by side, engine
+partition                   about 1,020 x 700   18,000 cells x 23 um2 / 0.58
+partition row               4,170 wide          4 x 1,020 + 3 x 30
+die                         about 4,790 x 990   550 + 30 + 4,170 + margins, by
+                                                197 (band) + 700 + 30 + margins
+==========================  ==================  ======================================
+
+The band needs 4,492 um of the die's 4,790, so the pairs need not line up
+with their partitions. A pair's write paths run along the strip on
+``clk_smp`` and ``clk_sym``. Utilization is standard-cell area over core area
+on the placed, scanned and repaired partition, and is held at 58%. The
+partition size above assumes 23 um2 per placed cell after scan, tree and
+repair, and is corrected from the first synthesis (1.3 x synthesized cell area
+/ 0.58) and then from the first placement.
+
+Partitions route on Metal1 to Metal5 and offer Metal5 supply straps. The top
+routes up to TopMetal1, with its grid on TopMetal2 (horizontal) over
+TopMetal1 (vertical), and Metal5 stripes across the SRAMs' Metal4 supply pins.
+East-west buses of the band run in the logic strip and on Metal5 over the
+SRAMs. TopMetal1 over the SRAMs carries the sample inputs south.
+
+Clock budgets at the slow corner, pin to sink, for all three synchronous
+clocks:
+
+===========================  =========
+Segment                      Budget
+===========================  =========
+top trunk to the site        3.0 ns
+site clock gate              0.3 ns
+partition tree               1.5 ns
+margin                       0.3 ns
+total, limit 5.1 ns          5.1 ns
+===========================  =========
+
+The trunk meets 3.0 ns only with repeaters about 400 um apart on Metal5, so
+the flow places it by script from the west pin to the band's centre and then
+splits it east and west to the five sites. Every divided clock is cut from the
+same leaf as ``clk_smp`` at its site, so the skew between master and divided
+clock at a crossing register is the mismatch of two gates and their short
+trees, well within the 0.8 ns target.
+
+The static IR-drop limit of 3% is shared out as 1.5% to the top and 1.5% to
+each partition, since their drops add.

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases through
+it and reported the faults they could show. A second reading of the plan and
+the requirements added the cases R2-1 to R2-6. Each row gives the failing
+case, its severity, the fix now in the specification (or the reason for none)
+and the test or run that covers it, with its state.
+
+A covering test marked *not yet run* exists only in the test plan, or has not
+been run on the design in its present form.
+
+Findings taken into the design
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - A carrier disabled by closing its gates froze ``llr_valid`` high, and
+       synchronous resets behind closed gates never acted. The divided
+       domains' reset synchronizers sat behind gates whose enables were in
+       reset.
+     - Gates open while their domain is in reset. ``rst_sym`` and ``rst_adp``
+       derive from the ``clk_smp`` reset and end after the divided enables
+       reach every site. Disabling resets both domains, waits 16 ``clk_sym``
+       and then closes the gates.
+     - Bench run ``disable``; four-state reset simulation. Not yet run.
+   * - DR-02
+     - high
+     - A register bit holding a domain in reset hung the register port, and an
+       engine reset would have cleared every carrier's settings.
+     - Soft resets are fixed 16-cycle pulses from self-clearing bits. Settings
+       and the register bus are reset by ``rst_n`` only, and the wait for
+       ``cfg_ack`` is bounded.
+     - Bench runs ``reset_smp``, ``reset_sym``, ``reset_engine``. Not yet run.
+   * - DR-03
+     - high
+     - Error index and sample-history address drifted apart after a reset of
+       one domain, so errors were paired with the wrong samples.
+     - The site sends the history word address with each sample and the
+       partition returns it as ``err_index``.
+     - Bench runs ``reset_sym``, ``reset_smp``, ``disable`` (odd sample count
+       while disabled). Not yet run.
+   * - DR-04
+     - high
+     - A ``clk_smp`` reset in the middle of a coefficient load swapped in a
+       bank mixing old and reset values.
+     - A site drops the whole update when the carrier's ``clk_smp`` reset was
+       seen after its first write. The spectrum banks are not reset.
+     - Bench run ``reset_load``. Not yet run.
+   * - DR-05
+     - high
+     - The error history had no room for a pilot flag, so training could not
+       tell pilot errors from decision errors.
+     - Errors are 7+7 bits with a pilot flag and a lock flag.
+     - Bench run ``training``. Not yet run.
+   * - DR-06
+     - high
+     - ``set_max_delay -datapath_only`` is not an option of the sign-off
+       timer.
+     - Crossings with ``clk_cfg`` use ``set_max_delay -ignore_clock_latency``
+       with ``set_false_path -hold``.
+     - ``signoff run --early`` at both levels in CI.
+   * - DR-07
+     - medium
+     - In shift mode the ``clk_cfg`` domain was clocked straight from the pin,
+       about 3 ns ahead of the trunk-clocked flops beside it.
+     - The test clock mux takes the west site's ``clk_smp`` leaf. Lockup
+       latches sit where a chain changes clock tree.
+     - Sign-off hold in ``shift``; scan shift simulation. Not yet run.
+   * - DR-08
+     - medium
+     - Sizing the partition from the first synthesis at 58% ignored scan, tree
+       and repair growth and gave 76% placed utilization.
+     - 58% is defined on the placed, scanned and repaired partition.
+     - Floorplan check in CI on the placed partition.
+   * - DR-09
+     - medium
+     - The outline came to 5.6:1 because each SRAM pair set the partition
+       pitch.
+     - The north band is packed from the west end, and a pair need not line
+       up with its partition.
+     - Floorplan check (aspect) on the placed top.
+   * - DR-10
+     - medium
+     - About 180 east-west bus wires shared Metal5 over the SRAMs with their
+       power stripes, because TopMetal1 is vertical.
+     - East-west buses run in the logic strip and on Metal5; TopMetal1 carries
+       only the sample inputs south.
+     - Top global route and its congestion map. Not yet run.
+   * - DR-11
+     - medium
+     - With four carriers training on aligned pilot fields, stale blocks broke
+       the 84-cycle update latency, and fresh ones trained one carrier a
+       frame.
+     - The engine takes only a fresh block at each turn. See also R2-5.
+     - Bench run ``train4``; update latency bench. Not yet run.
+   * - R2-1
+     - high
+     - Both constellations look alike after a quarter turn, so the
+       decision-directed loop can settle 90, 180 or 270 degrees off and
+       nothing corrects it. Three of four starting phases failed.
+     - The frame synchronizer correlates the unique word in all four
+       quadrants and turns the NCO by the quadrant it finds. Lock is declared
+       only on a correlation in quadrant 0.
+     - Bench run ``quadrant`` (four carriers in four quadrants). Not yet run.
+   * - R2-2
+     - high
+     - A single-domain reset opened a divided clock's gate at full rate while
+       live logic used it, breaking 15 ns paths and the LLR output timing.
+     - Gates keep their divided enables during single-domain resets. Only
+       ``rst_n`` opens them at full rate.
+     - Bench check that LLR ports change only on ``llr_clk`` edges, in
+       ``reset_sym``. Not yet run.
+   * - R2-3
+     - high
+     - Reading a disabled carrier's status waited for a reset that never
+       ends, and hung the port.
+     - Carrier registers sit at the site on a ``clk_adp`` leaf that the
+       carrier enable does not gate, and answer at once. Status reads give
+       reset values while the carrier is disabled.
+     - Bench run ``disable`` (status read while disabled). Not yet run.
+   * - R2-4
+     - high
+     - A carrier reset during a coefficient load left the engine waiting for a
+       swap report that never came, freezing that carrier's adaptation.
+     - The site reports every update's end as swapped or dropped, held until
+       the engine takes it. Either clears the pending state.
+     - Bench run ``reset_load`` (a reset at each step of a load). Not yet run.
+   * - R2-5
+     - high
+     - With aligned pilot fields the round-robin schedule could skip carriers
+       1 to 3 forever, and acquisition had no bound.
+     - A training turn waits for the carrier's next pilot block, for at most
+       one frame and 16 cycles. Acquisition is bounded by ``4 F TRAIN``
+       symbols.
+     - Bench run ``train4`` (acquisition time reported). Not yet run.
+   * - R2-6
+     - high
+     - ``llr_phase`` had to settle 1.29 ns after the ``clk_smp`` pin edge,
+       while its register's clock arrives about 4.8 ns after it.
+     - ``llr_phase`` is replaced by ``llr_clk``, ``clk_sym`` forwarded from
+       the west leaf. LLR outputs are timed against that pin.
+     - Sign-off output timing in ``func`` at both corners. Not yet run.
+
+Findings not taken
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Finding
+     - Reason
+   * - The locked cell ceiling (twice each level's estimate) lets synthesis
+       reach three times the estimate.
+     - The counts are estimates and synthesis settings alone move them by
+       half. The planned size is corrected from the first synthesis, and area
+       is held by the 58% utilization.
+   * - Skew, insertion delay and the two fixed latencies have no locked bound.
+     - The project's own scripts measure skew and insertion on the flat
+       design. The loop latency is checked by an RTL assertion and a unit
+       bench, the update latency by its own bench.
+   * - Choosing ``EQ_TAPS`` by cell count may pick 12 taps.
+     - Every value from 4 to 12 is function the customer accepts. Budgets are
+       checked at 12 whatever value is set.
