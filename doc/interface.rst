@@ -143,3 +143,58 @@ Offset  Name              Type  Reset     Function
 
 Settings reach the partition on ``clk_sym`` two ``clk_adp`` cycles after the
 write is acknowledged.
+
+Write-only registers (``SOFT_RESET``, ``SEED_DATA_Q``, ``ENGINE_CMD``) read
+0. Every address from 0x08 up, unmapped ones too, goes over the register bus.
+
+Resets and enables
+------------------
+
+Each soft reset is a pulse of 16 cycles of its domain's clock (16, 32 or 64
+``clk_smp`` cycles), counted on the ungated ``clk_smp``. An enable or disable
+sequence lasts 32 ``clk_smp`` cycles. ``RESET_BUSY`` bit ``k`` and bit
+``4 + k`` are high during carrier ``k``'s sequence, and the engine serves the
+carrier only once it is fully enabled.
+
+Requests that meet
+------------------
+
+When two requests meet on one address or resource, the outcome is fixed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - SRAM read and write at one address
+     - Never happens. The engine reads the histories only at words written at
+       least two ``clk_adp`` cycles before and at most 200 words behind the
+       write address.
+   * - Seed word write and an engine read of the seed tables
+     - The word goes to the bank opposite ``SEED_BANK`` at the time of the
+       write. The engine reads the bank that ``SEED_BANK`` named when its
+       seed load started. An engine read and a register write to the same
+       SRAM in one cycle cannot happen unless ``SEED_BANK`` changed during a
+       load. The read then wins and the write follows a cycle later.
+   * - ``SEED_BANK`` written during a seed load
+     - The running load keeps its bank. The new value applies to the next
+       seed command.
+   * - ``ENGINE_CMD`` written while a command for that carrier waits
+     - The newer profile replaces the waiting one.
+   * - Swap requested while a load for that carrier runs
+     - Cannot happen. The engine starts no load while a swap is pending, and
+       a second ``coef_swap`` before the first took effect is merged with it.
+   * - ``SOFT_RESET`` bit written while the same pulse runs
+     - Merged into the running pulse.
+   * - Register access to the engine while its reset pulse runs
+     - Waits until the pulse ends, at most 48 ``clk_cfg`` cycles in all.
+   * - Carrier register access while that carrier is disabled or in reset
+     - Answered at once. Settings are kept. ``STATUS`` reads 0.
+   * - Samples while the carrier's ``clk_smp`` domain is in reset or disabled
+     - Dropped, and not written to the sample history.
+   * - Coefficient bins while the carrier's ``clk_smp`` domain is in reset
+     - The whole update is dropped and reported as dropped.
+   * - Any access while ``rst_n`` acts on the register port
+     - ``cfg_ack`` stays low until the port leaves reset.

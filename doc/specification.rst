@@ -203,6 +203,9 @@ Step  Name                   Function
 
 Symbol ``n`` is therefore rotated by the phase that holds the updates of
 symbols 0 to ``n - 6``, and symbols 0 to 5 after ``rst_sym`` use phase 0.
+Note that a symbol's error and LLRs leave only after later symbols have
+entered the loop. The last symbols before a pause stay in the loop until
+symbols resume, and a ``clk_sym`` reset drops them.
 
 *Rotator.* With ``c`` and ``s`` the cosine and sine of phase ``theta``:
 ``rI = sat12((zI c + zQ s) >>> 8)`` and ``rQ = sat12((zQ c - zI s) >>> 8)``.
@@ -282,7 +285,11 @@ cannot see, whatever the starting phase.
 
 Only in the locked state are positions 0 to 31 flagged as pilots, is position
 0 marked as start of frame (``llr_sof``) and are ``err_lock`` and
-``stat_lock`` high. ``stat_sync`` is high in verify and locked.
+``stat_lock`` high. ``stat_sync`` is high in verify and locked. A symbol's
+flags follow the state after that symbol is judged, so the symbol that
+completes the move to locked is already flagged. Every judged hit, in
+quadrant 0 too, sets the frame position to 31. The correlator window is
+cleared to code 0 by ``rst_sym``.
 
 Error generator (``err_gen``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,6 +434,13 @@ whose adaptation is off, whose taps were never seeded, or that is disabled
 is passed over in one cycle. A seed command waits for the end of the running
 turn and is served before the next.
 
+One complex multiply-accumulate unit forms a tap every two cycles, the rate
+at which bins leave, so the gradient, the update and the transform overlap.
+Seed commands are held one per carrier and served lowest carrier first, and a
+repeated command replaces the held profile. Adaptation mode 3 acts as mode 2.
+A report that arrives with no swap pending, left from before an engine reset,
+is taken and not counted. Taps are not rolled back when an update is dropped.
+
 A turn for carrier ``k``:
 
 1. Wait for a fresh block report. In training, only a block whose two errors
@@ -454,8 +468,9 @@ count, and sends the spectra as steps 5 to 7.
 
 *Acquisition.* A turn in training waits at most one frame and 16 cycles. With
 four carriers training at once on aligned frames, each carrier therefore gets
-one update per four frames, and reaches decision mode within
-``4 F TRAIN`` symbols (about 1 ms for ``F`` = 512 and ``TRAIN`` = 32).
+one update per four frames, and reaches decision mode after about
+``4 F TRAIN`` symbols plus one update latency (about 1 ms for ``F`` = 512
+and ``TRAIN`` = 32).
 
 *Read distance.* The engine reads the sample history only at words that the
 site wrote at least two ``clk_adp`` cycles before, and at most 200 words behind
