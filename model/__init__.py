@@ -1,0 +1,1 @@
+# Spikenard-DEMOD reference model

@@ -1,0 +1,94 @@
+# Design latencies assumed by the timed models
+
+from dataclasses import dataclass, replace
+
+from .package import EQ_TAPS
+
+# Symbols held in the carrier loop's stage registers at the end of a stream
+LOOP_TAIL_SYMBOLS = 2
+
+# Engine wait for a fresh block report beyond half a frame, clk_adp cycles
+REPORT_TIMEOUT_EXTRA = 16
+
+
+@dataclass(frozen=True)
+class Latency:
+    """Latencies in clk_smp cycles, or in clk_adp cycles where the name ends in _adp.
+
+    The defaults split the 84-cycle update budget. Replace them with the
+    latencies measured on the RTL.
+    """
+
+    # Stream cycle, modulo 4, of a clk_adp rising edge
+    adp_phase: int = 0
+
+    # Partition, last sample of a block on the port to its odd error at the site
+    block_to_error: int = 40
+
+    # Site, odd error to its block report at the engine
+    error_to_report: int = 8
+
+    # Engine, cycles before a turn's start in which a report still counts as fresh
+    report_hold_adp: int = 0
+
+    # Engine, report accepted to the first bin on the coefficient bus
+    gradient_adp: int = 12
+    update_adp: int = 6
+    transform_lead_adp: int = 12
+
+    # Engine, seed command seen to the first bin on the coefficient bus
+    seed_lead_adp: int = EQ_TAPS + 2 + 12
+
+    # Site and partition, swap request on the bus to coef_swap at the partition
+    swap_relay: int = 8
+
+    # Partition, last sample of a block on the port to its first bins in the multipliers
+    block_to_multiplier: int = 8
+
+    # Site, coef_swapped to the swap report at the engine
+    swapped_to_engine: int = 8
+
+    # Engine, turn end to the next carrier's turn, and one carrier passed over
+    turn_gap_adp: int = 1
+    pass_over_adp: int = 1
+
+    # Partition, last sample of a block on the port to its symbols at the loop input
+    block_to_symbols: int = 20
+
+    # Partition, symbol entering the loop to its LLR word on the port
+    symbol_to_llr: int = 12
+
+    # Register write event to the start of a soft reset pulse at the partition
+    soft_reset_start_min: int = 10
+    soft_reset_start_max: int = 40
+
+    # Register write event to the command at the engine, at the earliest
+    command_min: int = 10
+
+    # Soft reset pulse lengths of the carrier domains
+    smp_pulse: int = 16
+    sym_pulse: int = 32
+
+    def adp_cycle(self, stream_cycle):
+        """First clk_adp edge at or after a stream cycle, as an engine cycle number."""
+        return -((self.adp_phase - stream_cycle) // 4)
+
+    def stream_cycle(self, engine_cycle):
+        return 4 * engine_cycle + self.adp_phase
+
+
+NOMINAL = Latency()
+
+
+def variants():
+    """Latency sets that bound the uncertainty of the nominal figures."""
+    result = []
+    for phase in range(4):
+        result.append(replace(NOMINAL, adp_phase=phase))
+    for phase in (1, 3):
+        result.append(replace(NOMINAL, adp_phase=phase, block_to_error=32, gradient_adp=10, transform_lead_adp=8))
+        result.append(replace(NOMINAL, adp_phase=phase, block_to_error=48, gradient_adp=14, transform_lead_adp=16,
+                              swap_relay=12, swapped_to_engine=12))
+        result.append(replace(NOMINAL, adp_phase=phase, error_to_report=4, update_adp=4, turn_gap_adp=2,
+                              report_hold_adp=2))
+    return result
