@@ -1,0 +1,29 @@
+{
+  "top": "carrier",
+  "files": ["rtl/demod_pkg.sv", "rtl/lib/clock_gate.sv", "rtl/carrier/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_smp", "period_ns": 7.518, "target_ns": 7.518},
+    {"port": "clk_sym", "period_ns": 15.037, "target_ns": 15.037}
+  ],
+  "reset": {"port": "rst_smp", "active": "high", "sync": true},
+  "more_resets": [{"port": "rst_sym", "active": "high", "sync": true}],
+  "bench": {
+    "top": "demod_tb",
+    "files": ["rtl/lib/clock_mux.sv", "rtl/lib/sram_*.sv", "rtl/lib/sync_bit.sv", "rtl/demod/*.sv",
+              "tb/bench_util_pkg.sv", "tb/llr_checker_pkg.sv", "tb/register_program_pkg.sv", "tb/case_checks_pkg.sv", "tb/demod_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_carrier0",
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=apsk16", "+test=training", "+test=train4", "+test=quadrant", "+test=gaps",
+                 "+test=reset_smp", "+test=reset_sym", "+test=reset_engine", "+test=disable", "+test=reset_load", "+test=regs"]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/carrier_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,26 @@
+{
+  "top": "demod",
+  "files": ["rtl/demod_pkg.sv", "rtl/lib/*.sv", "rtl/carrier/*.sv", "rtl/demod/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_smp", "period_ns": 7.518, "target_ns": 7.518},
+    {"port": "clk_cfg", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "demod_tb",
+    "files": ["tb/bench_util_pkg.sv", "tb/llr_checker_pkg.sv", "tb/register_program_pkg.sv", "tb/case_checks_pkg.sv", "tb/demod_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=apsk16", "+test=training", "+test=train4", "+test=quadrant", "+test=gaps",
+                 "+test=reset_smp", "+test=reset_sym", "+test=reset_engine", "+test=disable", "+test=reset_load", "+test=regs"]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "carrier"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/demod_func.sdc"]},
+  "goal": {"figure": "bench_llr_mbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

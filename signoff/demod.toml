@@ -1,0 +1,95 @@
+include = "signoff/demod.limits.toml"
+design = "designs/demod.json"
+
+# Views of the carrier partition, from its own layout build
+[vars]
+carrier_views = "build/carrier"
+
+[files]
+synth = "build/demod/synth.v"
+def = "build/demod/final.def"
+gds = "build/demod/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/demod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demod_shift.sdc"]
+
+# Forwarded LLR clock, a copy of clk_sym at the south-west pin
+[[timing.clock]]
+name = "llr_clk"
+modes = ["func"]
+period_ns = 15.037
+uncertainty_ns = [0.05, 0.452]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports in the functional mode, where the chains are idle
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Every port in the shift mode, on the shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Carrier partition, hardened once and placed four times
+[[macro]]
+name = "carrier"
+lef = "$carrier_views/carrier.lef"
+gds = "$carrier_views/carrier.gds"
+lib = { slow = "$carrier_views/carrier_slow.lib", typical = "$carrier_views/carrier_typ.lib", fast = "$carrier_views/carrier_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement"
+
+# Crossings with clk_cfg and the reset pin
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the pin reaches only the reset synchronizers of clk_smp and clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.carrier_enable", "u_reg_port.bus_request", "u_reg_port.seed_request", "u_reg_port.seed_bank",
+        "u_register_bridge.bus_done", "u_seed_port.seed_done", "u_rstgen.g_soft[*].request", "u_rstgen.g_soft[*].done"]
+reason = "request and answer toggles and static levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rstgen.g_carrier[*].state"]
+reason = "the settled state of each carrier's enable sequence, back to clk_cfg through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.bus_address", "u_reg_port.bus_write", "u_reg_port.bus_wdata", "u_register_bridge.bus_rdata",
+        "u_reg_port.seed_slot_bank", "u_reg_port.seed_slot_address", "u_reg_port.seed_slot_data"]
+reason = "request words and read data, held by their sender until the synchronized toggle answers"
