@@ -1,0 +1,26 @@
+# Carrier partition abstract
+
+source flow/carrier/setup.tcl
+
+# Read the placed partition
+read_db $build_dir/placed.odb
+
+# Write the outline, pins and blocked layers
+write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+
+# Write the corner's timing view from constraints without input drivers
+# Driving cells would be counted into every input arc, and the top times its own drivers.
+set constraints [open $sdc_file]
+set view_sdc $build_dir/abstract_$corner.sdc
+set out [open $view_sdc w]
+foreach line [split [read $constraints] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $out $line
+  }
+}
+close $constraints
+close $out
+read_checked_sdc $view_sdc
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+puts "abstract: $build_dir/$design.lef and ${design}_$corner.lib"

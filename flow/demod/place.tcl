@@ -1,0 +1,51 @@
+# Top placement
+
+source flow/demod/setup.tcl
+
+# Read the scanned floorplan
+read_db $build_dir/scan.odb
+read_checked_sdc $sdc_file
+check_constrained
+
+# Guide the west units into the west region
+# Their registers and the logic that feeds them stay west of the first partition and under the strip, so the clock
+# root sits by its pin. The sites and the pipelines toward them run free. The guide holds for global placement only.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set partition_box [[lindex [find_copies carrier] 0] getBBox]
+guide_cells west [unit_cone $west_units] [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+  [expr {double([$partition_box xMin]) / $dbu - $partition_halo}] [expr {double([$partition_box yMax]) / $dbu}]
+
+# Hold the south channel for the LLR output buffers
+# Global placement would push site logic out of the partitions' area into it; repair and legalization may use it again.
+set south_channel [create_blockage -region [list [expr {double([$partition_box xMin]) / $dbu - $partition_halo}] \
+  [expr {double([$core yMin]) / $dbu}] [expr {double([$core xMax]) / $dbu}] [expr {double([$partition_box yMin]) / $dbu}]]]
+
+# Place the top's own cells globally, timing-driven
+# Buffers that the placer would add belong to no guide, so the netlist is left alone until repair.
+set_routing_layers -signal $min_layer-$max_layer
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.70
+release_guides
+odb::dbBlockage_destroy $south_channel
+save_stage $build_dir global
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_supplies
+check_macros
+check_constrained
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build_dir/reports/placed_paths.rpt
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout > $build_dir/reports/placed_limits.rpt
+report_utilization placed
+save_stage $build_dir placed

@@ -1,0 +1,51 @@
+# IHP SG13G2 kit views
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Pick the corner
+# Placement runs at the slow corner, and each timing view of the partition in a session of its own corner.
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+# Read technology and standard cells
+# The technology LEF is the flow platform's, whose via rules sign-off reads back from the DEF.
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+
+# Read the SRAMs, which only the top instantiates
+proc read_sram_views {names} {
+  global kit_dir sram_corner
+  foreach name $names {
+    read_lef $kit_dir/sg13g2_sram/lef/$name.lef
+    read_liberty $kit_dir/sg13g2_sram/lib/${name}_$sram_corner.lib
+  }
+}
+
+# Keep clock gates and bus holders out of repair
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# Draw tracks on the cell grid
+# The routing pitch follows the 0.48 um site in x and a ninth of the 3.78 um row in y, so that every cell pin lies on a track.
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Set wire parasitics
+source $platform_dir/setRC.tcl
+
+# Connect cell and SRAM supplies
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}

@@ -1,0 +1,26 @@
+# Layout picture from a DEF
+
+set def_file $::env(PICTURE_DEF)
+set image_file $::env(PICTURE_PNG)
+
+# Read the views that the DEF places
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+foreach lef [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEFS) : ""}] {
+  read_lef $lef
+}
+read_def $def_file
+
+# Drop the supply pins, whose markers would hide the cells
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+
+# Draw the whole die, 1,200 pixels wide unless PICTURE_WIDTH says otherwise
+set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+set block [ord::get_db_block]
+set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+save_image -resolution [expr {$die_width / $pixels}] $image_file
+puts "picture: $image_file"
