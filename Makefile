@@ -1,0 +1,96 @@
+# Spikenard-DEMOD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD := build
+
+# Sources
+PACKAGE     := rtl/demod_pkg.sv
+LIB_RTL     := $(sort $(wildcard rtl/lib/*.sv))
+CARRIER_RTL := $(sort $(wildcard rtl/carrier/*.sv))
+DEMOD_RTL   := $(sort $(wildcard rtl/demod/*.sv))
+CARRIER_SOURCES := $(PACKAGE) $(LIB_RTL) $(CARRIER_RTL)
+DEMOD_SOURCES   := $(PACKAGE) $(LIB_RTL) $(CARRIER_RTL) $(DEMOD_RTL)
+
+# Kit views: SRAMs from the kit, standard cells from the flow platform, as sign-off reads them
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Sign-off
+SIGNOFF       := signoff
+SIGNOFF_CORES ?= 4
+LEVELS        := carrier demod
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Netlists and layouts that CI judges: the placed partition, the top's netlist
+CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
+DEMOD_EARLY_INPUT   ?= $(BUILD)/demod/synth.v
+EQ_NETLIST          ?= $(BUILD)/carrier/placed.v
+
+# The placement step writes the placed netlist beside its DEF
+$(BUILD)/carrier/placed.v: $(BUILD)/carrier/placed.def
+
+.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff ci clean FORCE
+
+help:
+	@echo "make synth        synthesize the partition and the top"
+	@echo "make cells        print the cell counts of each level"
+	@echo "make equivalence  prove the partition's last CI netlist equal to its RTL"
+	@echo "make bench        run the testbench at both levels through sign-off"
+	@echo "make early        check constraints and taps of both levels before routing"
+	@echo "make ci           the checks that CI runs on every landing"
+	@echo "make signoff      the full sign-off of both levels"
+
+# Synthesis
+synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v
+
+cells: synth
+	@for level in $(LEVELS); do cat $(BUILD)/$$level/cells.txt; echo; done
+
+# Sign-off configuration
+lock:
+	$(SIGNOFF) lock
+
+validate:
+	@for file in signoff/*.toml; do echo "validate: $$file"; $(SIGNOFF) validate $$file; done
+
+# Testbench at both levels
+bench: bench-demod bench-carrier
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/$*-bench
+
+# Constraints before routing, on each level's placed DEF or synthesized netlist
+early: early-carrier early-demod
+
+early-carrier: $(CARRIER_EARLY_INPUT)
+	$(SIGNOFF) run signoff/carrier.toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/carrier-early
+
+early-demod: $(DEMOD_EARLY_INPUT) $(BUILD)/carrier/carrier.lef
+	$(SIGNOFF) run signoff/demod.toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/demod-early
+
+# Full sign-off, partition first, on the routed layouts of the layout flow
+CARRIER_FINAL ?= $(BUILD)/carrier/final.def
+DEMOD_FINAL   ?= $(BUILD)/demod/final.def
+
+signoff: $(CARRIER_FINAL) $(DEMOD_FINAL)
+	$(SIGNOFF) run signoff/carrier.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/demod.toml -j $(SIGNOFF_CORES)
+
+# Checks of every landing
+ci:
+	@scripts/ci_steps
+
+clean:
+	rm -rf $(BUILD)/carrier $(BUILD)/demod $(BUILD)/eqcheck $(BUILD)/ci
+
+FORCE:
