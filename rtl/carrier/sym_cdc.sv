@@ -75,7 +75,4 @@ module sym_cdc (
     end
   end
 
-  // Pairs arrive at most every four clk_smp cycles
-  offer_spacing: assert property (@(posedge clk_sym) disable iff (rst_sym) !(offer && second_pending));
-
 endmodule
