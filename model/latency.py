@@ -5,7 +5,7 @@ from dataclasses import dataclass, replace
 from .package import EQ_TAPS
 
 # Symbols held in the carrier loop's stage registers at the end of a stream
-LOOP_TAIL_SYMBOLS = 2
+LOOP_TAIL_SYMBOLS = 3
 
 # Engine wait for a fresh block report beyond half a frame, clk_adp cycles
 REPORT_TIMEOUT_EXTRA = 16
