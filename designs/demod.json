@@ -13,11 +13,12 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=apsk16", "+test=training", "+test=train4", "+test=quadrant", "+test=gaps",
                  "+test=reset_smp", "+test=reset_sym", "+test=reset_engine", "+test=disable", "+test=reset_load", "+test=regs"]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "carrier"],
   "platform": "ihp-sg13g2",
   "flow": {"config": null, "sdc": ["constraints/demod_func.sdc"]},
