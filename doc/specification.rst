@@ -149,15 +149,19 @@ The bank keeps the bins of the last ``P`` blocks. For block ``b`` and bin
 with exact complex products (``(hI xI - hQ xQ) + j(hI xQ + hQ xI)``) and an
 exact sum. Blocks before the last ``rst_smp`` count as zero.
 
-Two spectrum banks of ``P x 8`` bins each are held. ``coef_we`` writes
-``coef_data`` (I in ``[23:12]``, Q in ``[11:0]``) to bin ``coef_addr[2:0]`` of
-sub-filter ``coef_addr[4:3]`` of the shadow bank. A ``coef_swap`` pulse makes
-the shadow bank active between two blocks: at once when no block is in the
-multipliers, else from the next block. ``coef_swapped`` pulses once when that
-happens. A second ``coef_swap`` before the first has taken effect is
-merged with it. The banks and the bank select are not reset, so a carrier
-reset keeps the spectra in use. A write to the shadow bank in the cycle of a
-swap goes to the bank that was shadow before the swap.
+Two spectrum banks of ``P x 8`` bins each are held, a shadow bank and an
+active bank. ``coef_we`` writes ``coef_data`` (I in ``[23:12]``, Q in
+``[11:0]``) to bin ``coef_addr[2:0]`` of sub-filter ``coef_addr[4:3]`` of the
+shadow bank. A ``coef_swap`` pulse copies the shadow bank into the active bank
+between two blocks: at once when no block is in the multipliers, else after
+the block's last bin pair. The request is registered first, so a bin written
+in the cycle of the pulse is part of the swap, and ``coef_swapped`` pulses
+once, at least two cycles after ``coef_swap``, when the copy is made. A second
+``coef_swap`` before the first has taken effect is merged with it, and
+``rst_smp`` drops a pending one. You must not write bins between
+``coef_swap`` and ``coef_swapped``. The banks are not reset, so a carrier
+reset keeps the spectra in use. A bank select that is never reset would stay
+unknown in a four-state simulation, which the copy avoids.
 
 Inverse FFT (``ose_ifft``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,8 +184,12 @@ Symbol handover (``sym_cdc``)
 
 ``sym_cdc`` holds each symbol pair in ``clk_smp`` registers and hands one
 symbol per ``clk_sym`` cycle to the carrier loop. The crossing is timed as a
-synchronous path, since both clocks come from one leaf. A pair is held under
-an enable for two ``clk_smp`` cycles before ``clk_sym`` samples it.
+synchronous path, since both clocks come from one leaf. The held pair is
+offered for a window of two ``clk_smp`` cycles that opens one cycle after it
+is loaded, so exactly one ``clk_sym`` edge takes it whatever the phase of
+``clk_sym``. The first symbol of a block reaches the loop 16 or 17
+``clk_smp`` cycles after the block's fourth sample is at the partition input
+register, depending on that phase, and the second two cycles later.
 
 Carrier loop (``carrier_loop``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +370,13 @@ west ``clk_sym``     ``sym_phase or rst_global``
 resets run during an enable or disable sequence. ``rst_global`` is high only
 from ``rst_n`` until the enables reach every site, so a single-domain reset
 never runs a divided clock at full rate. The west ``clk_sym`` leaf is
-forwarded on ``llr_clk``, and the decoders sample the LLR ports on it.
+forwarded on ``llr_clk``, and the decoders sample the LLR ports on it. In
+scan shift, every gate is open and ``llr_clk`` carries ``clk_smp``.
+
+The constraints define ``clk_sym`` and ``clk_adp`` as generated clocks of
+exactly two and four ``clk_smp`` periods (15.036 and 30.072 ns), so that the
+timer finds their edges aligned with the master's. Both lie within the
+specification's periods.
 
 Resets
 ~~~~~~
