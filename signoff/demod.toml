@@ -81,12 +81,13 @@ reason = "the pin reaches only the reset synchronizers of clk_smp and clk_cfg"
 scheme = "synchroniser"
 from = ["u_reg_port.carrier_enable", "u_reg_port.bus_request", "u_reg_port.seed_request", "u_reg_port.seed_bank",
         "u_register_bridge.bus_done", "u_seed_port.seed_done", "u_rstgen.g_soft[*].request", "u_rstgen.g_soft[*].done"]
-reason = "request and answer toggles and static levels, each into a two-flop synchronizer"
+gated_by = ["u_rstgen.west_rst_adp"]
+reason = "request and answer toggles and static levels, each into a two-flop synchronizer, whose west clk_adp copies clear with that domain's reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rstgen.g_carrier[*].state"]
-reason = "the settled state of each carrier's enable sequence, back to clk_cfg through a two-flop synchronizer"
+from = ["u_rstgen.g_carrier[*].active"]
+reason = "the flag of each carrier's settled enable sequence, one flop, back to clk_cfg through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

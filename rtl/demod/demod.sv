@@ -93,6 +93,7 @@ module demod (
   ) u_rstgen (
     .clk_smp         (clk_smp),
     .cfg_clock       (cfg_clock),
+    .west_clk_adp    (west_clk_adp),
     .rst_n           (rst_n),
     .carrier_enable  (carrier_enable),
     .soft_reset      (soft_reset),

@@ -5,6 +5,7 @@ module rstgen #(
 ) (
   input  logic       clk_smp,
   input  logic       cfg_clock,
+  input  logic       west_clk_adp,
   input  logic       rst_n,
 
   // Register port controls, clk_cfg
@@ -15,8 +16,10 @@ module rstgen #(
 
   // West resets, clk_smp
   output logic       rst_sync,
-  output logic [3:0] carrier_active,
   output logic       west_rst_global,
+
+  // West resets and carrier flags, west clk_adp
+  output logic [3:0] carrier_active,
   output logic       west_rst_adp,
   output logic       west_rst_engine,
 
@@ -141,12 +144,14 @@ module rstgen #(
   logic [3:0] sequence_busy;
   logic [3:0] carrier_held;
   logic [3:0] carrier_on;
+  logic [3:0] carrier_settled;
 
   for (genvar k = 0; k < 4; k++) begin : g_carrier
     logic           enable_sync;
     carrier_state_t state;
     logic [4:0]     sequence_count;
     logic           settled_sync;
+    logic           active;
 
     sync_bit u_sync_enable (
       .clk (clk_smp),
@@ -156,9 +161,12 @@ module rstgen #(
     );
 
     // Step through the sequence
+    // The active flag is kept in a flop of its own rather than decoded from
+    // the state, because it feeds a synchronizer and a decode can glitch.
     always_ff @(posedge clk_smp) begin
       if (rst_sync) begin
         state <= CARRIER_OFF;
+        active <= 1'b0;
         sequence_count <= '0;
       end else begin
         case (state)
@@ -170,11 +178,13 @@ module rstgen #(
           CARRIER_ENABLING: begin
             if (sequence_count == 5'd31) begin
               state <= CARRIER_ON;
+              active <= 1'b1;
             end
           end
           CARRIER_ON: begin
             if (!enable_sync) begin
               state <= CARRIER_DISABLING;
+              active <= 1'b0;
             end
           end
           default: begin
@@ -190,14 +200,14 @@ module rstgen #(
     end
 
     assign carrier_on[k] = state != CARRIER_OFF;
-    assign carrier_held[k] = state != CARRIER_ON;
-    assign carrier_active[k] = state == CARRIER_ON;
+    assign carrier_held[k] = !active;
+    assign carrier_settled[k] = active;
 
     // Report the settled state back to clk_cfg
     sync_bit u_sync_settled (
       .clk (cfg_clock),
       .rst (rst_cfg),
-      .d   (carrier_active[k]),
+      .d   (active),
       .q   (settled_sync)
     );
 
@@ -219,14 +229,26 @@ module rstgen #(
   assign rst_sym = {4{rst_divided}} | carrier_held | soft_pulse[7:4];
 
   // Carry the resets to every site through equal pipelines
+  logic west_adp_line;
+  logic west_engine_line;
+
   delay_line #(
     .WIDTH  (3),
     .STAGES (STAGES)
   ) u_west_reset (
     .clk (clk_smp),
     .d   ({rst_global, rst_divided, rst_engine}),
-    .q   ({west_rst_global, west_rst_adp, west_rst_engine})
+    .q   ({west_rst_global, west_adp_line, west_engine_line})
   );
+
+  // Retime the west clk_adp resets and carrier flags
+  // These flops give the engine's fanout and schedule logic a whole clk_adp
+  // period. Launched on clk_smp, they would have one clk_smp cycle.
+  always_ff @(posedge west_clk_adp) begin
+    west_rst_adp <= west_adp_line;
+    west_rst_engine <= west_engine_line;
+    carrier_active <= carrier_settled;
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_site
     delay_line #(

@@ -123,6 +123,23 @@ module site #(
     .gated_clk   (clk_adp)
   );
 
+  // Retime the divided-clock resets in their own domains
+  // Each flop gives its reset's fanout a whole period of its domain instead
+  // of one clk_smp cycle. The partition's port register drives its pin alone.
+  logic rst_sym_retimed;
+  logic rst_adp_retimed;
+  logic rst_engine_retimed;
+
+  always_ff @(posedge partition_clk_sym) begin
+    rst_sym_retimed <= rst_sym;
+    partition_rst_sym <= rst_sym;
+  end
+
+  always_ff @(posedge clk_adp) begin
+    rst_adp_retimed <= rst_adp;
+    rst_engine_retimed <= rst_engine;
+  end
+
   // Sample path and its history
   logic        sample_write;
   logic [7:0]  sample_address;
@@ -150,11 +167,10 @@ module site #(
 
   site_errors u_errors (
     .clk_sym         (partition_clk_sym),
-    .rst_sym         (rst_sym),
+    .rst_sym         (rst_sym_retimed),
     .rst_global      (rst_global),
     .clk_adp         (clk_adp),
-    .rst_adp         (rst_adp),
-    .partition_rst   (partition_rst_sym),
+    .rst_adp         (rst_adp_retimed),
     .err_data        (err_data),
     .err_index       (err_index),
     .err_pilot       (err_pilot),
@@ -177,7 +193,7 @@ module site #(
     .INDEX (INDEX)
   ) u_settings (
     .clk_adp         (clk_adp),
-    .rst_adp         (rst_adp),
+    .rst_adp         (rst_adp_retimed),
     .clk_sym         (partition_clk_sym),
     .rbus_write      (rbus_write),
     .rbus_address    (rbus_address),
@@ -208,8 +224,8 @@ module site #(
     .INDEX (INDEX)
   ) u_relay (
     .clk_adp        (clk_adp),
-    .rst_adp        (rst_adp),
-    .rst_engine     (rst_engine),
+    .rst_adp        (rst_adp_retimed),
+    .rst_engine     (rst_engine_retimed),
     .clk_smp        (partition_clk_smp),
     .rst_global     (rst_global),
     .adp_phase      (adp_phase),
@@ -238,7 +254,7 @@ module site #(
   assign history_read = hbus_read && hbus_select == 2'(INDEX);
 
   always_ff @(posedge clk_adp) begin
-    if (rst_adp) begin
+    if (rst_adp_retimed) begin
       history_selected <= 1'b0;
     end else begin
       history_selected <= history_read;

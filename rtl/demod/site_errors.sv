@@ -8,7 +8,6 @@ module site_errors (
   input  logic        rst_adp,
 
   // Partition
-  output logic        partition_rst,
   input  logic [13:0] err_data,
   input  logic [7:0]  err_index,
   input  logic        err_pilot,
@@ -46,7 +45,6 @@ module site_errors (
   always_ff @(posedge clk_sym) begin
     history_address <= err_index;
     history_data <= {err_lock, err_pilot, err_data};
-    partition_rst <= rst_sym;
   end
 
   // Keep the even error of the block
