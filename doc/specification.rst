@@ -385,8 +385,10 @@ Resets
 ungated ``clk_smp`` makes ``rst_global_smp``, and one on ``clk_cfg`` makes
 ``rst_cfg``. ``rst_global`` stays high until the enable pipelines deliver
 divided enables to every site, then ``rst_sym`` and ``rst_adp`` end two
-``clk_adp`` periods later. Every reset is synchronous and active high, and
-reaches its sites through pipelines of equal depth.
+``clk_adp`` periods and one cycle of their own clock later. Every reset is
+synchronous and active high, and reaches its sites through pipelines of equal
+depth. Each reset is registered once more in its destination domain before it
+fans out, so that its fanout has a whole period of that clock.
 
 A register write can also reset one domain alone, as a fixed pulse of 16
 cycles of that domain's clock:
