@@ -200,11 +200,20 @@ module reg_port (
     end
   end
 
+  // Fill each slot through fixed part-selects
+  // A part-select with a variable base on the left comes out of the synthesis
+  // reading as a select at a negative offset, which the simulator returns as
+  // zero, so slot 1 would never be filled.
   always_ff @(posedge clk) begin
     if (seed_post) begin
       seed_slot_bank[seed_slot] <= !seed_bank;
-      seed_slot_address[8 * seed_slot +: 8] <= seed_address;
-      seed_slot_data[32 * seed_slot +: 32] <= {seed_data_i, wdata};
+      if (seed_slot) begin
+        seed_slot_address[15:8] <= seed_address;
+        seed_slot_data[63:32] <= {seed_data_i, wdata};
+      end else begin
+        seed_slot_address[7:0] <= seed_address;
+        seed_slot_data[31:0] <= {seed_data_i, wdata};
+      end
     end
   end
 
