@@ -119,8 +119,10 @@ Findings taken into the design
        live logic used it, breaking 15 ns paths and the LLR output timing.
      - Gates keep their divided enables during single-domain resets. Only
        ``rst_n`` opens them at full rate.
-     - Bench check that LLR ports change only on ``llr_clk`` edges, in
-       ``reset_sym``. Not yet run.
+     - Bench check in every run that each LLR port changes only in the time
+       step of a rising edge of ``llr_clk``. Passed in all twelve runs, with
+       single-domain resets in ``reset_sym``, ``reset_smp``, ``disable`` and
+       ``reset_load``.
    * - R2-3
      - high
      - Reading a disabled carrier's status waited for a reset that never
@@ -135,7 +137,11 @@ Findings taken into the design
        swap report that never came, freezing that carrier's adaptation.
      - The site reports every update's end as swapped or dropped, held until
        the engine takes it. Either clears the pending state.
-     - Bench run ``reset_load`` (a reset at each step of a load). Not yet run.
+     - Bench run ``reset_load``, passed. It sweeps 30 ``clk_smp`` resets
+       of carriers 0 and 1 from before the first bin to after the swap. Each
+       window of LLRs equals the old or the new spectra exactly,
+       ``ENGINE_STATUS`` shows no swap pending after each reset, and every
+       load is counted as swapped or dropped.
    * - R2-5
      - high
      - With aligned pilot fields the round-robin schedule could skip carriers

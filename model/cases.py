@@ -17,8 +17,8 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 from . import engine
-from .latency import LOOP_TAIL_SYMBOLS, NOMINAL, variants
-from .package import CARRIERS, EQ_TAPS, ROOT
+from .latency import LOOP_TAIL_SYMBOLS, NOMINAL, REPORT_TIMEOUT_EXTRA, variants
+from .package import CARRIERS, EQ_TAPS, PILOT_SYMBOLS, ROOT, SUBFILTERS
 from .partition import Settings, SymbolLoop, demap, equalize, hard_bits, llr_words
 from .schedule import UPDATE_LIMIT_ADP, AdaptationRun, PartitionRun
 from .stimulus import Channel, design_equalizer, frame_values, symbol_point
@@ -193,6 +193,11 @@ class Carrier:
     bits: bool = False
     quiet: list = field(default_factory=list)
     relock_after: int = None
+    load_sweep: tuple = None
+    idle: bool = False
+    missing_pilots: tuple = ()
+    attenuation: float = 1.0
+    single_updates: tuple = ()
 
 
 @dataclass
@@ -214,8 +219,16 @@ def carrier_signal(carrier, samples):
     rng = np.random.default_rng(carrier.data_seed)
     frames = (carrier.start + samples // 2) // settings.frame + 2
     values = frame_values(settings.frame, frames, settings.apsk32, rng, carrier.identical)
+
+    # Replace the pilot fields of some frames by data, which no quadrant of the unique word matches
+    for frame in carrier.missing_pilots:
+        data = rng.integers(0, 32, PILOT_SYMBOLS)
+        if not settings.apsk32:
+            data &= 0b11110
+        values[frame * settings.frame:frame * settings.frame + PILOT_SYMBOLS] = data
     values = values[carrier.start:carrier.start + samples // 2 + 8]
-    samples_i, samples_q = carrier.channel.quantize(values)
+    channel = replace(carrier.channel, level=carrier.channel.level * carrier.attenuation)
+    samples_i, samples_q = channel.quantize(values)
     return values, samples_i[:samples], samples_q[:samples]
 
 
@@ -284,7 +297,7 @@ def run_frozen(carrier, valid, index, samples_i, samples_q, spectra_i, spectra_q
     for low, high in zip(loop_bounds[:-1], loop_bounds[1:]):
         loop = SymbolLoop(carrier.settings)
         trace = loop.run(np.array(z_i[low:high], np.int64), np.array(z_q[low:high], np.int64))
-        if loop.reset_history_used:
+        if loop.reset_history_used and carrier.attenuation == 1.0:
             raise RuntimeError("a detection used the correlator reset contents, loop epoch at symbol %d" % low)
         llrs = demap(trace["r_i"], trace["r_q"], carrier.settings)
         trace["word"] = llr_words(llrs, trace["sof"])
@@ -510,6 +523,42 @@ def adaptive_summary(job):
     return result
 
 
+def updated_spectra(case, k, signals, profiles):
+    """Spectra of a frozen carrier for every block, and its taps, after its single decision updates.
+
+    At each point one block follows a pause. It pushes the errors of the two
+    symbols before it out of the loop, so the odd error of the block two
+    blocks earlier completes that block, and its report is the only fresh one.
+    The update swaps in while the samples are paused again, so the blocks from
+    the next one on use the new spectra.
+    """
+    carrier = case.carriers[k]
+    settings = carrier.settings
+    valid, index = carrier.delivery.arrays(case.cycles)
+    cycles = np.nonzero(valid)[0]
+    blocks = len(cycles) // 4
+    taps_i, taps_q = engine.seed_taps(*profiles[k][0][carrier.profile])
+    spectra_i, spectra_q = engine.spectra(taps_i, taps_q)
+    bank_i = np.repeat(spectra_i[None], blocks, axis=0)
+    bank_q = np.repeat(spectra_q[None], blocks, axis=0)
+    samples_i = signals[k][1][index[cycles]]
+    samples_q = signals[k][2][index[cycles]]
+    for point in carrier.single_updates:
+        single = int(np.searchsorted(cycles, point)) // 4
+        if cycles[4 * single] != point or cycles[4 * single + 4] - cycles[4 * single + 3] < 200:
+            raise RuntimeError("%s: carrier %d update point %d is not a lone block" % (case.name, k, point))
+        trace = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], bank_i, bank_q)[0]
+        n0 = 2 * (single - 2)
+        if not (trace["lock"][n0] and trace["lock"][n0 + 1]):
+            raise RuntimeError("%s: carrier %d is not locked at its update point %d" % (case.name, k, point))
+        g_i, g_q = engine.gradient(trace["err_i"], trace["err_q"], samples_i, samples_q, n0)
+        taps_i, taps_q = engine.update(taps_i, taps_q, g_i, g_q, settings.mu, settings.leak)
+        spectra_i, spectra_q = engine.spectra(taps_i, taps_q)
+        bank_i[single + 1:] = spectra_i
+        bank_q[single + 1:] = spectra_q
+    return bank_i, bank_q, taps_i, taps_q
+
+
 def frozen_files(case, k, signals, profiles, files, checks):
     """Expected words and checks of a carrier whose spectra stay as seeded."""
     carrier = case.carriers[k]
@@ -520,6 +569,11 @@ def frozen_files(case, k, signals, profiles, files, checks):
     valid, index = carrier.delivery.arrays(case.cycles)
     seeds_i, seeds_q = profiles[k][0][carrier.profile]
     spectra_i, spectra_q = engine.spectra(*engine.seed_taps(seeds_i, seeds_q))
+    if carrier.single_updates:
+        spectra_i, spectra_q, taps_i, taps_q = updated_spectra(case, k, signals, profiles)
+        for j, (tap_i, tap_q) in enumerate(zip(engine.readback(taps_i), engine.readback(taps_q))):
+            checks.append("TAP %d %X %s %s 0000" % (k, j, hex_word(tap_i), hex_word(tap_q)))
+        figures["updated_taps%d" % k] = [engine.readback(taps_i), engine.readback(taps_q)]
     epochs = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], spectra_i, spectra_q)
 
     # Check every loop epoch's decisions and collect the words that the bench compares
@@ -527,6 +581,12 @@ def frozen_files(case, k, signals, profiles, files, checks):
     for number, trace in enumerate(epochs):
         expected = symbol_expectation(values, trace["signal"], profiles[k][1])
         errors, _ = check_decisions(trace, expected)
+
+        # An attenuated carrier gives symbols too small for decisions, and only its words count
+        if carrier.attenuation < 1.0:
+            figures["unlocked%d" % k] = int(not trace["lock"].any())
+            words.extend(trace["word"][:len(trace["word"]) - LOOP_TAIL_SYMBOLS].tolist())
+            continue
         if errors:
             raise RuntimeError("%s: carrier %d loop epoch %d has %d wrong decisions after lock"
                                % (case.name, k, number, errors))
@@ -570,6 +630,75 @@ def frozen_files(case, k, signals, profiles, files, checks):
         if relock > case.cycles:
             raise RuntimeError("%s: carrier %d relocks too late for the run" % (case.name, k))
         checks.append("RELOCK %d BY %s" % (k, cycle_hex(relock)))
+
+
+def sweep_files(case, k, signals, profiles, files, checks):
+    """Windows of a carrier whose loads meet clk_smp resets, each with the words of the old and the new spectra.
+
+    Every load is preceded by a clk_sym reset while no symbols flow, so each
+    window starts from a reset loop and depends only on the spectra in use.
+    """
+    carrier = case.carriers[k]
+    old, new = carrier.load_sweep
+    figures = case.figures
+    values = signals[k][0]
+    frame_bits = frame_bits_of(carrier, values)
+    valid, index = carrier.delivery.arrays(case.cycles)
+    epochs = {}
+    for profile in (old, new):
+        spectra_i, spectra_q = engine.spectra(*engine.seed_taps(*profiles[k][0][profile]))
+        epochs[profile] = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], spectra_i, spectra_q)
+    count = len(carrier.sym_resets) + 1
+    if len(epochs[old]) != count or len(carrier.smp_resets) != count - 1:
+        raise RuntimeError("%s: carrier %d has %d loop epochs for %d windows" % (case.name, k, len(epochs[old]), count))
+
+    # Window bounds, where the clk_sym resets begin to act
+    bounds = [0] + [reset + NOMINAL.soft_reset_start_min for reset in carrier.sym_resets] + [case.cycles + DRAIN_CYCLES]
+    for number in range(count):
+        low = bounds[number]
+        high = bounds[number + 1] - 1
+        names = []
+        words = {}
+        for label, profile in (("old", old), ("new", new)) if number else (("seed", old),):
+            trace = epochs[profile][number]
+            expected = symbol_expectation(values, trace["signal"], profiles[k][1])
+            errors, _ = check_decisions(trace, expected)
+            bit_errors, checked = check_decisions(trace, None, frame_bits)
+            if errors or bit_errors:
+                raise RuntimeError("%s: carrier %d window %d (%s) has wrong decisions after lock"
+                                   % (case.name, k, number, label))
+            if not trace["lock"].any():
+                raise RuntimeError("%s: carrier %d window %d (%s) never locks" % (case.name, k, number, label))
+
+            # Keep every word clear of the window's bounds
+            leave = word_cycles(trace)
+            leave = leave[leave >= 0]
+            if (number and leave.min() - EXACT_MARGIN < low) or leave.max() + EXACT_MARGIN > high:
+                raise RuntimeError("%s: carrier %d window %d words leave too near its bounds" % (case.name, k, number))
+            name = "llr%d_window%d_%s.hex" % (k, number, label)
+            words[label] = trace["word"][:len(trace["word"]) - LOOP_TAIL_SYMBOLS].tolist()
+            files[name] = word_lines(words[label])
+            names.append(name)
+            figures["bits%d" % k] = figures.get("bits%d" % k, 0) + checked
+        if number and words["old"] == words["new"]:
+            raise RuntimeError("%s: carrier %d window %d cannot tell the old spectra from the new" % (case.name, k, number))
+        checks.append("WINDOW %d FROM %s TO %s FILES %s" % (k, cycle_hex(low), cycle_hex(high), " ".join(names)))
+
+    # Leave the whole-run comparison off, and check bits and the last relock
+    files["llr%d.hex" % k] = []
+    checks.append("EXACT %d FROM %s" % (k, cycle_hex(NEVER)))
+    checks.append("BITS %d FRAME %04X FILE bits%d.hex" % (k, carrier.settings.frame, k))
+    files["bits%d.hex" % k] = ["%02X" % int(v) for v in frame_bits]
+    last = epochs[old][-1]
+    after = np.nonzero(last["lock"] == 1)[0]
+    relock_cycle = int(last["cycle"][after[0]]) + NOMINAL.block_to_symbols
+    slowest = max(int(epochs[p][-1]["cycle"][np.nonzero(epochs[p][-1]["lock"] == 1)[0][0]]) for p in (old, new))
+    relock = slowest + NOMINAL.block_to_symbols + 2 * carrier.settings.frame * RELOCK_MARGIN_FRAMES
+    if relock > case.cycles:
+        raise RuntimeError("%s: carrier %d relocks too late for the run" % (case.name, k))
+    figures["relock%d" % k] = relock_cycle - carrier.smp_resets[-1]
+    figures["windows%d" % k] = count
+    checks.append("RELOCK %d BY %s" % (k, cycle_hex(relock)))
 
 
 def adaptive_files(case, run, summaries, signals, profiles, files, checks):
@@ -649,7 +778,11 @@ def build_case(case_function, summaries=None):
 
     # Model every carrier
     for k, carrier in enumerate(case.carriers):
-        if not carrier.adaptive:
+        if carrier.idle:
+            files["llr%d.hex" % k] = []
+        elif carrier.load_sweep:
+            sweep_files(case, k, signals, profiles, files, checks)
+        elif not carrier.adaptive:
             frozen_files(case, k, signals, profiles, files, checks)
     if any(c.adaptive for c in case.carriers):
         run = run_adaptive(case, signals, profiles, NOMINAL)
@@ -710,6 +843,31 @@ def place_start(frame, samples_before, position, delay=3):
 def phase_for(target, frequency, symbol):
     """Start phase that gives a carrier a target phase at a given symbol."""
     return target - 360.0 * frequency * symbol
+
+
+def lone_block_updates(carriers, k, events, cycles, pauses):
+    """Let a frozen carrier take one decision update from a lone block after each pause.
+
+    The second and later blocks end one clk_smp cycle off the first ones
+    against clk_sym, so that both phases of the handover are used. The callers
+    choose the pauses so that one update reads sample words whose address has
+    bit 6 set and the other reads words without it.
+    """
+    carrier = carriers[k]
+    decision = int(carrier.settings.apsk32) | (2 << 1)
+    delivery = Delivery()
+    points = []
+    for number, pause in enumerate(pauses):
+        pause = delivery.send((pause - delivery.cycle) // 4 * 4).cycle
+        point = pause + 300
+        delivery.pause_until(point).send(4).pause_until(point + 700 + (number == 0))
+        points.append(point)
+        events += [
+            (pause + 100, write_line(carrier_register(k, MODE), decision), "Carrier %d adapts on decisions" % k),
+            (pause + 800, write_line(carrier_register(k, MODE), decision & 1), "Carrier %d stops adapting" % k),
+        ]
+    carrier.delivery = delivery.send_until(cycles)
+    carrier.single_updates = tuple(points)
 
 
 def case_workload():
@@ -789,6 +947,13 @@ def case_reset_smp():
     settings = apsk32_settings(frame=256)
     carriers = frozen_neighbours(cycles, k, 500)
 
+    # Let carrier 0 detect only an unbroken unique word, carrier 3 miss the
+    # three pilot fields after its first lock, and carrier 2 adapt on lone blocks
+    carriers[0].settings = replace(carriers[0].settings, sync=PILOT_SYMBOLS)
+    carriers[3].missing_pilots = (3, 4, 5)
+    events = []
+    lone_block_updates(carriers, 2, events, cycles, (3_000, 10_000))
+
     # Stop at a block boundary, then leave three samples in the block fill
     pause = 6_000
     reset = pause + DRAIN - latency.soft_reset_start_min
@@ -809,7 +974,7 @@ def case_reset_smp():
     carrier.quiet = [(reset + 40, resume + 10)]
     carrier.relock_after = reset
     carriers[k] = carrier
-    events = [(reset, write_line(SOFT_RESET, smp_reset_bit(k)), "Reset the clk_smp domain of carrier %d" % k)]
+    events.append((reset, write_line(SOFT_RESET, smp_reset_bit(k)), "Reset the clk_smp domain of carrier %d" % k))
     return Case("reset_smp", cycles, carriers, events=events)
 
 
@@ -836,6 +1001,13 @@ def case_reset_sym():
     carrier.relock_after = reset
     carriers[k] = carrier
     events = [(reset, write_line(SOFT_RESET, sym_reset_bit(k)), "Reset the clk_sym domain of carrier %d" % k)]
+
+    # Let carriers 0 and 3 take decision updates from lone blocks, and carrier 1
+    # detect only an unbroken unique word and miss pilot fields
+    lone_block_updates(carriers, 0, events, cycles, (3_000, 9_000))
+    lone_block_updates(carriers, 3, events, cycles, (4_200, 10_200))
+    carriers[1].settings = replace(carriers[1].settings, sync=PILOT_SYMBOLS)
+    carriers[1].missing_pilots = (6, 7, 8, 14, 15, 16, 17)
     return Case("reset_sym", cycles, carriers, events=events)
 
 
@@ -845,6 +1017,9 @@ def case_disable():
     latency = NOMINAL
     settings = apsk32_settings(frame=256)
     carriers = frozen_neighbours(cycles, k, 700)
+
+    # Let carrier 0 miss three pilot fields and stay locked, then miss four and hunt again
+    carriers[0].missing_pilots = (6, 7, 8, 14, 15, 16, 17)
 
     # Disable in mid-traffic, send an odd number of samples while disabled, then enable
     disable = 5_002
@@ -876,50 +1051,103 @@ def case_disable():
 
 
 def case_reset_load():
-    cycles = 14_000
-    k = 0
+    swept = (0, 1)
+    helper = 3
+    old_profile = 1
+    new_profile = 2
     latency = NOMINAL
-    settings = apsk32_settings(frame=256)
-    carriers = frozen_neighbours(cycles, k, 800)
+    settings = apsk32_settings(frame=64)
+    helper_settings = apsk32_settings(frame=64)
 
-    # Reload the active seed, and reset the clk_smp domain while its bins go out
-    pause = 6_000
-    command = pause + 20
-    reset = command + 110
-    resume = reset + 300
-    delivery = continuous(pause).pause_until(reset - 9)
-    partial_start = delivery.cycle
-    delivery.send(2).pause(3).send(1)
-    partial_stop = delivery.cycle
-    delivery.skip(pause + 2 * settings.frame - delivery.sample)
-    delivery.pause_until(resume).send_until(cycles)
-    carrier = Carrier(settings, make_channel(settings, 2.0, 1e-5, seed=80 + k), delivery, identical=True,
-                      start=place_start(settings.frame, pause, 120), data_seed=810)
-    carrier.smp_resets = [reset]
-    carrier.drops = [(partial_start, partial_stop)]
-    carrier.bits = True
-    carrier.relock_after = reset
-    carriers[k] = carrier
+    # A training turn of the helper carrier, which has no samples, waits the
+    # whole timeout. Seed commands written during it wait for its end, so the
+    # loads begin at a time set by the turn and not by the register port, and
+    # the clk_smp reset can come before the first bin. The engine serves
+    # carrier 0 first, so one reset of both carriers meets the load of
+    # carrier 1 a whole load later. The sweep starts as if the seed took no
+    # time to read, and ends well after carrier 0's nominal swap.
+    port_access = 60
+    turn_end = port_access + 4 * (helper_settings.frame // 2 + REPORT_TIMEOUT_EXTRA)
+    first_bin = turn_end + 4 * latency.seed_lead_adp
+    swapped = first_bin + 4 * 8 * SUBFILTERS + latency.swap_relay + latency.swapped_to_engine
+    offsets = list(range(turn_end - latency.soft_reset_start_max, swapped + 20, 6))
 
-    # Leave the negated profile in the shadow bank, so that a mixed bank shows
-    loads = [(0, 2), (0, 1), (1, 1), (2, 1), (3, 1)]
-    taps_i, taps_q = seed_profiles(carrier)[0][1]
-    checks = ["TAP %d %X %s %s 0000" % (k, j, hex_word(taps_i[j]), hex_word(taps_q[j])) for j in range(EQ_TAPS)]
-    first_bin = command + latency.command_min + 4 * latency.seed_lead_adp
-    events = [
-        (command, write_line(ENGINE_CMD, seed_command(k, 1)), "Reload the seed of carrier %d" % k),
-        (reset, write_line(SOFT_RESET, smp_reset_bit(k)), "Reset its clk_smp domain during the load"),
-        (reset + 1_500, read_line(ENGINE_STATUS, 0x0100 << k, 0x1000 | (0x0101 << k)),
-         "Seeded, no swap pending, engine idle"),
-    ]
+    # Point times: restart, old loads, helper turn, new loads, reset, resume
+    lead = 2_000
+    window = 400
+    restart_position = 40
+    smp_bits = sum(smp_reset_bit(k) for k in swept)
+    sym_bits = sum(sym_reset_bit(k) for k in swept)
+    helper_mode = carrier_register(helper, MODE)
+    events = []
+    points = []
+    pause = lead
+    for number, offset in enumerate(offsets, start=1):
+        restart = pause + 100
+        reload = restart + 150
+        mode = reload + 400
+        reset = mode + offset
+        events.append((restart, write_line(SOFT_RESET, sym_bits), "Point %d: restart the loops" % number))
+        events += [(reload + k, write_line(ENGINE_CMD, seed_command(k, old_profile)),
+                    "Load the old profile of carrier %d" % k) for k in swept]
+        events.append((mode, write_line(helper_mode, int(helper_settings.apsk32) | (1 << 1)),
+                       "Start a training turn of carrier %d" % helper))
+        events += [(mode + 100 + k, write_line(ENGINE_CMD, seed_command(k, new_profile)),
+                    "Load the new profile of carrier %d after it" % k) for k in swept]
+        events += [
+            (reset, write_line(SOFT_RESET, smp_bits), "Reset the clk_smp domains %d cycles after the turn began" % offset),
+            (reset + 350, read_line(ENGINE_STATUS, sum(0x0100 << k for k in swept), sum(0x0101 << k for k in swept)),
+             "Seeded, no swap pending"),
+            (reset + 400, write_line(helper_mode, int(helper_settings.apsk32)), "Stop the helper"),
+        ]
+        points.append((restart, reset, reset + 500))
+        pause = reset + 500 + window
+    cycles = pause + 2 * window
+
+    # Carriers under test stop before each restart and resume at a fixed frame
+    # position, so that no early detection sees the cleared correlator
+    carriers = frozen_neighbours(cycles, None, 800)
+    for k in swept:
+        carrier = Carrier(settings, make_channel(settings, 2.0 + 93 * k, 0.0, seed=80 + k), None, identical=True,
+                          start=25 + 17 * k, data_seed=810 + k)
+        delivery = continuous(lead)
+        for restart, reset, resume in points:
+            carrier.sym_resets.append(restart)
+            carrier.smp_resets.append(reset)
+            delivery.pause_until(resume)
+            symbol = delivery.sample // 2
+            delivery.skip(2 * ((restart_position + 3 - carrier.start - symbol) % settings.frame))
+            delivery.send(window)
+        carrier.delivery = delivery.send_until(cycles)
+        carrier.bits = True
+        carrier.load_sweep = (old_profile, new_profile)
+        carriers[k] = carrier
+    carriers[helper] = Carrier(helper_settings, make_channel(helper_settings, 0.0, 0.0, seed=80 + helper),
+                               Delivery().pause(cycles), idle=True)
+
+    # The last command set the taps, whether or not its spectra went into use
+    loads = [(k, profile) for k in swept for profile in (new_profile, old_profile)] + [(2, 1), (3, 1)]
+    checks = []
+    for k in swept:
+        taps_i, taps_q = seed_profiles(carriers[k])[0][new_profile]
+        checks += ["TAP %d %X %s %s 0000" % (k, j, hex_word(taps_i[j]), hex_word(taps_q[j])) for j in range(EQ_TAPS)]
+        sent = sum(1 for carrier_number, _ in loads if carrier_number == k) + 2 * len(offsets)
+        checks.append("REPORTS %d %s" % (k, hex_word(sent)))
     case = Case("reset_load", cycles, carriers, seed_loads=loads, events=events, checks=checks)
-    case.figures["reload_first_bin_after_reset"] = first_bin - reset
+    case.figures["reset_offsets"] = "%d to %d in %d steps, nominal first bin at %d" % (
+        offsets[0], offsets[-1], len(offsets), first_bin)
     return case
 
 
 def case_reset_engine():
     cycles = 10_000
     carriers = frozen_neighbours(cycles, None, 900)
+
+    # Give carrier 0 a weak signal that the slicer puts on ring 2, so that the
+    # point decisions see small symbols near every boundary, and a low unique
+    # word threshold, so that its counts are judged in every quadrant
+    carriers[0].settings = replace(carriers[0].settings, ring_edge1=0, ring_edge2=0xFFFF, sync=10)
+    carriers[0].attenuation = 0.08
     reset = 3_000
     spacing = 500
     probe = (1, 3)
@@ -1015,6 +1243,13 @@ def case_regs():
         lines.append(write_line(address, 0xFFFF))
     lines += [read_line(TAP_I, seeds[3][0]), read_line(TAP_Q, seeds[3][1])]
     lines += [read_line(ENGINE_STATUS, 0x0200, 0x1FFF)]
+
+    lines.append("# Seed carrier 1 again from profile 2 of bank 0, with one I half for every word")
+    seeds = [(0x0456, 0x0010 * (j + 1)) for j in range(EQ_TAPS)]
+    lines += [write_line(SEED_ADDR, 64 * 1 + 16 * 2), write_line(SEED_DATA_I, seeds[0][0])]
+    lines += [write_line(SEED_DATA_Q, value_q) for _, value_q in seeds]
+    lines += [write_line(SEED_BANK, 0x0000), write_line(ENGINE_CMD, seed_command(1, 2)), seeded_poll(1)]
+    lines += [read_line(TAP_I, seeds[3][0]), read_line(TAP_Q, seeds[3][1])]
 
     lines.append("# Carrier registers")
     patterns = {

@@ -6,7 +6,7 @@ import sys
 import numpy as np
 
 from . import engine
-from .cases import CASE_FUNCTIONS, build_signals, run_adaptive, run_frozen
+from .cases import CASE_FUNCTIONS, build_signals, run_adaptive, run_frozen, updated_spectra
 from .latency import LOOP_TAIL_SYMBOLS, NOMINAL
 from .partition import demap, llr_words
 
@@ -34,6 +34,7 @@ def main(argv=None):
     parser.add_argument("--first", type=int, default=0, help="first symbol of the loop epoch to print")
     parser.add_argument("--count", type=int, default=40, help="symbols to print")
     parser.add_argument("--epoch", type=int, default=0, help="loop epoch, counted from 0 at each clk_sym reset")
+    parser.add_argument("--new", action="store_true", help="the new spectra of a load sweep, instead of the old")
     args = parser.parse_args(argv)
 
     case = functions[args.case]()
@@ -53,8 +54,13 @@ def main(argv=None):
                                                 update.latency_adp, update.training))
     else:
         valid, index = carrier.delivery.arrays(case.cycles)
-        seeds_i, seeds_q = profiles[args.carrier][0][carrier.profile]
+        profile = carrier.profile
+        if carrier.load_sweep:
+            profile = carrier.load_sweep[1 if args.new else 0]
+        seeds_i, seeds_q = profiles[args.carrier][0][profile]
         spectra_i, spectra_q = engine.spectra(*engine.seed_taps(seeds_i, seeds_q))
+        if carrier.single_updates:
+            spectra_i, spectra_q, _, _ = updated_spectra(case, args.carrier, signals, profiles)
         epochs = run_frozen(carrier, valid, index, signals[args.carrier][1], signals[args.carrier][2],
                             spectra_i, spectra_q)
         trace = epochs[args.epoch]
