@@ -1,0 +1,6 @@
+# Simulation commands
+
+# Four-state simulation of the top-level testbench. The SRAM models need
+# FUNCTIONAL to leave out their timing checks.
+FOUR_STATE_THREADS ?= 2
+FOUR_STATE_SIM = $(SIM_RUN) -DFUNCTIONAL --top demod_tb --threads $(FOUR_STATE_THREADS) -f
