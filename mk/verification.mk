@@ -1,0 +1,28 @@
+# Verification scripts
+
+include tools/simulation.mk
+
+VERIFICATION := $(BUILD)/verification
+VERIFICATION_CHECKS := four_state
+
+# Kit models of the cells and SRAMs that the RTL instantiates
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+BENCH_SOURCES := tb/bench_util_pkg.sv tb/llr_checker_pkg.sv tb/register_program_pkg.sv tb/case_checks_pkg.sv tb/demod_tb.sv
+
+# Four-state runs of the top from reset, with idle inputs unknown
+FOUR_STATE_TESTS ?= regs gaps reset_smp reset_sym disable
+FOUR_STATE_SOURCES ?= $(DEMOD_SOURCES) $(KIT_MODELS) $(BENCH_SOURCES)
+FOUR_STATE_OUT ?= $(VERIFICATION)/four_state
+
+.PHONY: four-state verification-report
+
+four-state:
+	@scripts/four_state $(FOUR_STATE_OUT) "$(FOUR_STATE_SIM)" "$(FOUR_STATE_TESTS)" $(FOUR_STATE_SOURCES)
+
+verification-report:
+	@scripts/verification_report $(VERIFICATION) $(VERIFICATION_CHECKS)
