@@ -33,7 +33,7 @@ Findings taken into the design
        derive from the ``clk_smp`` reset and end after the divided enables
        reach every site. Disabling resets both domains, waits 16 ``clk_sym``
        and then closes the gates.
-     - Bench run ``disable``; four-state reset simulation. Not yet run.
+     - Bench run ``disable`` and ``make four-state``, both passed.
    * - DR-02
      - high
      - A register bit holding a domain in reset hung the register port, and an
@@ -41,7 +41,8 @@ Findings taken into the design
      - Soft resets are fixed 16-cycle pulses from self-clearing bits. Settings
        and the register bus are reset by ``rst_n`` only, and the wait for
        ``cfg_ack`` is bounded.
-     - Bench runs ``reset_smp``, ``reset_sym``, ``reset_engine``. Not yet run.
+     - Bench runs ``reset_smp``, ``reset_sym``, ``reset_engine``, passed,
+       each with an access in the first cycle after the pulse.
    * - DR-03
      - high
      - Error index and sample-history address drifted apart after a reset of
@@ -49,20 +50,20 @@ Findings taken into the design
      - The site sends the history word address with each sample and the
        partition returns it as ``err_index``.
      - Bench runs ``reset_sym``, ``reset_smp``, ``disable`` (odd sample count
-       while disabled). Not yet run.
+       while disabled), passed.
    * - DR-04
      - high
      - A ``clk_smp`` reset in the middle of a coefficient load swapped in a
        bank mixing old and reset values.
      - A site drops the whole update when the carrier's ``clk_smp`` reset was
        seen after its first write. The spectrum banks are not reset.
-     - Bench run ``reset_load``. Not yet run.
+     - Bench run ``reset_load``, passed (see R2-4).
    * - DR-05
      - high
      - The error history had no room for a pilot flag, so training could not
        tell pilot errors from decision errors.
      - Errors are 7+7 bits with a pilot flag and a lock flag.
-     - Bench run ``training``. Not yet run.
+     - Bench run ``training``, passed.
    * - DR-06
      - high
      - ``set_max_delay -datapath_only`` is not an option of the sign-off
@@ -103,7 +104,8 @@ Findings taken into the design
        the 84-cycle update latency, and fresh ones trained one carrier a
        frame.
      - The engine takes only a fresh block at each turn. See also R2-5.
-     - Bench run ``train4``; update latency bench. Not yet run.
+     - Bench run ``train4``, passed; ``make latency`` measures at most 34
+       ``clk_adp`` cycles of update latency, against 84.
    * - R2-1
      - high
      - Both constellations look alike after a quarter turn, so the
@@ -112,7 +114,7 @@ Findings taken into the design
      - The frame synchronizer correlates the unique word in all four
        quadrants and turns the NCO by the quadrant it finds. Lock is declared
        only on a correlation in quadrant 0.
-     - Bench run ``quadrant`` (four carriers in four quadrants). Not yet run.
+     - Bench run ``quadrant`` (four carriers in four quadrants), passed.
    * - R2-2
      - high
      - A single-domain reset opened a divided clock's gate at full rate while
@@ -130,14 +132,14 @@ Findings taken into the design
      - Carrier registers sit at the site on a ``clk_adp`` leaf that the
        carrier enable does not gate, and answer at once. Status reads give
        reset values while the carrier is disabled.
-     - Bench run ``disable`` (status read while disabled). Not yet run.
+     - Bench run ``disable`` (status read while disabled), passed.
    * - R2-4
      - high
      - A carrier reset during a coefficient load left the engine waiting for a
        swap report that never came, freezing that carrier's adaptation.
      - The site reports every update's end as swapped or dropped, held until
        the engine takes it. Either clears the pending state.
-     - Bench run ``reset_load``, passed. It sweeps 30 ``clk_smp`` resets
+     - Bench run ``reset_load``, passed. It sweeps 90 ``clk_smp`` resets
        of carriers 0 and 1 from before the first bin to after the swap. Each
        window of LLRs equals the old or the new spectra exactly,
        ``ENGINE_STATUS`` shows no swap pending after each reset, and every
@@ -149,7 +151,7 @@ Findings taken into the design
      - A training turn waits for the carrier's next pilot block, for at most
        one frame and 16 cycles. Acquisition is bounded by ``4 F TRAIN``
        symbols.
-     - Bench run ``train4`` (acquisition time reported). Not yet run.
+     - Bench run ``train4`` (all four carriers leave training), passed.
    * - R2-6
      - high
      - ``llr_phase`` had to settle 1.29 ns after the ``clk_smp`` pin edge,

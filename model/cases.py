@@ -19,7 +19,7 @@ import numpy as np
 from . import engine
 from .latency import LOOP_TAIL_SYMBOLS, NOMINAL, REPORT_TIMEOUT_EXTRA, variants
 from .package import CARRIERS, EQ_TAPS, PILOT_SYMBOLS, ROOT, SUBFILTERS
-from .partition import Settings, SymbolLoop, demap, equalize, hard_bits, llr_words
+from .partition import Settings, SymbolLoop, demap, equalize, hard_bits, llr_words, sat
 from .schedule import UPDATE_LIMIT_ADP, AdaptationRun, PartitionRun
 from .stimulus import Channel, design_equalizer, frame_values, symbol_point
 
@@ -65,7 +65,7 @@ def carrier_register(k, offset):
 
 
 # Run length beyond which a case is too slow for the bench
-MAX_CYCLES = 150_000
+MAX_CYCLES = 200_000
 
 # Cycles from the end of the last sample to the end of the last check
 DRAIN_CYCLES = 400
@@ -196,7 +196,8 @@ class Carrier:
     load_sweep: tuple = None
     idle: bool = False
     missing_pilots: tuple = ()
-    attenuation: float = 1.0
+    gain: float = 1.0
+    saturates: bool = False
     single_updates: tuple = ()
 
 
@@ -227,7 +228,7 @@ def carrier_signal(carrier, samples):
             data &= 0b11110
         values[frame * settings.frame:frame * settings.frame + PILOT_SYMBOLS] = data
     values = values[carrier.start:carrier.start + samples // 2 + 8]
-    channel = replace(carrier.channel, level=carrier.channel.level * carrier.attenuation)
+    channel = replace(carrier.channel, level=carrier.channel.level * carrier.gain)
     samples_i, samples_q = channel.quantize(values)
     return values, samples_i[:samples], samples_q[:samples]
 
@@ -297,7 +298,7 @@ def run_frozen(carrier, valid, index, samples_i, samples_q, spectra_i, spectra_q
     for low, high in zip(loop_bounds[:-1], loop_bounds[1:]):
         loop = SymbolLoop(carrier.settings)
         trace = loop.run(np.array(z_i[low:high], np.int64), np.array(z_q[low:high], np.int64))
-        if loop.reset_history_used and carrier.attenuation == 1.0:
+        if loop.reset_history_used and carrier.gain == 1.0:
             raise RuntimeError("a detection used the correlator reset contents, loop epoch at symbol %d" % low)
         llrs = demap(trace["r_i"], trace["r_q"], carrier.settings)
         trace["word"] = llr_words(llrs, trace["sof"])
@@ -307,6 +308,32 @@ def run_frozen(carrier, valid, index, samples_i, samples_q, spectra_i, spectra_q
         trace["breaks"] = [s - low for s in epoch_start if low < s < high]
         epochs.append(trace)
     return epochs
+
+
+def loop_saturations(name, k, trace, settings):
+    """High and low clips of the rotator, the phase error and the integrator in a loop trace."""
+    rotated = np.concatenate([(trace["z_i"] * trace["cos"] + trace["z_q"] * trace["sin"]) >> 8,
+                              (trace["z_q"] * trace["cos"] - trace["z_i"] * trace["sin"]) >> 8])
+    weights = np.array([0, settings.weight1, settings.weight2, settings.weight3])[trace["ring"]]
+    weighted = (((trace["r_q"] * trace["u_i"] - trace["r_i"] * trace["u_q"]) >> 8) * weights) >> 2
+
+    # Replay the integrator, which the trace does not hold
+    sums = []
+    integrator = 0
+    for pe in trace["pe"].tolist():
+        sums.append(integrator + (pe << settings.ki))
+        integrator = sat(sums[-1], 32)
+    sums = np.array(sums, np.int64)
+
+    counts = {
+        "rotator": (int((rotated > 2047).sum()), int((rotated < -2048).sum())),
+        "phase error": (int((weighted > 2047).sum()), int((weighted < -2048).sum())),
+        "integrator": (int((sums > 2 ** 31 - 1).sum()), int((sums < -2 ** 31).sum())),
+    }
+    for stage, (high, low) in counts.items():
+        if not high or not low:
+            raise RuntimeError("%s: carrier %d does not clip its %s at both ends" % (name, k, stage))
+    return counts
 
 
 def word_cycles(trace, latency=NOMINAL):
@@ -582,9 +609,11 @@ def frozen_files(case, k, signals, profiles, files, checks):
         expected = symbol_expectation(values, trace["signal"], profiles[k][1])
         errors, _ = check_decisions(trace, expected)
 
-        # An attenuated carrier gives symbols too small for decisions, and only its words count
-        if carrier.attenuation < 1.0:
+        # A carrier off its nominal level makes no reliable decisions, and only its words count
+        if carrier.gain != 1.0:
             figures["unlocked%d" % k] = int(not trace["lock"].any())
+            if carrier.saturates:
+                figures["saturations%d" % k] = loop_saturations(case.name, k, trace, settings)
             words.extend(trace["word"][:len(trace["word"]) - LOOP_TAIL_SYMBOLS].tolist())
             continue
         if errors:
@@ -1065,12 +1094,14 @@ def case_reset_load():
     # the clk_smp reset can come before the first bin. The engine serves
     # carrier 0 first, so one reset of both carriers meets the load of
     # carrier 1 a whole load later. The sweep starts as if the seed took no
-    # time to read, and ends well after carrier 0's nominal swap.
+    # time to read, and ends well after carrier 0's nominal swap. Its step is
+    # half a clk_adp period, since a reset that meets the swap on its way to
+    # the partition and back has a window of only one clk_adp period.
     port_access = 60
     turn_end = port_access + 4 * (helper_settings.frame // 2 + REPORT_TIMEOUT_EXTRA)
     first_bin = turn_end + 4 * latency.seed_lead_adp
     swapped = first_bin + 4 * 8 * SUBFILTERS + latency.swap_relay + latency.swapped_to_engine
-    offsets = list(range(turn_end - latency.soft_reset_start_max, swapped + 20, 6))
+    offsets = list(range(turn_end - latency.soft_reset_start_max, swapped + 20, 2))
 
     # Point times: restart, old loads, helper turn, new loads, reset, resume
     lead = 2_000
@@ -1147,7 +1178,17 @@ def case_reset_engine():
     # point decisions see small symbols near every boundary, and a low unique
     # word threshold, so that its counts are judged in every quadrant
     carriers[0].settings = replace(carriers[0].settings, ring_edge1=0, ring_edge2=0xFFFF, sync=10)
-    carriers[0].attenuation = 0.08
+    carriers[0].gain = 0.08
+
+    # Overdrive carrier 2 so that its rotator, phase error and integrator clip
+    # at both ends. Its seeds aim at twice the ring radii of its signal, which
+    # then comes at 2.25 times its level. Every symbol is sliced to ring 1, so
+    # that phase errors reach 45 degrees, and the integral gain is the largest.
+    radius1, radius2, radius3 = (2 * radius for radius in RADII_32)
+    carriers[2].settings = replace(carriers[2].settings, radius1=radius1, radius2=radius2, radius3=radius3,
+                                   ring_edge1=0xFFFF, ring_edge2=0xFFFF, weight1=15, weight2=15, weight3=15, ki=15)
+    carriers[2].gain = 2.25
+    carriers[2].saturates = True
     reset = 3_000
     spacing = 500
     probe = (1, 3)

@@ -48,3 +48,9 @@ reason = "the layout flow swaps in scan flops and stitches the chains after plac
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch, so that the next flop of the chain at the top sees its data half a shift cycle later"
+
+# Coverage
+[[coverage.exclude]]
+module = "subfilter_bank"
+text = ["assign operand = tap_live[p] ? delayed[p][24 * s +: 24] : '0;"]
+reason = "with EQ_TAPS = 4 the bank has a single sub-filter, whose block is always live, so the zero operand is never selected. It serves sub-filters 1 and 2 after a clk_smp reset when EQ_TAPS is 8 or 12."
