@@ -4,3 +4,6 @@
 # FUNCTIONAL to leave out their timing checks.
 FOUR_STATE_THREADS ?= 2
 FOUR_STATE_SIM = $(SIM_RUN) -DFUNCTIONAL --top demod_tb --threads $(FOUR_STATE_THREADS) -f
+
+# Latency benches, which look inside the design
+LATENCY_SIM = $(SIM_RUN) -DFUNCTIONAL --threads $(FOUR_STATE_THREADS) -f
