@@ -26,3 +26,12 @@ four-state:
 
 verification-report:
 	@scripts/verification_report $(VERIFICATION) $(VERIFICATION_CHECKS)
+
+# Carrier loop and coefficient update latency benches
+LATENCY_OUT ?= $(VERIFICATION)/latency
+
+.PHONY: latency
+
+latency:
+	@KIT_CELLS="$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+	  scripts/latency_benches $(LATENCY_OUT) "$(LATENCY_SIM)" $(FOUR_STATE_SOURCES)
