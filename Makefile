@@ -31,6 +31,7 @@ LEVELS        := carrier demod
 include tools/tools.mk
 -include flow/flow.mk
 -include mk/verification.mk
+-include mk/timing.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
