@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 ifeq ($(PNR_RUN),)
 $(error PNR_RUN, the command that runs a layout script, is not set)
@@ -7,14 +7,19 @@ endif
 CARRIER_FLOW := flow/carrier/setup.tcl $(wildcard flow/lib/*.tcl)
 DEMOD_FLOW   := flow/demod/setup.tcl $(wildcard flow/lib/*.tcl)
 SRAM_LEFS    := $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+PYTHON_EXE   ?= /opt/eda/bin/python3
 
 # Placed layouts that signoff run --early reads
 CARRIER_EARLY_INPUT := $(BUILD)/carrier/placed.def
 DEMOD_EARLY_INPUT   := $(BUILD)/demod/placed.def
 
-.PHONY: place-carrier place-demod abstract-carrier check-floorplan check-floorplan-carrier check-floorplan-demod pictures pictures-carrier pictures-demod
+.PHONY: place-carrier clock-carrier route-carrier final-carrier place-demod abstract-carrier check-floorplan \
+  check-floorplan-carrier check-floorplan-demod pictures pictures-carrier pictures-demod
 
 place-carrier: $(BUILD)/carrier/placed.def
+clock-carrier: $(BUILD)/carrier/clock.odb
+route-carrier: $(BUILD)/carrier/route.odb
+final-carrier: $(BUILD)/carrier/final.def $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds
 place-demod: $(BUILD)/demod/placed.def
 abstract-carrier: $(BUILD)/carrier/carrier.lef
 
@@ -24,7 +29,7 @@ define layout_step
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout: $(1) $(2), log in $(BUILD)/$(1)/logs/$(2).log"
 	@$(4) $(PNR_RUN) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -E '^(floorplan|pins|scan|guide|constraints|supplies|macros|utilization|tns|wns|worst slack|abstract)\b' $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -E '^(floorplan|pins|scan|guide|constraints|supplies|macros|utilization|tns|wns|worst slack|timing|eco|abstract)\b' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # Partition
@@ -34,8 +39,34 @@ $(BUILD)/carrier/scan.odb: $(BUILD)/carrier/synth.v constraints/carrier_func.sdc
 $(BUILD)/carrier/placed.def: $(BUILD)/carrier/scan.odb flow/carrier/place.tcl
 	$(call layout_step,carrier,place,flow/carrier/place.tcl)
 
+$(BUILD)/carrier/clock.odb: $(BUILD)/carrier/placed.def flow/carrier/clock.tcl
+	$(call layout_step,carrier,clock,flow/carrier/clock.tcl)
+
+$(BUILD)/carrier/route.odb: $(BUILD)/carrier/clock.odb flow/carrier/route.tcl
+	$(call layout_step,carrier,route,flow/carrier/route.tcl)
+
+# The ECO stage writes the final database, its DEF and netlist, unchanged where the routed design meets its margins
+$(BUILD)/carrier/final.def: $(BUILD)/carrier/route.odb flow/carrier/eco.tcl
+	$(call layout_step,carrier,eco,flow/carrier/eco.tcl)
+
+$(BUILD)/carrier/final.odb $(BUILD)/carrier/final.v: $(BUILD)/carrier/final.def
+
+# Stream the final DEF with the kit's cell layouts. The top places the same GDS as its macro.
+$(BUILD)/carrier/final.gds: $(BUILD)/carrier/final.def flow/lib/gds.py
+	@echo "gds: carrier, log in $(BUILD)/carrier/logs/gds.log"
+	@$(PYTHON_EXE) flow/lib/gds.py $< $@ $(PLATFORM)/sg13g2.map $(PLATFORM)/lef/sg13g2_tech.lef \
+	  "$(PLATFORM)/lef/sg13g2_stdcell.lef" "$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds" \
+	  > $(BUILD)/carrier/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/carrier/logs/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/carrier/logs/gds.log
+
+$(BUILD)/carrier/carrier.gds: $(BUILD)/carrier/final.gds
+	cp $< $@
+
+# Sign-off reads the partition's GDS beside its DEF
+signoff: $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds
+
 # Each corner's timing view is written in a session of its own, so that no corner's delays leak into another's.
-$(BUILD)/carrier/carrier.lef: $(BUILD)/carrier/placed.def flow/carrier/abstract.tcl
+$(BUILD)/carrier/carrier.lef: $(BUILD)/carrier/final.def flow/carrier/abstract.tcl
 	$(call layout_step,carrier,abstract_fast,flow/carrier/abstract.tcl,FLOW_CORNER=fast)
 	$(call layout_step,carrier,abstract_typ,flow/carrier/abstract.tcl,FLOW_CORNER=typ)
 	$(call layout_step,carrier,abstract_slow,flow/carrier/abstract.tcl,FLOW_CORNER=slow)
@@ -63,20 +94,21 @@ define check_floorplan
 	  status=$$?; grep -E '^(check|pass|FAIL|not checked|Error)|passed' $(BUILD)/$(1)/logs/check_floorplan.log; exit $$status
 endef
 
-# Pictures of the placed layouts
+# Pictures of the placed layouts, and of the routed partition
 pictures: pictures-carrier pictures-demod
 
-pictures-carrier: $(BUILD)/carrier/placed.def
-	$(call picture,carrier,)
+pictures-carrier: $(BUILD)/carrier/placed.def $(BUILD)/carrier/final.def
+	$(call picture,carrier,,placed)
+	$(call picture,carrier,,final)
 
 pictures-demod: $(BUILD)/demod/placed.def
-	$(call picture,demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef)
+	$(call picture,demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,placed)
 
-# Draw one level's placed DEF; arguments: level, macro views
+# Draw one level's DEF of one stage; arguments: level, macro views, stage
 define picture
 	@mkdir -p $(BUILD)/$(1)/pictures $(BUILD)/$(1)/logs
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/placed.def PICTURE_PNG=$(BUILD)/$(1)/pictures/placed.png \
-	  PICTURE_LEFS="$(2)" openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
-	@echo "picture: $(BUILD)/$(1)/pictures/placed.png"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(3).def PICTURE_PNG=$(BUILD)/$(1)/pictures/$(3).png \
+	  PICTURE_LEFS="$(2)" openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture_$(3).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/picture_$(3).log; exit 1; }
+	@echo "picture: $(BUILD)/$(1)/pictures/$(3).png"
 endef

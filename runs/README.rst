@@ -5,48 +5,60 @@ Each row is one run of the layout flow. Placed figures are taken at the slow
 corner (1.08 V, 125 C) with 5% OCV and the setup uncertainty of the
 functional constraints, after repair_design, with ideal clocks and placement
 parasitics. They are estimates until the clock tree and routing exist, so the
-hold, DRC and routed overflow columns stay empty. Overflow is that of a trial
-global route on the placed partition. Utilization is standard-cell area over
-core area.
+hold and DRC columns of a placed run stay empty, and its overflow is that of
+a trial global route. Figures of a routed run are sign-off's, with hold at
+the fast corner. Utilization is standard-cell area over core area.
 
 Partition ``carrier``
 ---------------------
 
-==============  ========  ==========  ========  ========  ========  ==========  =====================  ==============================
-Run             Cells     Stage       WNS (ns)  TNS (ns)  Hold      Overflow    Cell area, use         Record
-==============  ========  ==========  ========  ========  ========  ==========  =====================  ==============================
-carrier-1       44,086    placed      +0.554    0.000     not run   not run     702,138 um2, 51.0%     :doc:`carrier-utilization`
-carrier-2       44,086    placed      +0.475    0.000     not run   0           702,238 um2, 58.0%     :doc:`carrier-utilization`
-carrier-3       44,086    placed      +0.606    0.000     not run   not run     702,855 um2, 58.0%     :doc:`carrier-data-flow`
-carrier-4       40,305    placed      +0.768    0.000     not run   0           646,636 um2, 58.1%     this table
-carrier-5       40,282    placed      +0.845    0.000     not run   0           647,111 um2, 58.1%     this table
-==============  ========  ==========  ========  ========  ========  ==========  =====================  ==============================
+=========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
+Run        Cells     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Cell area, use      Record
+=========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
+carrier-1  44,086    placed       +0.554    0.000     not run    not run   not run   702,138 um2, 51.0%  :doc:`carrier-utilization`
+carrier-2  44,086    placed       +0.475    0.000     not run    0         not run   702,238 um2, 58.0%  :doc:`carrier-utilization`
+carrier-3  44,086    placed       +0.606    0.000     not run    not run   not run   702,855 um2, 58.0%  :doc:`carrier-data-flow`
+carrier-4  40,305    placed       +0.768    0.000     not run    0         not run   646,636 um2, 58.1%  this table
+carrier-5  40,282    placed       +0.845    0.000     not run    0         not run   647,111 um2, 58.1%  this table
+carrier-6  33,556    GDS          -2.886    -19.16    +0.062     0         0         527,602 um2, 59.2%  :doc:`carrier-routed`
+=========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
-Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-5 is
-the flow as it stands: a die of 1,284.48 x 888.30 um, a core of
-1,274.88 x 873.18 um, 4,547 scan flops in eight chains, and a trial global
-route at 26.5% of the Metal2 to Metal5 capacity.
+Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 is
+the flow as it stands, with four equalizer taps. It is placed at 58.0% on a
+die of 1,147.68 x 797.58 um, has 3,347 scan flops in eight chains, and
+routes with no overflow and no DRC marker. Its WNS and TNS are those of the
+shift mode at the slow corner, where the eight scan outputs miss a budget
+that their lockup latches cannot meet. In the functional mode its setup
+slack is +0.944 ns and its TNS 0. The picture shows the routed partition.
 
-.. image:: carrier-placed.png
+.. image:: carrier-routed.png
 
 Top ``demod``
 -------------
 
-==============  ========  ==========  ========  ========  ========  ==========  =====================  ==============================
-Run             Cells     Stage       WNS (ns)  TNS (ns)  Hold      Overflow    Cell area              Record
-==============  ========  ==========  ========  ========  ========  ==========  =====================  ==============================
-demod-1         21,620    placed      -2.778    -72.810   not run   not run     539,779 um2            :doc:`demod-placement`
-demod-2         21,601    placed      +0.838    0.000     not run   not run     501,874 um2            :doc:`demod-placement`
-demod-3         21,601    placed      -2.685    -5.179    not run   not run     500,988 um2            :doc:`demod-placement`
-demod-4         21,601    placed      +1.723    0.000     not run   not run     499,522 um2            :doc:`demod-placement`
-demod-5         21,601    placed      +1.743    0.000     not run   not run     499,169 um2            :doc:`demod-placement`
-demod-6         21,601    placed      +1.786    0.000     not run   not run     497,884 um2            this table
-==============  ========  ==========  ========  ========  ========  ==========  =====================  ==============================
+==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
+Run             Cells     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC       Cell area, use      Record
+==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
+demod-1         21,620    placed       -2.778    -72.810   not run    not run     not run   539,779 um2         :doc:`demod-placement`
+demod-2         21,601    placed       +0.838    0.000     not run    not run     not run   501,874 um2         :doc:`demod-placement`
+demod-3         21,601    placed       -2.685    -5.179    not run    not run     not run   500,988 um2         :doc:`demod-placement`
+demod-4         21,601    placed       +1.723    0.000     not run    not run     not run   499,522 um2         :doc:`demod-placement`
+demod-5         21,601    placed       +1.743    0.000     not run    not run     not run   499,169 um2         :doc:`demod-placement`
+demod-6         21,601    placed       +1.786    0.000     not run    not run     not run   497,884 um2         this table
+demod-7         not kept  clock tree   -0.980    -5.536    +0.050     64,080      not run   446,640 um2, 44.4%  :doc:`demod-congestion`
+demod-8         26,741    GDS          -0.767    -3.294    +0.064     0 (152)     0         470,376 um2, 35.6%  :doc:`demod-routed`
+==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
-The top runs read the partition's placed abstract, so their figures at the
-partition's pins are estimates. Runs demod-1 to demod-4 read a copy of the
-top constraints that the run record describes. Run demod-6 is the flow as it
-stands, with the abstract of carrier-5, on a die of 5,800.80 x 1,141.56 um
-(5.08:1).
+The top runs read the partition's abstract and timing views, so their figures
+at the partition's pins are estimates. Runs demod-1 to demod-4 read a copy of
+the top constraints that the run record describes. Run demod-7 read an
+earlier view of the four-tap partition and demod-8 those of carrier-6, and
+both take their figures from the flow, not from sign-off. Hold is that of the fast corner, and use is cell area over the core
+outside the macros. Run demod-7 stopped at global routing. In demod-8 the
+overflow is 0 against the routing tracks and 152 against the reduced capacity
+that global routing keeps in reserve, and its setup misses are all scan hops
+between partitions in the functional mode (+0.813 ns without them). Run
+demod-8 is the flow as it stands, on a die of 5,253.60 x 1,111.32 um (4.73:1).
+Its clock tree is described in :doc:`demod-clock-tree`.
 
 .. image:: demod-placed.png

@@ -2,8 +2,8 @@
 
 source flow/carrier/setup.tcl
 
-# Read the placed partition
-read_db $build_dir/placed.odb
+# Read the routed partition
+read_db $build_dir/final.odb
 
 # Write the outline, pins and blocked layers
 write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
@@ -20,7 +20,12 @@ foreach line [split [read $constraints] \n] {
 }
 close $constraints
 close $out
+
+# Time the built tree on the extracted wires
+set ::clock_tree_built 1
 read_checked_sdc $view_sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_timing_summary abstract
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
 puts "abstract: $build_dir/$design.lef and ${design}_$corner.lib"

@@ -25,6 +25,10 @@ set scan_in [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $p
 set scan_out [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]]
 stitch_scan_chains $scan_in $scan_out $scan_clocks
 
+# Buffer every port that switches
+# Each port then has one known load and drive for the top, and no port net reaches into the logic.
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

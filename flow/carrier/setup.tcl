@@ -12,7 +12,7 @@ source flow/lib/scan.tcl
 # Floorplan
 set target_utilization 0.58
 # Scan and repair grow the cell area from the synthesized netlist by this factor, as measured on the last placed run.
-set cell_growth 1.144
+set cell_growth 1.135
 set core_aspect [expr {1020.0 / 700.0}]
 set core_margin_x 4.80
 set core_margin_y 7.56
@@ -24,3 +24,26 @@ set pin_layer Metal4
 
 # Scan
 set scan_clocks {clk_smp clk_sym}
+
+# Clock tree
+set clock_cluster_size 8
+set clock_buffer_distance 200
+set clock_max_skew 0.3
+
+# Timing repair, in ns
+set setup_margin 0.1
+set hold_margin 0.05
+
+# Routing
+# Global routing takes most capacity off Metal2, where the cell pins crowd it.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Use fill cells alone, since the decap cells break the Metal1 spacing rule M1.b.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ECO on the routed partition, in ns
+# Sign-off extracts the wires again, so the ECO keeps a little hold in hand.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02

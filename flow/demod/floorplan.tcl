@@ -61,10 +61,13 @@ for {set k 0} {$k < 4} {incr k} {
 
 set band_end $x
 
-# Put the seed tables in the west region, pins facing the engine between them
+# Stack the seed tables at the south of the west region, pins facing north toward the seed port and the engine
+# The engine above them then reaches the strip without passing a macro, and the lower table's wires leave through
+# the gap between the two.
 set seed_x [snap [expr {$core_margin_x + 0.5 * ($west_width - $seed_width)}] 0.48]
+set upper_seed_y [snap [expr {$partition_y + $seed_height + $seed_gap}] 0.42 up]
 place_macro -macro_name [[lindex $seed_tables 0] getName] -location [list $seed_x $partition_y] -orientation MX -exact
-place_macro -macro_name [[lindex $seed_tables 1] getName] -location [list $seed_x [expr {$strip_y - $seed_height}]] -orientation R0 -exact
+place_macro -macro_name [[lindex $seed_tables 1] getName] -location [list $seed_x $upper_seed_y] -orientation MX -exact
 
 # Keep cells off the macros' edges and out of the channels between partitions
 # IHP cells tie their own wells, so the rows need no tap cells.

@@ -155,3 +155,31 @@ proc save_stage {directory stage} {
   write_def $directory/$stage.def
   puts "saved $directory/$stage.odb and $stage.def"
 }
+
+# Report setup and hold at each loaded corner, in ns
+proc report_timing_summary {label} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "timing %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $label $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+  }
+}
+
+# Report the earliest and latest clock arrival at the registers of each clock
+proc report_clock_tree_latency {} {
+  foreach scene [sta::scenes] {
+    foreach clock [all_clocks] {
+      puts "clock [get_name $clock] at the [$scene name] corner"
+      report_clock_latency -clock $clock -scenes [$scene name] -digits 3
+    }
+  }
+}
+
+# Return the number of pins over their slew, capacitance or fanout limit
+proc count_limit_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set log [sta::redirect_string_end]
+  regexp -all {VIOLATED} $log
+}

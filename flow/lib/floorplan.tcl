@@ -96,6 +96,42 @@ proc unit_cone {pattern} {
   fanin_cone $seeds
 }
 
+# Return registers whose names match a pattern and the cells that they drive, through logic up to any register
+proc unit_fanout {pattern} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [[$block findInst [get_full_name $cell]] getName] 1
+  }
+  set reached {}
+  set queue {}
+  foreach name [dict keys $registers] {
+    if {[regexp $pattern $name]} {
+      dict set reached $name 1
+      lappend queue [$block findInst $name]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set sink [$load getInst]
+        set name [$sink getName]
+        if {![$load isInputSignal] || [dict exists $reached $name] || [dict exists $registers $name] || [[$sink getMaster] isBlock]} {
+          continue
+        }
+        dict set reached $name 1
+        lappend queue $sink
+      }
+    }
+  }
+  return [dict keys $reached]
+}
+
 # Return the instances of a master, in the order of the first number in their names
 # A copy's index is that number (u_carrier2, site_2.u_smp_hist).
 proc find_copies {master_pattern} {

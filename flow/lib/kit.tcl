@@ -5,22 +5,39 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Pick the corner
 # Placement runs at the slow corner, and each timing view of the partition in a session of its own corner.
+# A stage that repairs hold sets timing_corners to {slow fast} before this file, and then times both at once.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {![info exists timing_corners]} {
+  set timing_corners {}
+}
 
 # Read technology and standard cells
 # The technology LEF is the flow platform's, whose via rules sign-off reads back from the DEF.
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+if {[llength $timing_corners] > 0} {
+  define_corners {*}$timing_corners
+  foreach timing_corner $timing_corners {
+    read_liberty -corner $timing_corner $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $timing_corner].lib
+  }
+} else {
+  read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+}
 
 # Read the SRAMs, which only the top instantiates
 proc read_sram_views {names} {
-  global kit_dir sram_corner
+  global kit_dir corner sram_corners timing_corners
   foreach name $names {
     read_lef $kit_dir/sg13g2_sram/lef/$name.lef
-    read_liberty $kit_dir/sg13g2_sram/lib/${name}_$sram_corner.lib
+    if {[llength $timing_corners] > 0} {
+      foreach timing_corner $timing_corners {
+        read_liberty -corner $timing_corner $kit_dir/sg13g2_sram/lib/${name}_[dict get $sram_corners $timing_corner].lib
+      }
+    } else {
+      read_liberty $kit_dir/sg13g2_sram/lib/${name}_[dict get $sram_corners $corner].lib
+    }
   }
 }
 

@@ -18,9 +18,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Draw the placement density without wires where PICTURE_DENSITY is set, since the top's grid hides its cells
+set options {}
+if {[info exists ::env(PICTURE_DENSITY)]} {
+  set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {{Heat Maps/Placement Density} true}]
+}
+
 # Draw the whole die, 1,200 pixels wide unless PICTURE_WIDTH says otherwise
 set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 set block [ord::get_db_block]
 set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$die_width / $pixels}] $image_file
+save_image -resolution [expr {$die_width / $pixels}] {*}$options $image_file
 puts "picture: $image_file"
