@@ -529,28 +529,34 @@ partitions in a row. The north band runs along the whole north edge and holds
 the eight history SRAMs over a logic strip with the sites. A channel under the
 partitions holds the LLR output buffers.
 
-==========================  ==================  ======================================
-Item                        Size (um)           Derivation
-==========================  ==================  ======================================
-sample history (2P 256x32)  703 x 137           kit macro
-error history (2P 256x16)   420 x 137           kit macro
-seed table (1P 256x32)      417 x 119           kit macro
-SRAM pair                   1,123 wide          703 + 420
-north band                  4,492 of SRAMs      4 pairs packed from the west end
-west region                 550 wide            two seed tables side by side, engine
-partition                   about 1,020 x 700   18,000 cells x 23 um2 / 0.58
-partition row               4,170 wide          4 x 1,020 + 3 x 30
-die                         about 4,790 x 990   550 + 30 + 4,170 + margins, by
-                                                197 (band) + 700 + 30 + margins
-==========================  ==================  ======================================
+==========================  ===================  ======================================
+Item                        Size (um)            Derivation
+==========================  ===================  ======================================
+sample history (2P 256x32)  703 x 137            kit macro
+error history (2P 256x16)   420 x 137            kit macro
+seed table (1P 256x32)      417 x 119            kit macro
+SRAM pair                   1,123 wide           703 + 420
+north band                  4,492 of SRAMs       4 pairs packed from the west end
+logic strip                 121 high             sites and band buses; 60 overflowed
+partition                   1,148 x 798          454,000 um2 synthesized x 1.135 / 0.58
+partition row               4,680 wide           4 x 1,148 + 3 x 30
+die                         5,254 x 1,111        west region + row + margins, by
+                                                 band + strip + partition + 30 + margins
+==========================  ===================  ======================================
+
+The plan assumed 18,000 cells a partition and 23 um2 a cell, and came to about
+1,020 x 700 um a partition and 4,790 x 990 um for the die. The partition
+synthesizes to about 32,000 logic cells at ``EQ_TAPS = 4`` (the value nearest
+the plan), so both grew. The outline stays at 4.7:1.
 
 The band needs 4,492 um of the die's 4,790, so the pairs need not line up
 with their partitions. A pair's write paths run along the strip on
 ``clk_smp`` and ``clk_sym``. Utilization is standard-cell area over core area
-on the placed, scanned and repaired partition, and is held at 58%. The
-partition size above assumes 23 um2 per placed cell after scan, tree and
-repair, and is corrected from the first synthesis (1.3 x synthesized cell area
-/ 0.58) and then from the first placement.
+on the placed, scanned and repaired partition, and is held at 58%. The first
+floorplan took 1.3 x synthesized cell area / 0.58, and the first placement
+measured a growth of 1.135 from synthesis to the placed design, which the
+floorplan now uses. The tree and the repairs after it bring the final
+partition to 59.2%.
 
 Partitions route on Metal1 to Metal5 and offer Metal5 supply straps. The top
 routes up to TopMetal1, with its grid on TopMetal2 (horizontal) over
@@ -570,6 +576,9 @@ partition tree               1.5 ns
 margin                       0.3 ns
 total, limit 5.1 ns          5.1 ns
 ===========================  =========
+
+The partition's trees came to 1.64 ns, 0.14 ns over their share, which the
+margin absorbs.
 
 The trunk meets 3.0 ns only with repeaters about 400 um apart on Metal5, so
 the flow places it by script from the west pin to the band's centre and then
