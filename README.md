@@ -1,45 +1,62 @@
 # Spikenard-DEMOD
 
-Spikenard-DEMOD demodulates four 16-APSK or 32-APSK downlink carriers at two
-samples per symbol and gives five LLRs per symbol to the frame decoders. Each
-carrier has its own hardened partition with an overlap-save equalizer, a
-decision-directed carrier loop and a max-log demapper. The top holds the shared
-LMS adaptation engine, ten SRAMs, the clock dividers and the register port. The
-design runs at 133 MHz on IHP SG13G2.
+Spikenard-DEMOD is the receive core of a data-relay satellite's regenerative
+payload. It demodulates four 16-APSK or 32-APSK Earth-observation downlink
+carriers at two samples per symbol and gives five 5-bit LLRs per symbol to the
+frame decoders beside it. Each carrier has its own hardened partition with an
+overlap-save equalizer (sub-filters behind one 8-point FFT), a
+decision-directed carrier loop, a frame synchronizer and a max-log demapper.
+The top holds the shared leaky-LMS adaptation engine, ten SRAMs, the clock
+dividers and the register port. It runs at 133 MHz on IHP SG13G2.
 
-![Placed top, west region at the left, partitions in a row](runs/demod-placed.png)
+![Placed top: west region at the left, the north band of SRAMs, four partitions in a row](runs/demod-placed.png)
 
 ## Targets and results
 
-| Target | Required | Measured |
-|---|---|---|
-| Sample clock at the slow corner, 5% OCV | 7.518 ns (133 MHz) | |
-| Worst setup slack, every mode and corner | 0 ns or more | |
-| Worst hold slack, slow and fast corners | 0 ns or more | |
-| LLR throughput, four carriers at 32-APSK | 1,330 Mb/s | |
-| Clock skew within a partition | 0.6 ns | |
-| Clock skew per clock across the hierarchy | 0.8 ns | |
-| Skew between clk_smp and each divided clock at crossings | 0.8 ns | |
-| Clock insertion delay, pin to sink | 5.1 ns | |
-| Static IR drop, top and each partition | 1.5% each | |
-| Partition utilization | 58% | |
-| Channels between partitions | 30 um at most | |
-| Carrier loop latency | 6 clk_sym cycles | |
-| Coefficient update latency | 84 clk_adp cycles | |
-| Cells of one partition, of the top's own logic | 18,000, 14,000 | |
+Each figure names the run it comes from. Flow figures are the layout flow's
+own, and sign-off figures come from a whole `signoff` run. A figure marked
+estimate rests on the flow's extraction or on a placed design.
 
-The design is not signed off yet. Each target that is not met is listed in
-signoff/pending with its figure.
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Sample clock, slow corner, 5% OCV, partition | 7.518 ns | met, setup slack +0.944 ns | sign-off, carrier-6 |
+| Sample clock, slow corner, 5% OCV, top | 7.518 ns | setup -0.767 ns on scan hops only, +0.813 ns without | flow, demod-8 |
+| Hold, fast corner | 0 ns or more | partition +0.062 ns (sign-off), top +0.064 ns (flow) | carrier-6, demod-8 |
+| LLR throughput, four carriers at 32-APSK | 1,330 Mb/s | 1,330.1 Mb/s | sign-off bench, workload run |
+| Clock skew within a partition | 0.6 ns | 0.050 ns clk_smp, 0.042 ns clk_sym | flow, carrier-6 |
+| Clock skew per clock across the hierarchy | 0.8 ns | 0.62 clk_smp, 0.89 clk_sym, 0.52 clk_adp (estimate) | flow, demod-8 |
+| Clock insertion, pin to sink | 5.1 ns | 4.14 ns (estimate) | flow, demod-8 |
+| Static IR drop, each level | 1.5% | partition 0.099%, top not run | sign-off, carrier-6 |
+| Partition utilization | 58% | 58.0% placed, 59.2% final | carrier-6 |
+| Channels between partitions | 30 um at most | 29.76 um | demod-8 |
+| Outline | about 5:1 | 5,253.6 x 1,111.3 um, 4.73:1 | demod-8 |
+| Carrier loop latency | 6 clk_sym | 6 | `make latency` |
+| Coefficient update latency | 84 clk_adp | 34 at most | `make latency` |
+| Line and branch coverage | 90% | 100% at both levels | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | partition 97%, 90%; top 93%, 70% | sign-off mutants |
+
+The design is not signed off. The partition's whole sign-off run passes
+every check but the scan outputs' shift-mode budget, which is being mended;
+the top has not had a whole run yet. Each target that is not met stands in
+`signoff/pending` with its figure.
+
+Cell counts came out above the plan's estimates: the partition synthesizes to
+31,962 logic cells at four equalizer taps (the size nearest the planned
+18,000; eight taps give about 38,000), and the top's own logic to 17,194
+against 14,000. Both are within the locked ceilings.
 
 ## Building and testing
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow scripts in
-`$FLOW_HOME` and the sign-off command `signoff`. The synthesis, layout,
-simulation and equivalence tools, their versions and the step that each one
-runs are listed in tools/README.rst.
+`$FLOW_HOME`, and the sign-off command `signoff`, which is the project's
+sign-off. The synthesis, layout, simulation and equivalence tools, their
+versions and the step that each one runs are listed in tools/README.rst.
 
 The checks that run on every change are started with:
 
     make ci
 
-`make help` lists the other targets. Generated files go to build/.
+`make help` lists the other targets. Generated files go to build/, which you
+may link to a cache folder. The specification, the interface guide, the
+integration notes and the design review are in doc/, and the layout runs with
+their records in runs/.
