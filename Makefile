@@ -69,7 +69,7 @@ validate:
 bench: bench-demod bench-carrier
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/$*-bench
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$*-bench
 
 # Constraints before routing, on each level's placed DEF or synthesized netlist
 early: early-carrier early-demod
