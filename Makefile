@@ -32,6 +32,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include mk/verification.mk
 -include mk/timing.mk
+-include mk/handoff.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
@@ -41,7 +42,7 @@ EQ_NETLIST          ?= $(BUILD)/carrier/placed.v
 # The placement step writes the placed netlist beside its DEF
 $(BUILD)/carrier/placed.v: $(BUILD)/carrier/placed.def
 
-.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff ci clean FORCE
+.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff own-checks ci clean FORCE
 
 help:
 	@echo "make synth        synthesize the partition and the top"
@@ -50,7 +51,8 @@ help:
 	@echo "make bench        run the testbench at both levels through sign-off"
 	@echo "make early        check constraints and taps of both levels before routing"
 	@echo "make ci           the checks that CI runs on every landing"
-	@echo "make signoff      the full sign-off of both levels"
+	@echo "make signoff      the full sign-off of both levels and the own checks"
+	@echo "make handoff      collect the hand-off views after make signoff"
 
 # Synthesis
 synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v
@@ -87,6 +89,10 @@ DEMOD_FINAL   ?= $(BUILD)/demod/final.def
 signoff: $(CARRIER_FINAL) $(DEMOD_FINAL)
 	$(SIGNOFF) run signoff/carrier.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/demod.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks
+
+# The project's own checks of what sign-off does not measure
+own-checks: four-state latency scan-shift timing-checks
 
 # Checks of every landing
 ci:
