@@ -7,3 +7,7 @@ FOUR_STATE_SIM = $(SIM_RUN) -DFUNCTIONAL --top demod_tb --threads $(FOUR_STATE_T
 
 # Latency benches, which look inside the design
 LATENCY_SIM = $(SIM_RUN) -DFUNCTIONAL --threads $(FOUR_STATE_THREADS) -f
+
+# Scan shift of a final netlist, zero delay with the kit's cell models
+SCAN_SHIFT_THREADS ?= 4
+SCAN_SHIFT_SIM = $(SIM_RUN) -DFUNCTIONAL -nospecify --top scan_shift_tb --threads $(SCAN_SHIFT_THREADS) -f
