@@ -35,3 +35,14 @@ LATENCY_OUT ?= $(VERIFICATION)/latency
 latency:
 	@KIT_CELLS="$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v" \
 	  scripts/latency_benches $(LATENCY_OUT) "$(LATENCY_SIM)" $(FOUR_STATE_SOURCES)
+
+# Scan shift through every chain of both levels' final netlists
+SCAN_SHIFT_OUT ?= $(VERIFICATION)/scan_shift
+SCAN_SHIFT_CARRIER ?= $(BUILD)/carrier/final.v
+SCAN_SHIFT_DEMOD ?= $(BUILD)/demod/final.v
+VERIFICATION_CHECKS += scan_shift
+
+.PHONY: scan-shift
+
+scan-shift:
+	@scripts/scan_shift $(SCAN_SHIFT_OUT) "$(SCAN_SHIFT_SIM)" $(SCAN_SHIFT_CARRIER) $(SCAN_SHIFT_DEMOD) $(KIT_MODELS)
