@@ -77,7 +77,8 @@ Findings taken into the design
        about 3 ns ahead of the trunk-clocked flops beside it.
      - The test clock mux takes the west site's ``clk_smp`` leaf. Lockup
        latches sit where a chain changes clock tree.
-     - Sign-off hold in ``shift``; scan shift simulation. Not yet run.
+     - Scan shift simulation (``make scan-shift``), passed at both levels.
+       Sign-off hold in ``shift`` at the top not yet run.
    * - DR-08
      - medium
      - Sizing the partition from the first synthesis at 58% ignored scan, tree
