@@ -30,20 +30,12 @@ set_load 0.01 [all_outputs]
 
 # clk_smp ports: samples, coefficients, reset, scan
 set smp_inputs [get_ports {smp_data* smp_valid smp_index* coef_we coef_addr* coef_data* coef_swap rst_smp scan_in*}]
-set smp_outputs [get_ports {coef_swapped}]
+set smp_outputs [get_ports {coef_swapped scan_out*}]
 set budget [expr {0.5 * $shift_period}]
 set_input_delay {*}[at_mean_arrival clk_smp] -max $budget $smp_inputs
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $smp_inputs
 set_output_delay {*}[at_mean_arrival clk_smp] -max $budget $smp_outputs
 set_output_delay {*}[at_mean_arrival clk_smp] -min 0.0 $smp_outputs
-
-# Scan outputs
-# Each chain ends on a lockup latch that launches at the falling edge, so the
-# half period before the next rising edge is shared: a quarter period for the
-# partition and a quarter for the top's wire to the next chain.
-set scan_budget [expr {0.25 * $shift_period}]
-set_output_delay {*}[at_mean_arrival clk_smp] -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports scan_out*]
 
 # clk_sym ports: settings, reset, status, errors, LLRs
 set sym_inputs [get_ports {set_* rst_sym}]

@@ -6,21 +6,26 @@ endif
 
 CARRIER_FLOW := flow/carrier/setup.tcl $(wildcard flow/lib/*.tcl)
 DEMOD_FLOW   := flow/demod/setup.tcl $(wildcard flow/lib/*.tcl)
-SRAM_LEFS    := $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+SRAMS        := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEFS    := $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+SRAM_GDS     := $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
 PYTHON_EXE   ?= /opt/eda/bin/python3
 
 # Placed layouts that signoff run --early reads
 CARRIER_EARLY_INPUT := $(BUILD)/carrier/placed.def
 DEMOD_EARLY_INPUT   := $(BUILD)/demod/placed.def
 
-.PHONY: place-carrier clock-carrier route-carrier final-carrier place-demod abstract-carrier check-floorplan \
-  check-floorplan-carrier check-floorplan-demod pictures pictures-carrier pictures-demod
+.PHONY: place-carrier clock-carrier route-carrier final-carrier place-demod clock-demod route-demod final-demod \
+  abstract-carrier check-floorplan check-floorplan-carrier check-floorplan-demod pictures pictures-carrier pictures-demod
 
 place-carrier: $(BUILD)/carrier/placed.def
 clock-carrier: $(BUILD)/carrier/clock.odb
 route-carrier: $(BUILD)/carrier/route.odb
 final-carrier: $(BUILD)/carrier/final.def $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds
 place-demod: $(BUILD)/demod/placed.def
+clock-demod: $(BUILD)/demod/clock.odb
+route-demod: $(BUILD)/demod/route.odb
+final-demod: $(BUILD)/demod/final.def $(BUILD)/demod/final.gds
 abstract-carrier: $(BUILD)/carrier/carrier.lef
 
 # Run one layout script with its log; a failed step shows the end of the log
@@ -29,7 +34,19 @@ define layout_step
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout: $(1) $(2), log in $(BUILD)/$(1)/logs/$(2).log"
 	@$(4) $(PNR_RUN) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -E '^(floorplan|pins|scan|guide|constraints|supplies|macros|utilization|tns|wns|worst slack|timing|eco|abstract)\b' $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -E '^(floorplan|pins|scan|guide|constraints|supplies|macros|utilization|tns|wns|worst slack|timing|eco|abstract|limits)\b' $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+# Stream a level's final DEF to GDS with the layouts of the cells and macros that it places
+# The GDS writer finds relative LEF paths from the DEF's folder, so every LEF and GDS is given by its absolute path.
+# Arguments: level, macro LEFs, macro GDS files.
+define stream_gds
+	@echo "gds: $(1), log in $(BUILD)/$(1)/logs/gds.log"
+	@$(PYTHON_EXE) flow/lib/gds.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(PLATFORM)/sg13g2.map \
+	  $(PLATFORM)/lef/sg13g2_tech.lef "$(PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $(2))" \
+	  "$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(abspath $(3))" \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/$(1)/logs/gds.log
 endef
 
 # Partition
@@ -53,11 +70,7 @@ $(BUILD)/carrier/final.odb $(BUILD)/carrier/final.v: $(BUILD)/carrier/final.def
 
 # Stream the final DEF with the kit's cell layouts. The top places the same GDS as its macro.
 $(BUILD)/carrier/final.gds: $(BUILD)/carrier/final.def flow/lib/gds.py
-	@echo "gds: carrier, log in $(BUILD)/carrier/logs/gds.log"
-	@$(PYTHON_EXE) flow/lib/gds.py $< $@ $(PLATFORM)/sg13g2.map $(PLATFORM)/lef/sg13g2_tech.lef \
-	  "$(PLATFORM)/lef/sg13g2_stdcell.lef" "$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds" \
-	  > $(BUILD)/carrier/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/carrier/logs/gds.log; exit 1; }
-	@grep '^gds:' $(BUILD)/carrier/logs/gds.log
+	$(call stream_gds,carrier,,)
 
 $(BUILD)/carrier/carrier.gds: $(BUILD)/carrier/final.gds
 	cp $< $@
@@ -77,6 +90,25 @@ $(BUILD)/demod/scan.odb: $(BUILD)/demod/synth.v constraints/demod_func.sdc $(BUI
 
 $(BUILD)/demod/placed.def: $(BUILD)/demod/scan.odb flow/demod/place.tcl
 	$(call layout_step,demod,place,flow/demod/place.tcl)
+
+$(BUILD)/demod/clock.odb: $(BUILD)/demod/placed.def flow/demod/clock.tcl
+	$(call layout_step,demod,clock,flow/demod/clock.tcl)
+
+$(BUILD)/demod/route.odb: $(BUILD)/demod/clock.odb flow/demod/route.tcl
+	$(call layout_step,demod,route,flow/demod/route.tcl)
+
+# The final stage fills the metals, extracts the wires and writes the final database, its DEF and netlist
+$(BUILD)/demod/final.def: $(BUILD)/demod/route.odb flow/demod/final.tcl
+	$(call layout_step,demod,final,flow/demod/final.tcl)
+
+$(BUILD)/demod/final.odb $(BUILD)/demod/final.v: $(BUILD)/demod/final.def
+
+# Stream the top with the SRAMs' and the partition's layouts
+$(BUILD)/demod/final.gds: $(BUILD)/demod/final.def $(BUILD)/carrier/carrier.gds $(BUILD)/carrier/carrier.lef flow/lib/gds.py
+	$(call stream_gds,demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,$(SRAM_GDS) $(BUILD)/carrier/carrier.gds)
+
+# Sign-off reads the top's GDS beside its DEF
+signoff: $(BUILD)/demod/final.gds
 
 # Floorplan and scan targets on the placed layouts
 check-floorplan: check-floorplan-carrier check-floorplan-demod
@@ -101,13 +133,15 @@ pictures-carrier: $(BUILD)/carrier/placed.def $(BUILD)/carrier/final.def
 	$(call picture,carrier,,placed)
 	$(call picture,carrier,,final)
 
-pictures-demod: $(BUILD)/demod/placed.def
+# The routed top is drawn as placement density, since its grid and wires hide the cells
+pictures-demod: $(BUILD)/demod/placed.def $(BUILD)/demod/final.def
 	$(call picture,demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,placed)
+	$(call picture,demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,final,PICTURE_DENSITY=1)
 
-# Draw one level's DEF of one stage; arguments: level, macro views, stage
+# Draw one level's DEF of one stage; arguments: level, macro views, stage, environment
 define picture
 	@mkdir -p $(BUILD)/$(1)/pictures $(BUILD)/$(1)/logs
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(3).def PICTURE_PNG=$(BUILD)/$(1)/pictures/$(3).png \
+	@$(4) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(3).def PICTURE_PNG=$(BUILD)/$(1)/pictures/$(3).png \
 	  PICTURE_LEFS="$(2)" openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture_$(3).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/picture_$(3).log; exit 1; }
 	@echo "picture: $(BUILD)/$(1)/pictures/$(3).png"

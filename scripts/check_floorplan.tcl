@@ -24,7 +24,7 @@ proc judge {name ok detail} {
 # flow's growth factor must be measured again.
 set targets {
   carrier {utilization 58.0 utilization_tolerance 1.0 aspect 1.457 aspect_tolerance 0.15 top_layer Metal5 chains 8}
-  demod {aspect 5.0 aspect_tolerance 0.5 top_layer TopMetal1 channel 30.0 sram_halo 10.0 partition_halo 4.8}
+  demod {aspect 5.0 aspect_tolerance 0.5 top_layer TopMetal1 channel 30.0 sram_halo 10.0 partition_halo 4.8 chains 8 partition_chains 4}
 }
 set target [dict get $targets $level]
 
@@ -299,6 +299,8 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^sg13g2_buf} $master]} {
         lappend queue [[$inst findITerm X] getNet]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> bit]} {
+        lappend cells [list $inst "scan_out$bit"]
       } elseif {($pin eq "SCD" && [regexp {^sg13g2_sdf} $master]) || ($pin eq "D" && [regexp {^sg13g2_dllr} $master])} {
         lappend cells $inst
       }
@@ -321,6 +323,7 @@ if {[dict exists $target chains]} {
   for {set c 0} {$c < $chains} {incr c} {
     set net [[$block findBTerm "scan_in\[$c\]"] getNet]
     set length 0
+    set crossings 0
     while {1} {
       lassign [scan_loads $net] loads ports
       if {[llength $loads] == 0 && "scan_out\[$c\]" in $ports} {
@@ -331,6 +334,12 @@ if {[dict exists $target chains]} {
         break
       }
       set next [lindex $loads 0]
+      if {[llength $next] == 2} {
+        lassign $next block_inst block_output
+        incr crossings
+        set net [[$block_inst findITerm $block_output] getNet]
+        continue
+      }
       if {[dict exists $visited [$next getName]]} {
         lappend faults "chain $c loops at [$next getName]"
         break
@@ -346,6 +355,9 @@ if {[dict exists $target chains]} {
       lappend faults "chain $c ends on the synchronizer stage $last_flop"
     }
     lappend lengths $length
+    if {[dict exists $target partition_chains] && $crossings != [dict get $target partition_chains]} {
+      lappend faults "chain $c passes $crossings partitions"
+    }
   }
   set stitched [expr {[tcl::mathop::+ {*}$lengths]}]
   judge "scan chains" [expr {[llength $faults] == 0 && $stitched == [llength $scan_flops]}] \

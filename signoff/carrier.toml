@@ -43,12 +43,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after placement"
 
-# Lockup latches of the scan chains
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "each chain ends in a lockup latch, so that the next flop of the chain at the top sees its data half a shift cycle later"
-
 # Coverage
 [[coverage.exclude]]
 module = "subfilter_bank"

@@ -64,11 +64,19 @@ gds = "$carrier_views/carrier.gds"
 lib = { slow = "$carrier_views/carrier_slow.lib", typical = "$carrier_views/carrier_typ.lib", fast = "$carrier_views/carrier_fast.lib" }
 
 # Scan
+# A partition's scan inputs carry the chains between partitions, and with scan_en low the partition ignores them, as
+# its own equivalence check shows. They are held low here, as the RTL ties them.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_carrier*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains after placement"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement, through the partitions' scan inputs"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain passes a lockup latch behind every partition's scan output and at each change between the clk_cfg flops and the trunk-clocked flops, so that the next flop takes its data half a shift cycle later"
 
 # Crossings with clk_cfg and the reset pin
 [[crossing]]

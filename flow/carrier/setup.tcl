@@ -23,7 +23,9 @@ set max_layer Metal5
 set pin_layer Metal4
 
 # Scan
-set scan_clocks {clk_smp clk_sym}
+# Chains run through the clk_sym flops first and end on a clk_smp flop. The top's lockup latch behind scan_out then
+# opens on clk_smp, and the next partition's first flop captures on clk_sym, a whole clk_sym period after the launch.
+set scan_clocks {clk_sym clk_smp}
 
 # Clock tree
 set clock_cluster_size 8

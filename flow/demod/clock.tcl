@@ -4,7 +4,9 @@ set timing_corners {slow fast}
 source flow/demod/setup.tcl
 
 # Read the placed top
+# The functional constraints make the mode func, so that the shift mode can join it for the hold repair below.
 read_db $build_dir/placed.odb
+set_mode func
 read_checked_sdc $sdc_file
 set_routing_layers -signal $min_layer-$max_layer -clock $trunk_layers
 set block [ord::get_db_block]
@@ -140,19 +142,39 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_s
 global_connect
 detailed_placement
 
+# Read the partition's own tree delay behind each of its clock pins
+set partition_insertion {}
+foreach pin {clk_smp clk_sym} {
+  dict set partition_insertion $pin [view_insertion $partition_views/carrier_$budget_corner.lib $pin]
+  puts [format "clock: partition tree behind %s %.3f ns" $pin [dict get $partition_insertion $pin]]
+}
+
 # Even out the branches and the sites
 # The gated trees that hold a partition end latest, the others and the west site's end early. Each round first
 # delays whole sites with buffers ahead of their taps, until every site's latest branch meets the latest of all,
 # and then each branch with buffers ahead of its gate or leaf buffer, all at the budget corner.
+# A partition's registers count at its clock pin, later by the partition's own tree. The tree builder drives the pin
+# early by the view's insertion delay, which left the partitions' registers up to 0.4 ns ahead of the top's after
+# routing, so a pin that is still early gets buffers ahead of it, beyond those of its gate.
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set arrivals [head_register_arrivals $heads {clk_smp clk_sym clk_adp} $budget_corner]
   set means {}
   set site_latest {}
   dict for {head values} $arrivals {
-    set value [list_mean $values]
-    set site [dict get $heads $head]
-    dict set means $head $value
+    dict set means $head [list_mean $values]
+  }
+  set pin_heads {}
+  foreach partition [find_copies carrier] {
+    foreach pin {clk_smp clk_sym} {
+      set name [$partition getName]/$pin
+      set arrival [clock_arrival [get_pins $name] $budget_corner]
+      dict set means $name [expr {$arrival + [dict get $partition_insertion $pin]}]
+      dict set pin_heads $name [feeding_head [$partition findITerm $pin] $heads]
+    }
+  }
+  dict for {head value} $means {
+    set site [dict get $heads [expr {[dict exists $pin_heads $head] ? [dict get $pin_heads $head] : $head}]]
     if {![dict exists $site_latest $site] || $value > [dict get $site_latest $site]} {
       dict set site_latest $site $value
     }
@@ -168,13 +190,26 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
   if {$added == 0} {
+    set counts {}
     dict for {head value} $means {
       set count [expr {int(floor(($target - $value) / $delay_step + 0.25))}]
+      if {[dict exists $pin_heads $head] && [dict exists $counts [dict get $pin_heads $head]]} {
+        set count [expr {$count - max(0, [dict get $counts [dict get $pin_heads $head]])}]
+      }
+      dict set counts $head $count
+    }
+    dict for {head value} $means {
+      set count [dict get $counts $head]
       puts [format "clock: round %d, %-26s mean arrival %.3f ns, %.3f ns early, %d buffers added" \
-        $round $head $value [expr {$target - $value}] $count]
+        $round $head $value [expr {$target - $value}] [expr {max($count, 0)}]]
       if {$count > 0} {
-        set inst [$block findInst $head]
-        set pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        if {[dict exists $pin_heads $head]} {
+          lassign [split $head /] inst_name pin
+          set inst [$block findInst $inst_name]
+        } else {
+          set inst [$block findInst $head]
+          set pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        }
         delay_ahead $inst $pin $delay_buffer $count clock_branch_${round}_[regsub -all {\W} $head _]
         incr added $count
       }
@@ -201,6 +236,28 @@ save_stage $build_dir tree
 # Pin swaps and rebuilt logic cones are left out, so that the netlist stays close to the synthesized one.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold in the shift mode as well, at both corners
+# The register port's flops take the west clk_smp leaf in the shift mode and the clk_cfg pin in the functional
+# mode, so only the shift mode shows the hold of their inputs.
+read_sdc -mode shift constraints/demod_shift.sdc
+foreach timing_corner $timing_corners {
+  set libraries {}
+  foreach lib [get_libs *] {
+    foreach suffix [list [dict get $cell_corners $timing_corner] [dict get $sram_corners $timing_corner] $timing_corner] {
+      if {[string match *_$suffix [get_name $lib]]} {
+        lappend libraries [get_name $lib]
+      }
+    }
+  }
+  define_scene shift_$timing_corner -mode shift -liberty $libraries
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -placement
+report_timing_summary shift
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

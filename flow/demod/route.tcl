@@ -26,8 +26,14 @@ estimate_parasitics -global_routing
 report_timing_summary global
 
 # Repair on the global routes, then route the changed nets again
+# Capacitance keeps 40% in hand and slew 30%. Detailed routing gave long nets in the strip up to 35% more
+# capacitance than their global routes, and sign-off extracts another 12% at the slow corner.
+# Repair leaves nets under case analysis alone, so the scan controls are released from it for this repair. The
+# test_mode net to every partition otherwise kept 0.58 pF behind one buffer, whose slew sign-off fails.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 30 -cap_margin 40
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 global_connect

@@ -144,12 +144,36 @@ proc head_register_arrivals {heads clocks {scene ""}} {
   return $arrivals
 }
 
+# Return the clock tree delay behind a hardened block's clock pin, as its timing view gives it
+# The value is midway between the shortest and the longest path, at the middle slew of the view's table.
+proc view_insertion {lib_file pin} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "clock: $lib_file has no pin $pin"
+  }
+  set next [string first "pin(" $text [expr {$start + 1}]]
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type;" $text $start]
+    if {$at < 0 || ($next >= 0 && $at > $next)
+        || ![regexp -start $at {cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)} $text -> values]} {
+      error "clock: $lib_file gives no $type for $pin"
+    }
+    set values [split $values ,]
+    lappend delays [lindex $values [expr {[llength $values] / 2}]]
+  }
+  list_mean $delays
+}
+
 # Return the mean of a list of numbers
 proc list_mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Put a chain of buffers ahead of a cell's clock pin, beside it, named from a prefix
+# Put a chain of buffers ahead of a cell's or a block's clock pin, beside the pin, named from a prefix
 # The new buffers and nets are kept as they are drawn, like the net that they join.
 proc delay_ahead {inst pin cell count prefix} {
   set block [ord::get_db_block]
@@ -158,7 +182,7 @@ proc delay_ahead {inst pin cell count prefix} {
   set net [$input getNet]
   set kept [$net isDoNotTouch]
   set inst_kept [$inst isDoNotTouch]
-  set box [$inst getBBox]
+  set box [$input getBBox]
   set cells {}
   set nets [list $net]
   $net setDoNotTouch 0

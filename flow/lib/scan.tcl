@@ -62,16 +62,35 @@ proc insert_scan_flops {scan_enable} {
   return $count
 }
 
-# Stitch chains by location, one clock after another, with a lockup latch at each output
+# Tell whether a flop may end a stretch of a chain, before a latch, a block or a port
+# A synchronizer's first stage (names matching first_stage) may not, nor may a flop that drives a port.
+proc may_end_stretch {inst first_stage} {
+  set net [[$inst findITerm Q] getNet]
+  expr {![regexp $first_stage [$inst getName]] && ($net eq "NULL" || [llength [$net getBTerms]] == 0)}
+}
+
+# Move the last flop of a stretch that may end it to its end
+proc end_stretch {insts first_stage} {
+  for {set i [expr {[llength $insts] - 1}]} {$i > 0} {incr i -1} {
+    if {[may_end_stretch [lindex $insts $i] $first_stage]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    return $insts
+  }
+  concat [lreplace $insts $i $i] [list [lindex $insts $i]]
+}
+
+# Stitch chains by location, one clock after another
 # Each chain takes a vertical slice of every clock's flops, in the order of the clocks given, and runs south through
 # the first clock's slice and north through the next, so that a chain starts and ends near the north edge.
-# A synchronizer's first stage (register names matching first_stage) never ends a chain.
+# A chain ends on its last flop, whose output also drives the scan output. The top puts the lockup latch behind the
+# port, on the clock pin that times it.
+# A synchronizer's first stage (register names matching first_stage) or a flop that drives a port never ends a chain.
 proc stitch_scan_chains {scan_in scan_out clocks {first_stage {u_sync_[^.]*\.stage\\?\[0}}} {
-  set db [ord::get_db]
   set block [ord::get_db_block]
   set chains [llength $scan_in]
-  set latch_master [$db findMaster sg13g2_dllrq_1]
-  set tie_master [$db findMaster sg13g2_tiehi]
 
   # Sort each clock's scan flops into vertical slices
   set slices {}
@@ -94,65 +113,19 @@ proc stitch_scan_chains {scan_in scan_out clocks {first_stage {u_sync_[^.]*\.sta
     set direction [expr {$direction eq "-decreasing" ? "-increasing" : "-decreasing"}]
   }
 
-  # Link each chain from its input port through its flops
   for {set c 0} {$c < $chains} {incr c} {
-    set order [dict get $slices $c]
-    for {set i [expr {[llength $order] - 1}]} {$i > 0} {incr i -1} {
-      if {![regexp $first_stage [[lindex $order $i 0] getName]]} {
-        break
-      }
-    }
-    set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+
+    # Link the chain from its input port through its flops
+    set order [end_stretch [lmap entry [dict get $slices $c] {lindex $entry 0}] $first_stage]
     set previous [[$block findBTerm [lindex $scan_in $c]] getNet]
-    foreach entry $order {
-      set inst [lindex $entry 0]
+    foreach inst $order {
       [$inst findITerm SCD] connect $previous
       set previous [pin_net $inst Q]
     }
 
-    # End the chain on a latch open while its clock is low
-    set last [lindex $order end 0]
-    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$c"]
-    set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$c"]
-    set tie_net [odb::dbNet_create $block "scan_lockup_high_$c"]
-    [$tie findITerm L_HI] connect $tie_net
-    [$latch findITerm RESET_B] connect $tie_net
-    [$latch findITerm D] connect $previous
-    [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-    lassign [inst_location $last] x y
-    set dbu [$block getDbUnitsPerMicron]
-    foreach cell [list $latch $tie] {
-      $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $cell setPlacementStatus PLACED
-    }
-
-    # Take the output port off its tie cell and onto the latch
-    set port [$block findBTerm [lindex $scan_out $c]]
-    set out_net [$port getNet]
-    set drivers {}
-    set sinks [expr {[llength [$out_net getBTerms]] - 1}]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      } else {
-        incr sinks
-      }
-    }
-    if {$sinks > 0} {
-      $port disconnect
-      set out_net [odb::dbNet_create $block "scan_out_chain_$c"]
-      $port connect $out_net
-    } else {
-      foreach iterm $drivers {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
-    }
-    [$latch findITerm Q] connect $out_net
-    puts "scan: chain $c has [llength $order] flops"
+    # Drive the output port from the last flop
+    drive_port [lindex $scan_out $c] $previous
+    puts "scan: chain $c has [llength $order] flops, last [[lindex $order end] getName]"
   }
   global_connect
 }
@@ -235,8 +208,10 @@ proc scan_bands {flops count direction} {
 # partition from west to east, and back west through every eighth flop of the north band to its output port.
 # A lockup latch follows each change between the separate clock's flops and trunk-clocked flops, and each
 # partition's scan output. The separate clock's flops come second, so that the input port's clock times the
-# first hop in the functional mode too.
-# A synchronizer's first stage (register names matching first_stage) never ends a chain.
+# first hop in the functional mode too. One trunk-clocked flop of the west box follows them, so that the hop into
+# the first partition starts on a synchronous clock and no crossing from the separate clock reaches a partition.
+# A synchronizer's first stage (register names matching first_stage) never ends a stretch of one clock domain, nor
+# the chain.
 proc stitch_top_scan_chains {scan_in scan_out partitions west_box separate_clock {first_stage {u_sync_[^.]*\.stage\\?\[0}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -271,30 +246,34 @@ proc stitch_top_scan_chains {scan_in scan_out partitions west_box separate_clock
 
   for {set c 0} {$c < $chains} {incr c} {
 
+    # Take the west box's easternmost flop that may end a stretch out of its band, to follow the separate clock's
+    set west [lmap entry [lindex $west_bands $c] {lindex $entry 0}]
+    for {set i 0} {$i < [llength $west] - 1} {incr i} {
+      if {[may_end_stretch [lindex $west $i] $first_stage]} {
+        break
+      }
+    }
+    set bridge [list [lindex $west $i]]
+    set west [lreplace $west $i $i]
+    set separate [lmap entry [lindex $separate_bands $c] {lindex $entry 0}]
+    set tail {}
+    for {set i $c} {$i < [llength $band_flops]} {incr i $chains} {
+      lappend tail [lindex $band_flops $i 0]
+    }
+
     # List the chain's elements in order: kind, instance, clock domain (1 for the separate clock)
     set elements {}
-    foreach entry [lindex $west_bands $c] {
-      lappend elements [list flop [lindex $entry 0] 0]
-    }
-    foreach entry [lindex $separate_bands $c] {
-      lappend elements [list flop [lindex $entry 0] 1]
+    foreach {domain stretch} [list 0 $west 1 $separate 0 $bridge] {
+      foreach inst [end_stretch $stretch $first_stage] {
+        lappend elements [list flop $inst $domain]
+      }
     }
     foreach partition $partitions {
       lappend elements [list partition $partition 0]
     }
-    set tail {}
-    for {set i $c} {$i < [llength $band_flops]} {incr i $chains} {
-      lappend tail [list flop [lindex $band_flops $i 0] 0]
+    foreach inst [end_stretch $tail $first_stage] {
+      lappend elements [list flop $inst 0]
     }
-
-    # Keep a synchronizer's first stage off the end of the chain
-    for {set i [expr {[llength $tail] - 1}]} {$i > 0} {incr i -1} {
-      if {![regexp $first_stage [[lindex $tail $i 1] getName]]} {
-        break
-      }
-    }
-    set tail [concat [lreplace $tail $i $i] [list [lindex $tail $i]]]
-    lappend elements {*}$tail
 
     # Link the elements from the input port, with a lockup latch at each change of clock and behind each partition
     set port [$block findBTerm [lindex $scan_in $c]]
@@ -318,8 +297,13 @@ proc stitch_top_scan_chains {scan_in scan_out partitions west_box separate_clock
         $input disconnect
         $input connect $previous
         set previous [pin_net $inst "scan_out\[$c\]"]
-        set clock_net [[related_clock_pin $inst "scan_out\[$c\]"] getNet]
-        set box [[$inst findITerm "scan_out\[$c\]"] getBBox]
+        set clock_pin [related_clock_pin $inst "scan_out\[$c\]"]
+        set clock_net [$clock_pin getNet]
+
+        # Put the latch beside the partition's clock pin, not its scan output
+        # By the scan outputs, the latches were the only sinks of the site's gated tree at the partition's far
+        # corner, and the tree that reached them came out of routing up to 0.27 ns late.
+        set box [$clock_pin getBBox]
         set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
         set y [expr {double([[$inst getBBox] yMax]) / $dbu + 8.0}]
       }
