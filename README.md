@@ -19,15 +19,15 @@ estimate rests on the flow's extraction or on a placed design.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sample clock, slow corner, 5% OCV, partition | 7.518 ns | met, setup slack +0.944 ns | sign-off, carrier-6 |
+| Sample clock, slow corner, 5% OCV, partition | 7.518 ns | met, setup slack +1.039 ns | sign-off, carrier-7 |
 | Sample clock, slow corner, 5% OCV, top | 7.518 ns | setup -0.767 ns on scan hops only, +0.813 ns without | flow, demod-8 |
-| Hold, fast corner | 0 ns or more | partition +0.062 ns (sign-off), top +0.064 ns (flow) | carrier-6, demod-8 |
+| Hold, fast corner | 0 ns or more | partition +0.056 ns (sign-off) | carrier-7 |
 | LLR throughput, four carriers at 32-APSK | 1,330 Mb/s | 1,330.1 Mb/s | sign-off bench, workload run |
 | Clock skew within a partition | 0.6 ns | 0.050 ns clk_smp, 0.042 ns clk_sym | flow, carrier-6 |
 | Clock skew per clock across the hierarchy | 0.8 ns | 0.62 clk_smp, 0.89 clk_sym, 0.52 clk_adp (estimate) | flow, demod-8 |
 | Clock insertion, pin to sink | 5.1 ns | 4.14 ns (estimate) | flow, demod-8 |
-| Static IR drop, each level | 1.5% | partition 0.099%, top not run | sign-off, carrier-6 |
-| Partition utilization | 58% | 58.0% placed, 59.2% final | carrier-6 |
+| Static IR drop, each level | 1.5% | partition 0.099% | sign-off, carrier-6 |
+| Partition utilization | 58% | 58.0% placed, 59.2% final | carrier-6, carrier-7 |
 | Channels between partitions | 30 um at most | 29.76 um | demod-8 |
 | Outline | about 5:1 | 5,253.6 x 1,111.3 um, 4.73:1 | demod-8 |
 | Carrier loop latency | 6 clk_sym | 6 | `make latency` |
@@ -35,10 +35,10 @@ estimate rests on the flow's extraction or on a placed design.
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage |
 | Mutants caught, all and control | 85%, 70% | partition 97%, 90%; top 93%, 70% | sign-off mutants |
 
-The design is not signed off. The partition's whole sign-off run passes
-every check but the scan outputs' shift-mode budget, which is being mended;
-the top has not had a whole run yet. Each target that is not met stands in
-`signoff/pending` with its figure.
+The design is not signed off. The partition gives SIGNOFF PASS in its whole
+run (runs/carrier-signoff.rst). The top's whole run is open on the items that
+`signoff/pending` lists with their figures, and every target that is not met
+stands there too.
 
 Cell counts came out above the plan's estimates: the partition synthesizes to
 31,962 logic cells at four equalizer taps (the size nearest the planned
