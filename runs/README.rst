@@ -21,15 +21,21 @@ carrier-3  44,086    placed       +0.606    0.000     not run    not run   not r
 carrier-4  40,305    placed       +0.768    0.000     not run    0         not run   646,636 um2, 58.1%  this table
 carrier-5  40,282    placed       +0.845    0.000     not run    0         not run   647,111 um2, 58.1%  this table
 carrier-6  33,556    GDS          -2.886    -19.16    +0.062     0         0         527,602 um2, 59.2%  :doc:`carrier-routed`
+carrier-7  33,556    GDS          +1.039    0.000     +0.056     0         0         528,987 um2, 59.4%  :doc:`carrier-signoff`
 =========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
-Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 is
-the flow as it stands, with four equalizer taps. It is placed at 58.0% on a
+Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
+the partition to GDS with four equalizer taps. It is placed at 58.0% on a
 die of 1,147.68 x 797.58 um, has 3,347 scan flops in eight chains, and
 routes with no overflow and no DRC marker. Its WNS and TNS are those of the
 shift mode at the slow corner, where the eight scan outputs miss a budget
 that their lockup latches cannot meet. In the functional mode its setup
 slack is +0.944 ns and its TNS 0. The picture shows the routed partition.
+
+Run carrier-7 is the flow as it stands. Its chains run through the
+``clk_sym`` flops first and end on a ``clk_smp`` flop without a lockup latch,
+so the scan outputs meet the shift budget (:doc:`scan-hop`). Its whole
+sign-off run gives SIGNOFF PASS, and its figures are that run's.
 
 .. image:: carrier-routed.png
 
@@ -47,6 +53,14 @@ demod-5         21,601    placed       +1.743    0.000     not run    not run   
 demod-6         21,601    placed       +1.786    0.000     not run    not run     not run   497,884 um2         this table
 demod-7         not kept  clock tree   -0.980    -5.536    +0.050     64,080      not run   446,640 um2, 44.4%  :doc:`demod-congestion`
 demod-8         26,741    GDS          -0.767    -3.294    +0.064     0 (152)     0         470,376 um2, 35.6%  :doc:`demod-routed`
+demod-9         not kept  GDS          +0.857    0.000     +0.072     not kept    not kept  467,979 um2, 35.4%  :doc:`scan-hop`
+demod-10        not kept  routed       +0.894    0.000     +0.077     not kept    not kept  463,385 um2, 35.0%  :doc:`demod-clock-skew`
+demod-11        not kept  GDS          +0.498    0.000     +0.058     not kept    not kept  465,281 um2, 35.2%  :doc:`demod-clock-skew`
+demod-12        not kept  GDS          +0.510    0.000     +0.050     not kept    not kept  467,449 um2, 35.3%  :doc:`demod-signoff`
+demod-13        not kept  GDS          +0.458    0.000     +0.071     not kept    not kept  467,827 um2, 35.4%  :doc:`demod-signoff`
+demod-14        not kept  GDS          +0.475    0.000     +0.059     not kept    not kept  468,342 um2, 35.4%  :doc:`demod-signoff`
+demod-15        not kept  GDS          +0.324    0.000     +0.064     not kept    not kept  470,231 um2, 35.5%  :doc:`demod-signoff`
+demod-16        27,922    GDS          +0.310    0.000     -0.014     0 (193)     DRCCOUNT  468,926 um2, 35.4%  :doc:`demod-signoff`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -57,8 +71,17 @@ both take their figures from the flow, not from sign-off. Hold is that of the fa
 outside the macros. Run demod-7 stopped at global routing. In demod-8 the
 overflow is 0 against the routing tracks and 152 against the reduced capacity
 that global routing keeps in reserve, and its setup misses are all scan hops
-between partitions in the functional mode (+0.813 ns without them). Run
-demod-8 is the flow as it stands, on a die of 5,253.60 x 1,111.32 um (4.73:1).
-Its clock tree is described in :doc:`demod-clock-tree`.
+between partitions in the functional mode (+0.813 ns without them). Its
+clock tree is described in :doc:`demod-clock-tree`.
 
-.. image:: demod-placed.png
+Runs demod-9 to demod-15 take their figures from the flow and read the views
+of carrier-7. Run demod-9 mends the scan hops (:doc:`scan-hop`), demod-10 to
+demod-12 the clock skew (:doc:`demod-clock-skew`), and demod-13 to demod-16
+the misses of the first whole sign-off run, which ran on demod-12
+(:doc:`demod-signoff`). Run demod-16 is the flow as it stands, on the same die
+of 5,253.60 x 1,111.32 um (4.73:1), and its figures are those of its whole
+sign-off run, with hold taken over both modes. Its cells include 1,002
+antenna diodes and the 14 macros, and leave out 47,658 fill cells. The
+picture shows its placement density.
+
+.. image:: demod-routed.png
