@@ -20,13 +20,13 @@ estimate rests on the flow's extraction or on a placed design.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sample clock, slow corner, 5% OCV, partition | 7.518 ns | met, setup slack +1.039 ns | sign-off, carrier-7 |
-| Sample clock, slow corner, 5% OCV, top | 7.518 ns | setup -0.767 ns on scan hops only, +0.813 ns without | flow, demod-8 |
-| Hold, fast corner | 0 ns or more | partition +0.056 ns (sign-off) | carrier-7 |
+| Sample clock, slow corner, 5% OCV, top | 7.518 ns | setup met in both modes at every corner, with the partitions' views | sign-off slack check, demod-16 |
+| Hold, fast corner | 0 ns or more | partition +0.056 ns; top -0.014 ns on one input in shift | sign-off, carrier-7 and demod-16 |
 | LLR throughput, four carriers at 32-APSK | 1,330 Mb/s | 1,330.1 Mb/s | sign-off bench, workload run |
 | Clock skew within a partition | 0.6 ns | 0.050 ns clk_smp, 0.042 ns clk_sym | flow, carrier-6 |
-| Clock skew per clock across the hierarchy | 0.8 ns | 0.62 clk_smp, 0.89 clk_sym, 0.52 clk_adp (estimate) | flow, demod-8 |
-| Clock insertion, pin to sink | 5.1 ns | 4.14 ns (estimate) | flow, demod-8 |
-| Static IR drop, each level | 1.5% | partition 0.099% | sign-off, carrier-6 |
+| Clock skew per clock across the hierarchy | 0.8 ns | 0.750 clk_smp, 0.513 clk_sym, 0.592 clk_adp (estimate) | flow, demod-16 |
+| Clock insertion, pin to sink | 5.1 ns | about 3.9 ns (estimate) | flow, demod-16 |
+| Static IR drop, each level | 1.5% | partition 0.099%, top not read yet | sign-off, carrier-6 |
 | Partition utilization | 58% | 58.0% placed, 59.2% final | carrier-6, carrier-7 |
 | Channels between partitions | 30 um at most | 29.76 um | demod-8 |
 | Outline | about 5:1 | 5,253.6 x 1,111.3 um, 4.73:1 | demod-8 |
