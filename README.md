@@ -40,6 +40,9 @@ run (runs/carrier-signoff.rst). The top's whole run is open on the items that
 `signoff/pending` lists with their figures, and every target that is not met
 stands there too.
 
+The RTL is frozen at commit 1a2806a, its last change. From there on, an RTL
+change needs a reason from a report, a review or a failing test.
+
 Cell counts came out above the plan's estimates: the partition synthesizes to
 31,962 logic cells at four equalizer taps (the size nearest the planned
 18,000; eight taps give about 38,000), and the top's own logic to 17,194
