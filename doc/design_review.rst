@@ -98,7 +98,8 @@ Findings taken into the design
        power stripes, because TopMetal1 is vertical.
      - East-west buses run in the logic strip and on Metal5; TopMetal1 carries
        only the sample inputs south.
-     - Top global route and its congestion map. Not yet run.
+     - Top global route and its congestion map, passed: no overflow from
+       run demod-8 on.
    * - DR-11
      - medium
      - With four carriers training on aligned pilot fields, stale blocks broke
@@ -159,7 +160,8 @@ Findings taken into the design
        while its register's clock arrives about 4.8 ns after it.
      - ``llr_phase`` is replaced by ``llr_clk``, ``clk_sym`` forwarded from
        the west leaf. LLR outputs are timed against that pin.
-     - Sign-off output timing in ``func`` at both corners. Not yet run.
+     - Sign-off output timing in ``func`` at every corner, passed in the
+       top's whole run on demod-16.
 
 Findings not taken
 ------------------
