@@ -60,7 +60,7 @@ demod-12        not kept  GDS          +0.510    0.000     +0.050     not kept  
 demod-13        not kept  GDS          +0.458    0.000     +0.071     not kept    not kept  467,827 um2, 35.4%  :doc:`demod-signoff`
 demod-14        not kept  GDS          +0.475    0.000     +0.059     not kept    not kept  468,342 um2, 35.4%  :doc:`demod-signoff`
 demod-15        not kept  GDS          +0.324    0.000     +0.064     not kept    not kept  470,231 um2, 35.5%  :doc:`demod-signoff`
-demod-16        27,922    GDS          +0.310    0.000     -0.014     0 (193)     DRCCOUNT  468,926 um2, 35.4%  :doc:`demod-signoff`
+demod-16        27,902    GDS          +0.310    0.000     -0.014     0 (193)     0         468,926 um2, 35.4%  :doc:`demod-signoff`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -80,8 +80,8 @@ demod-12 the clock skew (:doc:`demod-clock-skew`), and demod-13 to demod-16
 the misses of the first whole sign-off run, which ran on demod-12
 (:doc:`demod-signoff`). Run demod-16 is the flow as it stands, on the same die
 of 5,253.60 x 1,111.32 um (4.73:1), and its figures are those of its whole
-sign-off run, with hold taken over both modes. Its cells include 1,002
-antenna diodes and the 14 macros, and leave out 47,658 fill cells. The
-picture shows its placement density.
+sign-off run, with hold taken over both modes. ``make final-demod`` rebuilds
+it from the committed flow with the same DEF and GDS. Its cell count is
+sign-off's count of placed cells, which leaves out the 47,658 fill cells. The picture shows its placement density.
 
 .. image:: demod-routed.png

@@ -64,13 +64,14 @@ demod-9      new chains, cells 200 um apart      0.745, nominal 0.406    0.670, 
 demod-10     new chains                          0.653                   0.450                   0.633
 demod-11     latches beside the clock pins       0.781, nominal 0.440    0.567, nominal 0.236    0.505, nominal 0.150
 demod-12     partitions in the balancing         0.700, nominal 0.344    0.495, nominal 0.149    0.499, nominal 0.136
-demod-16     as demod-12                         0.750                   0.513                   0.592
+demod-16     as demod-12                         0.750, nominal 0.460    0.513, nominal 0.239    0.592, nominal 0.278
 ===========  ==================================  ======================  ======================  ======================
 
-All figures are in ns against 0.8 ns. The nominal figures of demod-16 on
-sign-off's extraction are in :doc:`demod-signoff`. The skew between
-``clk_smp`` and each divided clock at crossing registers stays near 0.2 ns,
-and the longest insertion near 3.9 ns against 5.1 ns.
+All figures are in ns against 0.8 ns. The nominal figures of demod-16 are
+taken on sign-off's extraction at the slow corner with maximum RC, the others
+on the flow's nominal extraction. On demod-16 the skew between ``clk_smp`` and
+each divided clock at crossing registers is 0.312 ns (``clk_sym``) and
+0.333 ns (``clk_adp``), and the longest insertion 4.203 ns against 5.1 ns.
 
 Open
 ----

@@ -56,8 +56,8 @@ latch behind it, and that the ``clk_cfg`` latch fed ``u_carrier0`` directly:
 The top's stitching now ends every stretch of one clock domain, not only the
 chain, on a flop that is no synchronizer's first stage, and one trunk-clocked
 flop of the west region follows the ``clk_cfg`` flops, so that the hop into the
-first partition starts on a synchronous clock. The crossings check passes
-since demod-13.
+first partition starts on a synchronous clock. From demod-13 on, the chains
+are stitched so, and the crossings check passes on demod-14 and demod-16.
 
 Results
 -------
