@@ -15,7 +15,7 @@ PYTHON_EXE   ?= /opt/eda/bin/python3
 CARRIER_EARLY_INPUT := $(BUILD)/carrier/placed.def
 DEMOD_EARLY_INPUT   := $(BUILD)/demod/placed.def
 
-.PHONY: place-carrier clock-carrier route-carrier final-carrier place-demod clock-demod route-demod final-demod \
+.PHONY: place-carrier clock-carrier route-carrier final-carrier place-demod clock-demod route-demod eco-demod final-demod \
   abstract-carrier check-floorplan check-floorplan-carrier check-floorplan-demod pictures pictures-carrier pictures-demod
 
 place-carrier: $(BUILD)/carrier/placed.def
@@ -25,6 +25,7 @@ final-carrier: $(BUILD)/carrier/final.def $(BUILD)/carrier/final.gds $(BUILD)/ca
 place-demod: $(BUILD)/demod/placed.def
 clock-demod: $(BUILD)/demod/clock.odb
 route-demod: $(BUILD)/demod/route.odb
+eco-demod: $(BUILD)/demod/eco.odb
 final-demod: $(BUILD)/demod/final.def $(BUILD)/demod/final.gds
 abstract-carrier: $(BUILD)/carrier/carrier.lef
 
@@ -97,8 +98,12 @@ $(BUILD)/demod/clock.odb: $(BUILD)/demod/placed.def flow/demod/clock.tcl
 $(BUILD)/demod/route.odb: $(BUILD)/demod/clock.odb flow/demod/route.tcl
 	$(call layout_step,demod,route,flow/demod/route.tcl)
 
+# The ECO stage repairs slew and timing on the extracted routes, and leaves a routed top that meets its margins unchanged
+$(BUILD)/demod/eco.odb: $(BUILD)/demod/route.odb flow/demod/eco.tcl
+	$(call layout_step,demod,eco,flow/demod/eco.tcl)
+
 # The final stage fills the metals, extracts the wires and writes the final database, its DEF and netlist
-$(BUILD)/demod/final.def: $(BUILD)/demod/route.odb flow/demod/final.tcl
+$(BUILD)/demod/final.def: $(BUILD)/demod/eco.odb flow/demod/final.tcl
 	$(call layout_step,demod,final,flow/demod/final.tcl)
 
 $(BUILD)/demod/final.odb $(BUILD)/demod/final.v: $(BUILD)/demod/final.def

@@ -25,7 +25,7 @@ close $out
 set ::clock_tree_built 1
 read_checked_sdc $view_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires $build_dir/abstract_$corner.spef
 report_timing_summary abstract
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
 puts "abstract: $build_dir/$design.lef and ${design}_$corner.lib"

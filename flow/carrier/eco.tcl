@@ -10,8 +10,7 @@ read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Time the extracted wires at both corners
-set rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules_file -for_timing
+extract_wires $build_dir/route.spef
 report_timing_summary routed
 set limit_misses [count_limit_misses]
 set misses [expr {$limit_misses > 0 || [worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin}]
@@ -22,10 +21,7 @@ if {$misses} {
 
   # Note each cell's master and place before the repair
   remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [note_cells]
 
   # Repair hold first, then setup, with buffers and sizes only
   global_route -start_incremental
@@ -33,42 +29,10 @@ if {$misses} {
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_cell_moves
 
-  # Legalize the new and resized cells around the cells that kept their master and place
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Take the wires off every net whose pins changed or moved
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+  # Legalize the changed cells and take the wires off their nets
+  legalize_changed $before
+  set touched [unroute_changed $before]
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets routed again"
 
   # Route the touched nets, then fill and check
   global_route -end_incremental
@@ -81,7 +45,7 @@ if {$misses} {
   check_supplies
 
   # Time the repaired wires
-  extract_parasitics -ext_model_file $rules_file -for_timing
+  extract_wires $build_dir/eco.spef
   report_timing_summary eco
   puts "eco: [count_limit_misses] limit misses after the repair"
 }

@@ -7,6 +7,7 @@ set sdc_file constraints/carrier_func.sdc
 
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
+source flow/lib/eco.tcl
 source flow/lib/scan.tcl
 
 # Floorplan

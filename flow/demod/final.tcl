@@ -3,8 +3,8 @@
 set timing_corners {slow fast}
 source flow/demod/setup.tcl
 
-# Read the routed top
-read_db $build_dir/route.odb
+# Read the routed top after its ECO
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -13,9 +13,7 @@ set_propagated_clock [all_clocks]
 density_fill -rules $platform_dir/fill.json
 
 # Time the extracted wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_wires $build_dir/final.spef
 report_timing_summary routed
 report_clock_latency -scenes $budget_corner -include_internal_latency -digits 3
 report_clock_skew -scenes $budget_corner -include_internal_latency -digits 3

@@ -9,6 +9,7 @@ set partition_views build/carrier
 
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
+source flow/lib/eco.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl

@@ -57,6 +57,53 @@ proc make_kit_tracks {} {
 # Set wire parasitics
 source $platform_dir/setRC.tcl
 
+# Restore the technology LEF's via resistances, in ohms
+# The platform's settings give each via 2 ohm, a tenth of the LEF's value, with which sign-off extracts. A long net
+# through many vias then read a quarter of its resistance, and repair left its slew over the limit.
+set via_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {layer ohms} $via_resistances {
+  if {$layer ne "Cont"} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# Extract the routed wires and annotate each timing corner
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, with resistance
+# unchanged. Each corner reads a copy of the file whose capacitance unit carries its factor.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+proc extract_wires {spef_file} {
+  global platform_dir via_resistances corner_capacitance timing_corners corner
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $via_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  if {![info exists ::wire_model_defined]} {
+    define_process_corner -ext_model_index 0 nominal
+    set ::wire_model_defined 1
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  set source [open $spef_file]
+  set text [read $source]
+  close $source
+  set corners [expr {[llength $timing_corners] > 0 ? $timing_corners : [list $corner]}]
+  foreach timing_corner $corners {
+    set scaled [file rootname $spef_file]_$timing_corner.spef
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $corner_capacitance $timing_corner] PF" scaled_text] != 1} {
+      error "extraction: $spef_file has no capacitance unit of 1 PF to scale"
+    }
+    set out [open $scaled w]
+    puts -nonewline $out $scaled_text
+    close $out
+    if {[llength $timing_corners] > 0} {
+      read_spef -corner $timing_corner $scaled
+      read_spef -name wires_$timing_corner $scaled
+    } else {
+      read_spef $scaled
+    }
+  }
+}
+
 # Connect cell and SRAM supplies
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
