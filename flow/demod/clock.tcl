@@ -156,7 +156,10 @@ foreach pin {clk_smp clk_sym} {
 # A partition's registers count at its clock pin, later by the partition's own tree. The tree builder drives the pin
 # early by the view's insertion delay, which left the partitions' registers up to 0.4 ns ahead of the top's after
 # routing, so a pin that is still early gets buffers ahead of it, beyond those of its gate.
-for {set round 0} {$round < 4} {incr round} {
+# A site or branch is delayed only by whole buffers that it is early. Rounded up, a buffer overshot the latest, made
+# its site the latest, and the sites chased each other through every round, so that no branch was evened out.
+set balance_rounds 8
+for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
   set arrivals [head_register_arrivals $heads {clk_smp clk_sym clk_adp} $budget_corner]
   set means {}
@@ -182,7 +185,7 @@ for {set round 0} {$round < 4} {incr round} {
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
   dict for {site value} $site_latest {
-    set count [expr {int(floor(($target - $value) / $delay_step + 0.25))}]
+    set count [expr {int(floor(($target - $value) / $delay_step))}]
     if {$count > 0} {
       puts [format "clock: round %d, site %s %.3f ns early, %d buffers ahead of its tap" $round $site [expr {$target - $value}] $count]
       delay_ahead [[dict get $tap_nets $site] getFirstDriverInst] A $delay_buffer $count clock_trunk_${site}_delay_$round
@@ -192,7 +195,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {$added == 0} {
     set counts {}
     dict for {head value} $means {
-      set count [expr {int(floor(($target - $value) / $delay_step + 0.25))}]
+      set count [expr {int(floor(($target - $value) / $delay_step))}]
       if {[dict exists $pin_heads $head] && [dict exists $counts [dict get $pin_heads $head]]} {
         set count [expr {$count - max(0, [dict get $counts [dict get $pin_heads $head]])}]
       }
@@ -220,6 +223,9 @@ for {set round 0} {$round < 4} {incr round} {
   }
   global_connect
   detailed_placement
+}
+if {$round == $balance_rounds} {
+  error "clock: the branches were still being evened out after $balance_rounds rounds"
 }
 
 # Time the built tree
