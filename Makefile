@@ -53,6 +53,7 @@ help:
 	@echo "make ci           the checks that CI runs on every landing"
 	@echo "make signoff      the full sign-off of both levels and the own checks"
 	@echo "make handoff      collect the hand-off views after make signoff"
+	@echo "make antenna-case run the strict antenna check on a bad case, which it must fail"
 
 # Synthesis
 synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v
@@ -92,7 +93,7 @@ signoff: $(CARRIER_FINAL) $(DEMOD_FINAL)
 	$(MAKE) --no-print-directory own-checks
 
 # The project's own checks of what sign-off does not measure
-own-checks: four-state latency scan-shift timing-checks
+own-checks: four-state latency scan-shift timing-checks antenna-strict
 
 # Checks of every landing
 ci:

@@ -151,3 +151,12 @@ define picture
 	  || { tail -n 20 $(BUILD)/$(1)/logs/picture_$(3).log; exit 1; }
 	@echo "picture: $(BUILD)/$(1)/pictures/$(3).png"
 endef
+
+# Strict antenna check of both levels' GDS, and of a bad case that it must fail
+.PHONY: antenna-strict antenna-case
+
+antenna-strict: $(BUILD)/carrier/final.gds $(BUILD)/demod/final.gds
+	@ANTENNA_OUT=$(BUILD)/owncheck/antenna $(PYTHON_EXE) scripts/antenna_strict
+
+antenna-case:
+	@ANTENNA_CASE=1 ANTENNA_OUT=$(BUILD)/owncheck/antenna-case $(PYTHON_EXE) scripts/antenna_strict
