@@ -78,7 +78,8 @@ Findings taken into the design
      - The test clock mux takes the west site's ``clk_smp`` leaf. Lockup
        latches sit where a chain changes clock tree.
      - Scan shift simulation (``make scan-shift``), passed at both levels.
-       Sign-off hold in ``shift`` at the top not yet run.
+       Sign-off hold in ``shift`` at the top, passed on demod-18 (+0.060 ns
+       at the fast corner).
    * - DR-08
      - medium
      - Sizing the partition from the first synthesis at 58% ignored scan, tree
@@ -161,7 +162,7 @@ Findings taken into the design
      - ``llr_phase`` is replaced by ``llr_clk``, ``clk_sym`` forwarded from
        the west leaf. LLR outputs are timed against that pin.
      - Sign-off output timing in ``func`` at every corner, passed in the
-       top's whole run on demod-16.
+       top's whole runs on demod-16 and demod-18.
 
 Findings not taken
 ------------------

@@ -22,6 +22,7 @@ carrier-4  40,305    placed       +0.768    0.000     not run    0         not r
 carrier-5  40,282    placed       +0.845    0.000     not run    0         not run   647,111 um2, 58.1%  this table
 carrier-6  33,556    GDS          -2.886    -19.16    +0.062     0         0         527,602 um2, 59.2%  :doc:`carrier-routed`
 carrier-7  33,556    GDS          +1.039    0.000     +0.056     0         0         528,987 um2, 59.4%  :doc:`carrier-signoff`
+carrier-8  33,556    GDS          +0.941    0.000     +0.053     0         0         526,383 um2, 59.1%  :doc:`demod-extraction`
 =========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
 Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
@@ -32,10 +33,13 @@ shift mode at the slow corner, where the eight scan outputs miss a budget
 that their lockup latches cannot meet. In the functional mode its setup
 slack is +0.944 ns and its TNS 0. The picture shows the routed partition.
 
-Run carrier-7 is the flow as it stands. Its chains run through the
-``clk_sym`` flops first and end on a ``clk_smp`` flop without a lockup latch,
-so the scan outputs meet the shift budget (:doc:`scan-hop`). Its whole
-sign-off run gives SIGNOFF PASS, and its figures are that run's.
+Run carrier-7 runs its chains through the ``clk_sym`` flops first and ends
+them on a ``clk_smp`` flop without a lockup latch, so the scan outputs meet
+the shift budget (:doc:`scan-hop`). Its whole sign-off run gives SIGNOFF
+PASS. Run carrier-8 is the flow as it stands, the same design with the
+technology LEF's via resistances in every estimate and extraction
+(:doc:`demod-extraction`). Its whole sign-off run gives SIGNOFF PASS, and its
+figures are that run's. The picture shows it routed.
 
 .. image:: carrier-routed.png
 
@@ -61,6 +65,8 @@ demod-13        not kept  GDS          +0.458    0.000     +0.071     not kept  
 demod-14        not kept  GDS          +0.475    0.000     +0.059     not kept    not kept  468,342 um2, 35.4%  :doc:`demod-signoff`
 demod-15        not kept  GDS          +0.324    0.000     +0.064     not kept    not kept  470,231 um2, 35.5%  :doc:`demod-signoff`
 demod-16        27,902    GDS          +0.310    0.000     -0.014     0 (193)     0         468,926 um2, 35.4%  :doc:`demod-signoff`
+demod-17        not kept  GDS          +0.335    0.000     +0.018     not kept    not run   488,529 um2, 36.9%  :doc:`demod-extraction`
+demod-18        27,171    GDS          +0.352    0.000     +0.060     0 (177)     0         461,841 um2, 34.9%  :doc:`demod-extraction`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -78,10 +84,17 @@ Runs demod-9 to demod-15 take their figures from the flow and read the views
 of carrier-7. Run demod-9 mends the scan hops (:doc:`scan-hop`), demod-10 to
 demod-12 the clock skew (:doc:`demod-clock-skew`), and demod-13 to demod-16
 the misses of the first whole sign-off run, which ran on demod-12
-(:doc:`demod-signoff`). Run demod-16 is the flow as it stands, on the same die
-of 5,253.60 x 1,111.32 um (4.73:1), and its figures are those of its whole
-sign-off run, with hold taken over both modes. ``make final-demod`` rebuilds
-it from the committed flow with the same DEF and GDS. Its cell count is
-sign-off's count of placed cells, which leaves out the 47,658 fill cells. The picture shows its placement density.
+(:doc:`demod-signoff`). Run demod-16 lies on the same die of
+5,253.60 x 1,111.32 um (4.73:1) as all later runs, and its figures are those
+of its whole sign-off run, with hold taken over both modes. Its cell count is
+sign-off's count of placed cells, which leaves out the 47,658 fill cells.
+
+Runs demod-17 and demod-18 read the views of carrier-8 and take the
+technology LEF's via resistances, and both pass through the new ECO stage
+(:doc:`demod-extraction`). The figures of demod-17 come from sign-off's
+timing and electrical checks alone. Run demod-18 is the flow as it stands,
+with the clock balancing mended, and ``make final-demod`` rebuilds it from
+the committed flow. Its figures are those of its whole sign-off run, which
+gives SIGNOFF PASS. The picture shows its placement density.
 
 .. image:: demod-routed.png

@@ -19,26 +19,28 @@ estimate rests on the flow's extraction or on a placed design.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sample clock, slow corner, 5% OCV, partition | 7.518 ns | met, setup slack +1.039 ns | sign-off, carrier-7 |
-| Sample clock, slow corner, 5% OCV, top | 7.518 ns | setup met in both modes at every corner, with the partitions' views | sign-off slack check, demod-16 |
-| Hold, fast corner | 0 ns or more | partition +0.056 ns; top -0.014 ns on one input in shift | sign-off, carrier-7 and demod-16 |
+| Sample clock, slow corner, 5% OCV, partition | 7.518 ns | met, setup slack +0.941 ns | sign-off, carrier-8 |
+| Sample clock, slow corner, 5% OCV, top | 7.518 ns | met, setup slack +0.352 ns in both modes at every corner, with the partitions' views | sign-off, demod-18 |
+| Hold, fast corner | 0 ns or more | partition +0.053 ns; top +0.060 ns over both modes | sign-off, carrier-8 and demod-18 |
+| Sample clock and hold, top and partitions flat | 0 ns or more | setup +0.327 ns, hold +0.050 ns; shift hold +0.017 ns | `make flat-timing`, demod-18 |
 | LLR throughput, four carriers at 32-APSK | 1,330 Mb/s | 1,330.1 Mb/s | sign-off bench, workload run |
-| Clock skew within a partition | 0.6 ns | 0.050 ns clk_smp, 0.042 ns clk_sym | flow, carrier-6 |
-| Clock skew per clock across the hierarchy | 0.8 ns | 0.750 clk_smp, 0.513 clk_sym, 0.592 clk_adp (estimate) | flow, demod-16 |
-| Clock insertion, pin to sink | 5.1 ns | about 3.9 ns (estimate) | flow, demod-16 |
-| Static IR drop, each level | 1.5% | partition 0.099%, top not read yet | sign-off, carrier-6 |
-| Partition utilization | 58% | 58.0% placed, 59.2% final | carrier-6, carrier-7 |
-| Channels between partitions | 30 um at most | 29.76 um | demod-8 |
-| Outline | about 5:1 | 5,253.6 x 1,111.3 um, 4.73:1 | demod-8 |
+| Clock skew within a partition | 0.6 ns | 0.077 ns clk_smp, 0.074 ns clk_sym | `make clock-figures`, demod-18 |
+| Clock skew per clock across the hierarchy | 0.8 ns | 0.369 clk_smp, 0.490 clk_sym, 0.148 clk_adp | `make clock-figures`, demod-18 |
+| Clock insertion, pin to sink | 5.1 ns | 3.370 ns at most | `make clock-figures`, demod-18 |
+| Static IR drop, each level | 1.5% | partition 0.108%, top 0.159% | sign-off, carrier-8 and demod-18 |
+| Static IR drop, levels together | 3% | 0.267% VDD, 0.231% VSS | `make ir-drop` |
+| Partition utilization | 58% | 58.0% placed, 59.1% final | carrier-8 |
+| Channels between partitions | 30 um at most | 29.76 um | demod-18 |
+| Outline | about 5:1 | 5,253.6 x 1,111.3 um, 4.73:1 | demod-18 |
 | Carrier loop latency | 6 clk_sym | 6 | `make latency` |
 | Coefficient update latency | 84 clk_adp | 34 at most | `make latency` |
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | partition 97%, 90%; top 93%, 70% | sign-off mutants |
+| Mutants caught, all and control | 85%, 70% | partition 97%, 90%; top 93%, 75% | sign-off mutants, carrier-8 and demod-18 |
 
-The design is not signed off. The partition gives SIGNOFF PASS in its whole
-run (runs/carrier-signoff.rst). The top's whole run is open on the items that
-`signoff/pending` lists with their figures, and every target that is not met
-stands there too.
+Both levels are signed off. The whole sign-off runs of the partition
+(carrier-8) and of the top (demod-18) give SIGNOFF PASS with nothing pending,
+and their figures are recorded in runs/signoff.csv (runs/demod-extraction.rst).
+The project's own checks, `make own-checks`, pass on the same layouts.
 
 The RTL is frozen at commit 1a2806a, its last change. From there on, an RTL
 change needs a reason from a report, a review or a failing test.
