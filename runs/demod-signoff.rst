@@ -136,3 +136,8 @@ route stage repairs hold in the functional mode only.
 
 The record check waits for a whole run with ``--record``. The pending list
 holds these items with their figures.
+
+The slew misses came from the flow's via resistance, a tenth of the value
+that sign-off extracts with, rather than from the estimates. The next runs
+correct it and add an ECO stage that times both modes on the extracted
+routes, which closes every item above (:doc:`demod-extraction`).
