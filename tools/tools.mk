@@ -59,7 +59,7 @@ $(eval $(call synthesis,demod,carrier,rst_n,$(DEMOD_SOURCES)))
 # Prove the partition's last CI netlist equal to its RTL.
 # eqcheck refuses paths through links and inputs in its own folder,
 # so it runs in the real build folder with its inputs one folder below.
-EQ_WORK = $(realpath $(BUILD))/eqcheck/carrier
+EQ_WORK = $(realpath $(BUILD))/equivalence/carrier
 
 equivalence: $(EQ_NETLIST) $(BUILD)/carrier/synth.v
 	@rm -rf $(EQ_WORK)
