@@ -100,6 +100,6 @@ ci:
 	@scripts/ci_steps
 
 clean:
-	rm -rf $(BUILD)/carrier $(BUILD)/demod $(BUILD)/eqcheck $(BUILD)/ci
+	rm -rf $(BUILD)/carrier $(BUILD)/demod $(BUILD)/equivalence $(BUILD)/ci
 
 FORCE:
