@@ -121,6 +121,26 @@ Check                        Result                                             
 ``make antenna-strict``      no marker in either GDS                                 PASS
 ===========================  ======================================================  ========
 
+Flat slack by clock pair in the functional mode, from
+``build/owncheck/flat-demod/slack.txt``, in ns. Crossings to and from
+``clk_cfg`` are bounded by ``set_max_delay`` without a hold check, and are
+left out here.
+
+==========  ==========  ==============  ==============  =============
+Launch      Capture     Setup, slow     Hold, fast      Endpoints
+==========  ==========  ==============  ==============  =============
+clk_smp     clk_smp     +0.939          +0.050          16,097
+clk_sym     clk_sym     +2.079          +0.074          12,868
+clk_adp     clk_adp     +2.210          +0.063          4,222
+clk_smp     clk_sym     +0.327          +0.105          423
+clk_sym     clk_smp     +4.969          +0.149          152
+clk_smp     clk_adp     +0.861          +0.107          263
+clk_adp     clk_smp     +4.646          +0.129          329
+clk_sym     clk_adp     +9.703          +0.091          248
+clk_adp     clk_sym     +10.321         +0.094          597
+clk_sym     llr_clk     +6.611          +0.203          108
+==========  ==========  ==============  ==============  =============
+
 ``make antenna-strict`` runs the kit's antenna deck in a strict form, in
 which a diode protects a metal only once a layer at or below it joins the
 diode. Sign-off's antenna check does not count that case. The check was seen
