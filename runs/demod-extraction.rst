@@ -145,8 +145,9 @@ clk_sym     llr_clk     +6.611          +0.203          108
 which a diode protects a metal only once a layer at or below it joins the
 diode. Sign-off's antenna check does not count that case. The check was seen
 to fail on ``make antenna-case``, an inverter whose input carries a 400 um2
-Metal1 plate and no diode (14 markers, on Ant.b at every metal). Its run on
-the top took 30 minutes.
+Metal1 plate and no diode (14 markers, on Ant.b at every metal). On the
+final layouts it found no marker in any of its 31 rules, in 11 minutes for
+the partition and 29 for the top.
 
 Unchecked
 ---------
