@@ -53,7 +53,7 @@ help:
 	@echo "make ci           the checks that CI runs on every landing"
 	@echo "make signoff      the full sign-off of both levels and the own checks"
 	@echo "make handoff      collect the hand-off views after make signoff"
-	@echo "make antenna-case run the strict antenna check on a bad case, which it must fail"
+	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
 
 # Synthesis
 synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v

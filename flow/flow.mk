@@ -152,7 +152,7 @@ define picture
 	@echo "picture: $(BUILD)/$(1)/pictures/$(3).png"
 endef
 
-# Strict antenna check of both levels' GDS, and of a bad case that it must fail
+# Strict antenna check of both levels' GDS, and of two bad cases that it must fail
 .PHONY: antenna-strict antenna-case
 
 antenna-strict: $(BUILD)/carrier/final.gds $(BUILD)/demod/final.gds

@@ -10,20 +10,20 @@ Cause
 -----
 
 The worst pin, ``_26544_/B1``, hangs on a 1,517 um net driven by one
-``sg13g2_inv_4``. Both extractions read the same wires and give it the same
-capacitance, but sign-off gives it 6,418 ohm of resistance and the flow
-1,414 ohm. The platform's RC settings, which the flow sources for its
+``sg13g2_inv_4``. Both extractions read the same wires and give it nearly
+the same capacitance, but sign-off gives it 6,464 ohm of resistance and the
+flow 1,414 ohm. The platform's RC settings, which the flow sources for its
 estimates, put 2 ohm on each via in place of the technology LEF's 20 ohm, and
 the extractor takes the via resistance from the same layer. Sign-off sets the
 LEF's values before it extracts. Over the whole top the flow's extraction held
-1.83 Mohm of resistance against sign-off's 6.31 Mohm, so every long net
+1.83 Mohm of resistance against sign-off's 6.34 Mohm, so every long net
 through stacked vias looked four times faster than it is.
 
 ============================  ==============  ==============
 ``net31582`` on demod-16      Flow            Sign-off
 ============================  ==============  ==============
-wire capacitance              0.474 pF        0.474 pF
-resistance                    1,414 ohm       6,418 ohm
+capacitance, nominal          0.474 pF        0.465 pF
+resistance                    1,414 ohm       6,464 ohm
 slew at ``_26544_/B1``, slow  1.120 ns        3.072 ns
 ============================  ==============  ==============
 
@@ -31,10 +31,11 @@ Fix
 ---
 
 The flow now restores the LEF's via resistances after the platform's
-settings, so that placement, repair and extraction all see them. Every
-extraction scales capacitance by corner as sign-off does (1.12 at the slow
-corner, 0.88 at the fast one), and the partition's timing views are written
-on the same scaled wires. A new ECO stage on the routed top extracts the
+settings, so that placement, repair and extraction all see them. With them
+the flow's extraction gives the net above 6,418 ohm, within 1% of sign-off's.
+Every extraction scales capacitance by corner as sign-off does (1.12 at the
+slow corner, 0.88 at the fast one), and the partition's timing views are
+written on the same scaled wires. A new ECO stage on the routed top extracts the
 wires, times both modes at both corners, and repairs slew, capacitance and
 hold with buffers and sizes only before the final stage fills the metals.
 
@@ -46,7 +47,7 @@ The clock stage evens out its five sites and then their branches with
 0.12 ns buffers. A site 0.09 ns early got a whole buffer, overshot, and
 became the latest, so the sites chased each other through all four rounds
 and no branch was ever evened out. The site reset flops on the leaf buffers
-stayed 1.5 ns ahead of the partitions' registers. Run demod-18 adds only the
+stayed about 1.4 ns ahead of the partitions' registers. Run demod-18 adds only the
 whole buffers that a site or branch is early, allows eight rounds and stops
 the flow if they are not enough. It converges in four.
 
@@ -143,11 +144,18 @@ clk_sym     llr_clk     +6.611          +0.203          108
 
 ``make antenna-strict`` runs the kit's antenna deck in a strict form, in
 which a diode protects a metal only once a layer at or below it joins the
-diode. Sign-off's antenna check does not count that case. The check was seen
-to fail on ``make antenna-case``, an inverter whose input carries a 400 um2
-Metal1 plate and no diode (14 markers, on Ant.b at every metal). On the
-final layouts it found no marker in any of its 31 rules, in 11 minutes for
-the partition and 29 for the top.
+diode. ``make antenna-case`` builds two bad cases from the kit's cells, and
+the check fails both:
+
+=======================================================================  ===========  ===========
+Case                                                                     Strict deck  Kit's deck
+=======================================================================  ===========  ===========
+inverter input with a 400 um2 Metal1 plate and no diode                  14 markers   14 markers
+inverter input with a 400 um2 Metal2 plate and a diode joined by Metal3  12 markers   0
+=======================================================================  ===========  ===========
+
+On the final layouts the check found no marker in any of its 31 rules, in 10
+minutes for the partition and 28 for the top.
 
 Unchecked
 ---------
