@@ -20,11 +20,15 @@ TIMING_JOBS ?= 4
 TIMING_ENV = TIMING_LEVEL=$(TIMING_LEVEL) TIMING_CARRIER_RUN=$(CARRIER_RUN) TIMING_DEMOD_RUN=$(DEMOD_RUN) \
   TIMING_RUN="$(PNR_RUN)"
 
-.PHONY: flat-timing clock-figures ir-drop timing-checks
+.PHONY: flat-timing flat-timing-case clock-figures ir-drop timing-checks
 
 flat-timing: PNR_THREADS = 1
 flat-timing:
 	@$(TIMING_ENV) TIMING_JOBS=$(TIMING_JOBS) scripts/flat_timing $(OWNCHECK)/flat-$(TIMING_LEVEL)
+
+# Slack table of a bad case, which flat-timing must fail
+flat-timing-case:
+	@TIMING_LEVEL=demod FLAT_CASE=tests/cases/flat_slack_bad scripts/flat_timing $(OWNCHECK)/flat-case
 
 clock-figures: PNR_THREADS = 4
 clock-figures:

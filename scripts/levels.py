@@ -7,7 +7,7 @@ import os
 import subprocess
 import tomllib
 
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 PARTITIONS = ["u_carrier0", "u_carrier1", "u_carrier2", "u_carrier3"]
 
 
