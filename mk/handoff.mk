@@ -1,21 +1,55 @@
 # Hand-off views for chip integration
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 
-# Views of each level, from the layout flow and from the whole sign-off runs
+# Set to 1 for a trial hand-off that records an open verdict instead of stopping on it
+HANDOFF_ALLOW_OPEN ?= 0
+
+# Whole sign-off runs of each level
+HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json)
+
+# Corners that sign-off extracts, in the names of its parasitics files
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Views as hand-off file and source
 HANDOFF_VIEWS := \
-  $(BUILD)/demod/final.gds \
-  $(BUILD)/demod/final.v \
-  $(BUILD)/carrier/carrier.gds \
-  $(BUILD)/carrier/carrier.lef \
-  $(BUILD)/carrier/carrier_slow.lib \
-  $(BUILD)/carrier/carrier_typ.lib \
-  $(BUILD)/carrier/carrier_fast.lib \
-  $(BUILD)/carrier/final.v
-HANDOFF_PARASITICS := $(BUILD)/signoff/demod/parasitics $(BUILD)/signoff/carrier/parasitics
-HANDOFF_SLACK := $(OWNCHECK)/flat-demod/slack.csv $(OWNCHECK)/flat-demod/slack.txt
+  gds/demod.gds=$(BUILD)/demod/final.gds \
+  gds/carrier.gds=$(BUILD)/carrier/carrier.gds \
+  lef/carrier.lef=$(BUILD)/carrier/carrier.lef \
+  $(foreach corner,slow typ fast,lib/carrier_$(corner).lib=$(BUILD)/carrier/carrier_$(corner).lib) \
+  netlist/demod.v=$(BUILD)/demod/final.v \
+  netlist/carrier.v=$(BUILD)/carrier/final.v \
+  $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+    spef/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)/parasitics/$(corner).spef)) \
+  $(foreach level,$(LEVELS),$(foreach mode,func shift,sdc/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc)) \
+  timing/slack.csv=$(OWNCHECK)/flat-demod/slack.csv \
+  timing/slack.txt=$(OWNCHECK)/flat-demod/slack.txt
 
-.PHONY: handoff
+.PHONY: handoff handoff-case
 
-handoff: $(HANDOFF_VIEWS)
-	@scripts/handoff $(HANDOFF) "$(HANDOFF_VIEWS)" "$(HANDOFF_PARASITICS)" "$(HANDOFF_SLACK)" constraints/*.sdc
+# The views are no prerequisites, because a hand-off must take what sign-off judged and never rebuild it
+handoff:
+	@HANDOFF_ALLOW_OPEN=$(HANDOFF_ALLOW_OPEN) scripts/handoff $(HANDOFF) "$(HANDOFF_REPORTS)" "$(HANDOFF_VIEWS)"
+
+# Bad inputs that the hand-off must refuse
+HANDOFF_CASE := tests/cases/handoff_bad
+HANDOFF_CASE_OUT ?= $(BUILD)/owncheck/handoff-case
+
+handoff-case:
+	@mkdir -p $(HANDOFF_CASE_OUT)
+	@echo "handoff-case: an empty LEF beside a passing report"
+	@if HANDOFF_ALLOW_OPEN=0 scripts/handoff $(HANDOFF_CASE_OUT)/empty "carrier=$(HANDOFF_CASE)/report_pass.json" \
+	    "lef/carrier.lef=$(HANDOFF_CASE)/carrier.lef sdc/carrier_func.sdc=constraints/carrier_func.sdc" \
+	    > $(HANDOFF_CASE_OUT)/empty.log 2>&1; then \
+	  cat $(HANDOFF_CASE_OUT)/empty.log; echo "handoff-case: FAIL, the empty view was handed off"; exit 1; fi
+	@grep -q "handoff: $(HANDOFF_CASE)/carrier.lef is empty" $(HANDOFF_CASE_OUT)/empty.log || \
+	  { cat $(HANDOFF_CASE_OUT)/empty.log; echo "handoff-case: FAIL, the hand-off stopped without naming the empty view"; exit 1; }
+	@echo "handoff-case: refused as it must be: $$(grep -m 1 'is empty' $(HANDOFF_CASE_OUT)/empty.log)"
+	@echo "handoff-case: a report whose verdict is FAIL"
+	@if HANDOFF_ALLOW_OPEN=0 scripts/handoff $(HANDOFF_CASE_OUT)/failed "carrier=$(HANDOFF_CASE)/report_fail.json" \
+	    "sdc/carrier_func.sdc=constraints/carrier_func.sdc" > $(HANDOFF_CASE_OUT)/failed.log 2>&1; then \
+	  cat $(HANDOFF_CASE_OUT)/failed.log; echo "handoff-case: FAIL, a failed sign-off was handed off"; exit 1; fi
+	@grep -q "handoff: carrier sign-off gives SIGNOFF FAIL" $(HANDOFF_CASE_OUT)/failed.log || \
+	  { cat $(HANDOFF_CASE_OUT)/failed.log; echo "handoff-case: FAIL, the hand-off stopped without naming the verdict"; exit 1; }
+	@echo "handoff-case: refused as it must be: $$(grep -m 1 'gives SIGNOFF FAIL' $(HANDOFF_CASE_OUT)/failed.log)"
+	@echo "handoff-case: PASS, both bad inputs were refused"
