@@ -164,6 +164,109 @@ Findings taken into the design
      - Sign-off output timing in ``func`` at every corner, passed in the
        top's whole runs on demod-16 and demod-18.
 
+Floorplan change
+----------------
+
+The change that puts each carrier's history pair over its own partition was
+read afresh against the requirements alone, by working concrete cases through
+the changed floorplan section. Its findings, with the design's answer and the
+run that covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Case
+     - Answer
+     - Covered by
+   * - FP-1
+     - none
+     - The ``hbus`` read round trip to carrier 3 grows from about 8.4 to
+       9.5 mm, which costs 0.4 to 0.7 ns on a 30 ns ``clk_adp`` cycle.
+     - Holds. The engine's crossing from ``clk_smp`` gained slack, since the
+       reads now start beside their SRAMs.
+     - Trial C, ``clk_smp`` to ``clk_adp`` +1.318 ns against +0.738 ns;
+       sign-off timing of the release run.
+   * - FP-2
+     - low
+     - ``cbus`` to partition 3 is the tightest long bus if timed in one
+       ``clk_smp`` cycle, with about 3 ns to spare.
+     - Holds without an exception.
+     - Sign-off timing of the release run.
+   * - FP-3
+     - medium
+     - The trunk's longest branch could be the west site's rather than
+       carrier 3's, and might exceed its 3.0 ns share.
+     - The trunk splits at the middle of the outermost sites, so the two
+       extremes are balanced, and every branch has the same repeater count.
+     - Clock stage log; ``make clock-figures`` on the release run.
+   * - FP-4
+     - high
+     - Site and west sinks, behind short trees, could arrive 1.44 ns before
+       the partitions' sinks, which would break the 0.8 ns skew target and
+       hold on crossings into the partitions.
+     - The clock stage pads each site's gates and leaves to the insertion
+       that the partition's timing views give at its clock pins, in rounds
+       until they agree.
+     - ``make clock-figures``: 0.369, 0.490 and 0.148 ns in demod-18; the
+       release run in the run table.
+   * - FP-5
+     - medium
+     - Insertion could reach 4.94 ns against 5.1 ns, which a 5% derate
+       would break.
+     - The trunk came in far below its share.
+     - ``make clock-figures``: at most 3.370 ns in demod-18.
+   * - FP-6
+     - medium
+     - Sample inputs with a minimum input delay near 3.4 ns would miss hold
+       at registers inside a partition.
+     - The constraints give the sample inputs 0 ns minimum delay, so hold is
+       judged on the real paths, and the inputs are registered at the site.
+     - Sign-off hold of the functional mode at every corner.
+   * - FP-7
+     - low
+     - The strip could overflow with band buses and each site's SRAM
+       connections, worst around x = 560 to 1,700 um.
+     - Measured. Congestion over the adjusted capacity grew in the strip
+       around site 0, but every edge keeps free tracks.
+     - Record "History pairs over their partitions", trial C.
+   * - FP-12
+     - medium
+     - Write and read clocks of a two-port history reach the SRAM on the
+       same edge, so a read of the word being written would collide.
+     - The engine reads only words written at least two ``clk_adp`` cycles
+       before (section "Read distance"), so no read and write meet at one
+       address.
+     - Bench runs ``train4`` and ``workload``.
+   * - FP-13
+     - low
+     - The LLR channel buffers, if they were flops, would need ``clk_sym``
+       from the north.
+     - They are buffers. LLR registers stay in the partitions and leave
+       with ``llr_clk``.
+     - Sign-off output timing in ``func``.
+   * - FP-16
+     - low
+     - Per-site divider counters would need matched reset release.
+     - There is one counter in the west region, with enable pipelines of
+       equal depth to each site.
+     - Bench runs ``reset_smp`` and ``disable``.
+   * - FP-18
+     - low
+     - Scan hops from a site into a partition could see hold skew.
+     - Lockup latches sit at each partition's scan output and at each
+       change of clock tree.
+     - ``make scan-shift`` and sign-off hold in ``shift``.
+
+Of its other findings, three were not taken. The partition's 58% (FP-8) is
+standard-cell area over core area on the placed, repaired partition, which
+the floorplan check holds within one point. Sizes in the section are rounded,
+while the flow places everything on the 0.48 by 0.42 um track grid (FP-9).
+``EQ_TAPS`` is 4 in the delivered design, and the west region holds the
+synthesized top with room to spare (FP-10, FP-11).
+
 Findings not taken
 ------------------
 

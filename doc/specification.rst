@@ -525,9 +525,11 @@ Floorplan and clocking
 Data enters at the north edge and leaves at the south edge, so each carrier is
 a vertical slice of the die. From west to east you find the west region
 (register port, clock root, engine and the two seed tables), then the four
-partitions in a row. The north band runs along the whole north edge and holds
-the eight history SRAMs over a logic strip with the sites. A channel under the
-partitions holds the LLR output buffers.
+partitions in a row. The north band runs along the north edge and holds each
+carrier's sample and error history side by side over its own partition, pins
+facing south. A logic strip runs under the band along the whole die and holds
+the sites, each between its pair's pins and its partition's north pins. A
+channel under the partitions holds the LLR output buffers.
 
 ==========================  ===================  ======================================
 Item                        Size (um)            Derivation
@@ -535,11 +537,13 @@ Item                        Size (um)            Derivation
 sample history (2P 256x32)  703 x 137            kit macro
 error history (2P 256x16)   420 x 137            kit macro
 seed table (1P 256x32)      417 x 119            kit macro
-SRAM pair                   1,123 wide           703 + 420
-north band                  4,492 of SRAMs       4 pairs packed from the west end
-logic strip                 121 high             sites and band buses; 60 overflowed
+SRAM pair                   1,128 wide           703 + 4.8 gap + 420
 partition                   1,148 x 798          454,000 um2 synthesized x 1.135 / 0.58
-partition row               4,680 wide           4 x 1,148 + 3 x 30
+partition pitch             1,177.44             1,148 + 30 channel, on the 0.48 um grid
+pair over its partition     9.6 in from each     (1,148 - 1,128) / 2, on the grid
+                            side
+logic strip                 121 high             sites and band buses; 60 overflowed
+west region                 550 wide             engine, register port, seed tables
 die                         5,254 x 1,111        west region + row + margins, by
                                                  band + strip + partition + 30 + margins
 ==========================  ===================  ======================================
@@ -549,14 +553,25 @@ The plan assumed 18,000 cells a partition and 23 um2 a cell, and came to about
 synthesizes to about 32,000 logic cells at ``EQ_TAPS = 4`` (the value nearest
 the plan), so both grew. The outline stays at 4.7:1.
 
-The band needs 4,492 um of the die's 4,790, so the pairs need not line up
-with their partitions. A pair's write paths run along the strip on
-``clk_smp`` and ``clk_sym``. Utilization is standard-cell area over core area
-on the placed, scanned and repaired partition, and is held at 58%. The first
-floorplan took 1.3 x synthesized cell area / 0.58, and the first placement
-measured a growth of 1.135 from synthesis to the placed design, which the
-floorplan now uses. The tree and the repairs after it bring the final
-partition to 59.2%.
+At a pitch of 1,177.44 um each 1,128 um pair fits over its own partition with
+49 um between pairs, which stays free of cells, as does the band east of the
+last pair. The sample history then lies over the partition's sample pins and
+the error history over its error pins, so a site's write and read paths run
+north and south through the strip. The sample ports of carrier K lie on the
+north edge above pair K and reach the strip on TopMetal1 across the SRAMs.
+The shared buses along the band (``hbus``, ``cbus`` and ``rbus``) run from the
+engine in the west region to the farthest site, about 4,700 um, in the strip
+and on Metal5 over the SRAMs. The band over the west region is open to
+placement, but the west units are guided only up to the strip, since a guide
+over the whole west region spread the engine and lengthened its wires. The
+record "History pairs over their partitions" compares the two floorplans.
+
+Utilization is standard-cell area over core area on the placed, scanned and
+repaired partition, and is held at 58%. The first floorplan took 1.3 x
+synthesized cell area / 0.58, and the first placement measured a growth of
+1.135 from synthesis to the placed design, which the floorplan now uses. The
+tree and the repairs after it bring the final partition to 59.2%. Spare cells
+take 0.3% of it.
 
 Partitions route on Metal1 to Metal5 and offer Metal5 supply straps. The top
 routes up to TopMetal1, with its grid on TopMetal2 (horizontal) over

@@ -50,16 +50,19 @@ for {set k 0} {$k < 4} {incr k} {
   place_macro -macro_name [[lindex $partitions $k] getName] -location [list $x $partition_y] -orientation R0 -exact
 }
 
-# Pack the history SRAMs along the north edge from the west end, pins facing south
-set x [expr {$core_margin_x}]
+# Put each carrier's history pair along the north edge over its own partition, pins facing south
+# The pair is centred on the partition, so the sample history lies over the partition's sample pins and the
+# error history over its error pins, with the site's logic in the strip between them.
+set pair_width [expr {$sample_width + $sram_gap + $error_width}]
+set pair_offset [snap [expr {0.5 * ($partition_width - $pair_width)}] 0.48]
+set pair_boxes {}
 for {set k 0} {$k < 4} {incr k} {
+  set x [expr {$partition_x0 + $k * $pitch_x + $pair_offset}]
   place_macro -macro_name [[lindex $sample_histories $k] getName] -location [list $x $sram_y] -orientation R0 -exact
-  set x [snap [expr {$x + $sample_width + $sram_gap}] 0.48 up]
-  place_macro -macro_name [[lindex $error_histories $k] getName] -location [list $x $sram_y] -orientation R0 -exact
-  set x [snap [expr {$x + $error_width + $sram_gap}] 0.48 up]
+  set error_x [snap [expr {$x + $sample_width + $sram_gap}] 0.48 up]
+  place_macro -macro_name [[lindex $error_histories $k] getName] -location [list $error_x $sram_y] -orientation R0 -exact
+  lappend pair_boxes [list $x [expr {$error_x + $error_width}]]
 }
-
-set band_end $x
 
 # Stack the seed tables at the south of the west region, pins facing north toward the seed port and the engine
 # The engine above them then reaches the strip without passing a macro, and the lower table's wires leave through
@@ -86,8 +89,15 @@ for {set k 0} {$k < 3} {incr k} {
   create_blockage -region [list $x $partition_y [expr {$x + $pitch_x - $partition_width}] [expr {$partition_y + $partition_height}]]
 }
 
-# Keep the band east of the SRAMs free, so that the sites' logic stays in the strip under the SRAM pins
-create_blockage -region [list $band_end $sram_y $core_right $core_top]
+# Keep the band between the pairs and east of the last one free, so that the sites' logic stays in the strip
+# under the SRAM pins. The band over the west region is left to the west logic.
+for {set k 0} {$k < 4} {incr k} {
+  set gap_start [lindex $pair_boxes $k 1]
+  set gap_end [expr {$k < 3 ? [lindex $pair_boxes [expr {$k + 1}] 0] : $core_right}]
+  if {$gap_end > $gap_start} {
+    create_blockage -region [list $gap_start $sram_y $gap_end $core_top]
+  }
+}
 
 # Put each carrier's ports over its partition
 # Sample ports cross the SRAM band on TopMetal1, which the SRAMs leave free.

@@ -43,11 +43,11 @@ odb::dbBlockage_destroy $south_channel
 save_stage $build_dir global
 
 # Stitch the chains by location through the partitions
-# The west box is the region west of the first partition and south of the band.
+# The west box is the region west of the first partition, from the south edge to the north edge.
 set scan_in [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]]
 set scan_out [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]]
 set west_box [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
-  [expr {double([$partition_box xMin]) / $dbu}] [expr {double([$partition_box yMax]) / $dbu}]]
+  [expr {double([$partition_box xMin]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
 stitch_top_scan_chains $scan_in $scan_out [find_copies carrier] $west_box $scan_separate_clock
 
 # Buffer every port that switches
