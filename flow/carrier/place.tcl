@@ -20,6 +20,13 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density [expr {$t
 release_guides
 save_stage $build_dir global
 
+# Add spare groups over the core for a metal-only ECO
+# Their flops join the chains below, and count in utilization like any cell.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+add_spare_groups spare [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}] \
+  6 4 clk_smp scan_en
+
 # Stitch the chains by location
 set scan_in [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]]
 set scan_out [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]]

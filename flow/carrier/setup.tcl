@@ -9,6 +9,7 @@ source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/eco.tcl
 source flow/lib/scan.tcl
+source flow/lib/spare.tcl
 
 # Floorplan
 set target_utilization 0.58

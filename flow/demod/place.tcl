@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set partition_box [[lindex [find_copies carrier] 0] getBBox]
+set sram_bottom [expr {double([[[lindex [find_copies RM_IHPSG13_2P_256x32*] 0] getBBox] yMin]) / $dbu}]
 set west_driven {}
 foreach name [unit_fanout $west_units] {
   dict set west_driven $name 1
@@ -41,6 +42,15 @@ global_placement -timing_driven -routability_driven -keep_resize_below_overflow 
 release_guides
 odb::dbBlockage_destroy $south_channel
 save_stage $build_dir global
+
+# Add spare groups over the west region and along the strip for a metal-only ECO
+# Their flops hang on the clk_smp pin's net, which the clock stage moves to the nearest site's leaf, and join the
+# chains below.
+set west_x1 [expr {double([$partition_box xMin]) / $dbu - $partition_halo}]
+add_spare_groups spare_west [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+  $west_x1 [expr {double([$core yMax]) / $dbu}]] 2 3 clk_smp scan_en
+add_spare_groups spare_strip [list $west_x1 [expr {double([$partition_box yMax]) / $dbu}] \
+  [expr {double([$core xMax]) / $dbu}] $sram_bottom] 8 1 clk_smp scan_en
 
 # Stitch the chains by location through the partitions
 # The west box is the region west of the first partition, from the south edge to the north edge.

@@ -14,6 +14,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
 source flow/lib/antenna.tcl
+source flow/lib/spare.tcl
 read_sram_views {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 read_lef $partition_lef
 if {[llength $timing_corners] > 0} {
