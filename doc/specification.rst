@@ -519,6 +519,105 @@ error 10, error write and read 2, read and gradient 12, tap update 6,
 transform and transfer overlapped 36, swap and relay 4, margin 14 (all in
 ``clk_adp``). The RTL assertion in the engine measures every update.
 
+Size
+----
+
+The design's size is that of the synthesized netlists of the frozen RTL at
+``EQ_TAPS = 4`` (``build/carrier/synth.v`` and ``build/demod/synth.v``), from
+which runs carrier-8 and demod-18 were built. The plan estimated 18,000 cells
+a partition and 14,000 for the top's own logic. Both came out larger, since
+every unit keeps the rate of its clock without gaps and so has little to
+share between cycles.
+
+==========  =============  ===========  =========  ===============
+Level       Plan (cells)   Synthesized  Registers  Cell area (um2)
+==========  =============  ===========  =========  ===============
+partition   18,000         33,556       3,347      453,940
+top         14,000         18,515       3,939      325,833
+design      86,000         152,739      17,327     2,141,592
+==========  =============  ===========  =========  ===============
+
+Cells are standard cells, buffers and tie cells included. Area is the cells'
+own area from the synthesis cell usage report, before any placement growth.
+The top's figures leave out its four partitions and ten SRAMs, which take
+714,126 um2.
+
+Only registers, clock gates and macros keep their hierarchical names in the
+flat netlists. Every other cell is counted with the unit whose registers, clock
+gates or macros it feeds. Where it feeds several, it goes to the unit that
+drives it, and the few cells left are listed as shared. In the partition
+30,088 of the 30,195 unnamed cells feed a single unit, and in the top 14,197
+of 14,561. ``scripts/unit_cells`` prints both tables, and fails when it cannot
+read a netlist or when its totals differ from the synthesis counts.
+
+Partition by unit:
+
+=====================  ======  =========  ==========  ================================================
+Unit                   Cells   Registers  Area (um2)  Rate and parallelism
+=====================  ======  =========  ==========  ================================================
+``u_llr_demap``        11,422  694        136,663     one symbol a ``clk_sym`` cycle, with 14
+                                                      projections onto the unit vectors and 14
+                                                      products with the ring radii (8 points, 6
+                                                      mirrors), side by side in a five-stage pipeline
+``u_carrier_loop``     6,483   391        76,928      one symbol a ``clk_sym`` cycle through six steps
+                                                      that no two symbols can share, with 4 rotation
+                                                      products, 2 squares and 4 constant products in
+                                                      the slicer, 3 products in the phase detector,
+                                                      the 32-bit loop filter and the sine table
+``u_subfilter_bank``   5,591   811        85,600      two bins a ``clk_smp`` cycle, with ``2P``
+                                                      complex multipliers of 3 real products each, and
+                                                      the shadow and active banks of ``8P`` bins
+``u_ose_fft``          3,511   694        61,749      one sample a ``clk_smp`` cycle, with the whole
+                                                      8-point transform once every four samples, its
+                                                      bins held and sent two a cycle
+``u_err_gen``          2,947   179        35,664      one error a ``clk_sym`` cycle, with 2 products
+                                                      for the reference point and 4 for the turn back
+``u_ose_ifft``         1,581   178        22,325      two bins a ``clk_smp`` cycle into the I and Q
+                                                      accumulators of ``A4`` and ``A6``
+``u_frame_sync``       1,157   110        15,169      one symbol a ``clk_sym`` cycle, with four counts
+                                                      over the 32-symbol window
+``u_sym_cdc``          495     133        9,722       the held symbol pair
+``u_settings_gate``    136     0          1,854       compares the 99 setting bits to open the
+                                                      settings clock
+partition's own        230     157        8,241       input and settings registers and their fanout
+shared                 3       0          24
+total                  33,556  3,347      453,940
+=====================  ======  =========  ==========  ================================================
+
+Top by unit:
+
+=====================  ======  =========  ==========  ================================================
+Unit                   Cells   Registers  Area (um2)  Rate and parallelism
+=====================  ======  =========  ==========  ================================================
+``u_engine``           9,908   1,331      145,390     one carrier at a time on ``clk_adp``, with one
+                                                      gradient term a cycle through one complex
+                                                      multiplier, one tap every two cycles through the
+                                                      leaky update, one spectrum bin a cycle, and the
+                                                      taps of all four carriers in registers (768
+                                                      bits), on the schedule under Latencies
+``site_0``             1,408   488        31,840      one sample a ``clk_smp`` cycle and one error a
+                                                      ``clk_sym`` cycle into its two history SRAMs,
+                                                      the carrier's registers and the coefficient
+                                                      relay
+``site_1``             1,418   488        31,922      as ``site_0``
+``site_2``             1,418   488        31,957      as ``site_0``
+``site_3``             1,421   488        31,911      as ``site_0``
+``u_register_bridge``  1,074   73         12,899      register bus on ``clk_adp`` and the engine
+                                                      registers
+``u_rstgen``           826     289        18,940      nine soft reset pulses, four enable sequences
+                                                      and the reset pipelines to five clock sites
+``u_reg_port``         709     200        14,225      register port on ``clk_cfg`` with two posted
+                                                      seed words
+``u_seed_port``        230     52         4,150       seed table writes
+``u_clkgen``           51      42         2,190       phase counter, enable pipelines, west clock
+                                                      gates
+``u_seed0``            21      0          168         one seed table SRAM
+``u_seed1``            20      0          159         one seed table SRAM
+top's own              9       0          67
+shared                 2       0          15
+total                  18,515  3,939      325,833     besides 10 SRAMs and 4 partitions
+=====================  ======  =========  ==========  ================================================
+
 Floorplan and clocking
 ----------------------
 
