@@ -142,14 +142,15 @@ pictures-carrier: $(BUILD)/carrier/placed.def $(BUILD)/carrier/final.def
 pictures-demod: $(BUILD)/demod/placed.def $(BUILD)/demod/final.def
 	$(call picture,demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,placed)
 	$(call picture,demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,final,PICTURE_DENSITY=1)
+	$(call picture,demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,final,PICTURE_OVERVIEW=1,overview)
 
-# Draw one level's DEF of one stage; arguments: level, macro views, stage, environment
+# Draw one level's DEF of one stage; arguments: level, macro views, stage, environment, picture name if not the stage
 define picture
 	@mkdir -p $(BUILD)/$(1)/pictures $(BUILD)/$(1)/logs
-	@$(4) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(3).def PICTURE_PNG=$(BUILD)/$(1)/pictures/$(3).png \
-	  PICTURE_LEFS="$(2)" openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture_$(3).log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/logs/picture_$(3).log; exit 1; }
-	@echo "picture: $(BUILD)/$(1)/pictures/$(3).png"
+	@$(4) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(3).def PICTURE_PNG=$(BUILD)/$(1)/pictures/$(or $(5),$(3)).png \
+	  PICTURE_LEFS="$(2)" openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture_$(or $(5),$(3)).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/picture_$(or $(5),$(3)).log; exit 1; }
+	@echo "picture: $(BUILD)/$(1)/pictures/$(or $(5),$(3)).png"
 endef
 
 # Strict antenna check of both levels' GDS, and of two bad cases that it must fail

@@ -26,6 +26,12 @@ if {[info exists ::env(PICTURE_DENSITY)]} {
     -display_option {{Heat Maps/Placement Density} true}]
 }
 
+# Draw only the macros, the supply grid and the signal pins where PICTURE_OVERVIEW is set
+if {[info exists ::env(PICTURE_OVERVIEW)]} {
+  set options [list -display_option {Instances/StdCells/* false} -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} -display_option {Layers/Metal1 false}]
+}
+
 # Draw the whole die, 1,200 pixels wide unless PICTURE_WIDTH says otherwise
 set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 set block [ord::get_db_block]
