@@ -57,7 +57,8 @@ set_output_delay {*}[at_mean_arrival clk_sym] -min 0.0 $sym_outputs
 
 # Give the held symbol pair two clk_smp cycles. sym_cdc loads the pair under
 # pair_valid and opens its offer window one cycle later, so clk_sym takes the
-# pair no sooner than two clk_smp cycles after the load.
+# pair no sooner than two clk_smp cycles after the load. The unit's assertion
+# pair_stable_two_cycles checks this in every simulation.
 set held_pairs [get_cells {u_sym_cdc.held_*}]
 set_multicycle_path -setup 2 -start -from $held_pairs -to [get_clocks clk_sym]
 set_multicycle_path -hold 1 -start -from $held_pairs -to [get_clocks clk_sym]

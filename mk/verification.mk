@@ -12,7 +12,8 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-BENCH_SOURCES := tb/bench_util_pkg.sv tb/llr_checker_pkg.sv tb/register_program_pkg.sv tb/case_checks_pkg.sv tb/demod_tb.sv
+BENCH_SOURCES := tb/bench_util_pkg.sv tb/llr_checker_pkg.sv tb/register_program_pkg.sv tb/case_checks_pkg.sv tb/sym_cdc_checker.sv \
+  tb/demod_tb.sv
 
 # Four-state runs of the top from reset, with idle inputs unknown
 FOUR_STATE_TESTS ?= regs gaps reset_smp reset_sym disable
@@ -26,6 +27,18 @@ four-state:
 
 verification-report:
 	@scripts/verification_report $(VERIFICATION) $(VERIFICATION_CHECKS)
+
+# Symbol handover multicycle check, on the real unit and on a copy whose offer
+# window opens one cycle early. The copy's run must fail. The gaps case moves
+# the pairs against clk_sym, so some captures come at the two-cycle minimum.
+MULTICYCLE_OUT ?= $(VERIFICATION)/multicycle_case
+MULTICYCLE_TEST ?= gaps
+
+.PHONY: multicycle-case
+
+multicycle-case:
+	@scripts/multicycle_case $(MULTICYCLE_OUT) "$(FOUR_STATE_SIM)" $(MULTICYCLE_TEST) \
+	  rtl/carrier/sym_cdc.sv tests/cases/sym_cdc_early/sym_cdc.sv $(FOUR_STATE_SOURCES)
 
 # Carrier loop and coefficient update latency benches
 LATENCY_OUT ?= $(VERIFICATION)/latency

@@ -75,4 +75,20 @@ module sym_cdc (
     end
   end
 
+  // Check the multicycle path
+  // Every pair that clk_sym takes must have stood unchanged through the clk_smp edge before the capture edge, which
+  // is what the two-cycle constraint on the pair registers assumes. The shadow copy is for simulation only.
+`ifndef SYNTHESIS
+  logic [63:0] held_before;
+
+  always_ff @(posedge clk_smp) begin
+    held_before <= {held_z, held_index};
+  end
+
+  pair_stable_two_cycles: assert property (
+    @(posedge clk_sym) disable iff (rst_sym)
+    offer |-> {held_z, held_index} == held_before
+  ) else $error("sym_cdc: clk_sym took a pair one clk_smp cycle after it changed");
+`endif
+
 endmodule
