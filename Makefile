@@ -42,7 +42,8 @@ EQ_NETLIST          ?= $(BUILD)/carrier/placed.v
 # The placement step writes the placed netlist beside its DEF
 $(BUILD)/carrier/placed.v: $(BUILD)/carrier/placed.def
 
-.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff own-checks ci clean FORCE
+.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff signoff-runs \
+  layout-checks own-checks ci clean FORCE
 
 help:
 	@echo "make synth        synthesize the partition and the top"
@@ -52,8 +53,10 @@ help:
 	@echo "make early        check constraints and taps of both levels before routing"
 	@echo "make ci           the checks that CI runs on every landing"
 	@echo "make signoff      the full sign-off of both levels and the own checks"
-	@echo "make handoff      collect the hand-off views after make signoff"
+	@echo "make handoff      collect the hand-off views and their MANIFEST after make signoff"
+	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
+	@echo "make multicycle-case  run the symbol handover's multicycle checks on the unit and on an early copy"
 
 # Synthesis
 synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v
@@ -87,13 +90,25 @@ early-demod: $(DEMOD_EARLY_INPUT) $(BUILD)/carrier/carrier.lef
 CARRIER_FINAL ?= $(BUILD)/carrier/final.def
 DEMOD_FINAL   ?= $(BUILD)/demod/final.def
 
+# The whole runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the
+# timing checks, which read sign-off's extraction, after them.
 signoff: $(CARRIER_FINAL) $(DEMOD_FINAL)
-	$(SIGNOFF) run signoff/carrier.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/demod.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory -j2 signoff-runs layout-checks
+	@$(MAKE) --no-print-directory timing-checks
+
+signoff-runs: $(CARRIER_FINAL) $(DEMOD_FINAL)
+	$(SIGNOFF) run signoff/carrier.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/demod.toml -j $(SIGNOFF_CORES) --record
+
+layout-checks: $(CARRIER_FINAL) $(DEMOD_FINAL)
+	@status=0; \
+	for check in four-state latency multicycle-case scan-shift antenna-strict; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # The project's own checks of what sign-off does not measure
-own-checks: four-state latency scan-shift timing-checks antenna-strict
+own-checks: layout-checks timing-checks
 
 # Checks of every landing
 ci:
