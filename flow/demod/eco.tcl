@@ -33,8 +33,10 @@ set_mode func
 report_timing_summary routed
 
 # Judge the routed top against the ECO's margins, in ns
-# Hold keeps 0.02 ns in hand, since the rerouted nets are timed on estimates until they are extracted again.
-set eco_setup_margin 0.0
+# Hold keeps 0.02 ns in hand, since the rerouted nets are timed on estimates until they are extracted again. Setup
+# keeps 0.05 ns, since fill and the final extraction moved a routed top that met 0 ns with no limit miss to a slew
+# miss at its limit.
+set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 set limit_misses [count_limit_misses]
 set misses [expr {$limit_misses > 0 || [worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin}]

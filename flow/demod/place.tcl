@@ -44,13 +44,14 @@ odb::dbBlockage_destroy $south_channel
 save_stage $build_dir global
 
 # Add spare groups over the west region and along the strip for a metal-only ECO
-# Their flops hang on the clk_smp pin's net, which the clock stage moves to the nearest site's leaf, and join the
-# chains below.
+# The west groups' flops hang on the clk_smp pin's net, which the clock stage moves to the west leaf, and join the
+# chains below. The strip's groups take no flop: a flop there hangs on a site's leaf hundreds of microns away and
+# became the latest clk_smp sink, 0.741 ns after the earliest against the 0.8 ns skew limit.
 set west_x1 [expr {double([$partition_box xMin]) / $dbu - $partition_halo}]
 add_spare_groups spare_west [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
   $west_x1 [expr {double([$core yMax]) / $dbu}]] 2 3 clk_smp scan_en
 add_spare_groups spare_strip [list $west_x1 [expr {double([$partition_box yMax]) / $dbu}] \
-  [expr {double([$core xMax]) / $dbu}] $sram_bottom] 8 1 clk_smp scan_en
+  [expr {double([$core xMax]) / $dbu}] $sram_bottom] 8 1
 
 # Stitch the chains by location through the partitions
 # The west box is the region west of the first partition, from the south edge to the north edge.
