@@ -30,9 +30,11 @@ flat-timing:
 flat-timing-case:
 	@TIMING_LEVEL=demod FLAT_CASE=tests/cases/flat_slack_bad scripts/flat_timing $(OWNCHECK)/flat-case
 
-clock-figures: PNR_THREADS = 4
+# One session a corner, one thread each
+clock-figures: PNR_THREADS = 1
 clock-figures:
-	@$(TIMING_ENV) CLOCK_LIMITS="$(CLOCK_LIMITS)" scripts/clock_figures $(OWNCHECK)/clocks-$(TIMING_LEVEL)
+	@$(TIMING_ENV) TIMING_JOBS=$(TIMING_JOBS) CLOCK_LIMITS="$(CLOCK_LIMITS)" scripts/clock_figures \
+	  $(OWNCHECK)/clocks-$(TIMING_LEVEL)
 
 ir-drop:
 	@IR_LEVELS="$(IR_LEVELS)" IR_LIMITS="$(IR_LIMITS)" scripts/ir_drop

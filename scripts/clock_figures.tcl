@@ -157,5 +157,93 @@ foreach divided {clk_sym clk_adp} {
   }
   figure crossing_skew all $divided [expr {abs([lindex $worst 0])}] [lindex $worst 1]
 }
+
+# Record the reference that the port budgets count from, as the constraints compute it
+foreach clock {clk_smp clk_cfg} {
+  if {[llength [get_clocks -quiet $clock]] == 1} {
+    figure reference all $clock [mean_clock_arrival $clock] "mean_clock_arrival of the constraints"
+  }
+}
 close $figures
+
+# Write the spread and mean of one set of sinks
+set insertion [open $out_dir/insertion.tsv w]
+proc insertion_row {clock name entries} {
+  global insertion
+  if {[llength $entries] == 0} {
+    puts "clocks: $clock $name: no sinks"
+    return
+  }
+  set values [lmap entry $entries {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set row [list $clock $name [format %.3f [tcl::mathfunc::min {*}$values]] [format %.3f $mean] \
+             [format %.3f [tcl::mathfunc::max {*}$values]] [llength $values]]
+  puts $insertion [join $row \t]
+  puts "insertion: [join $row { }]"
+}
+
+# Pick the registers of a clock that start or end a path at the given ports
+proc port_registers {clock ports direction} {
+  global sinks
+  if {$direction eq "in"} {
+    set pins [get_fanout -from $ports -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $ports -startpoints_only -flat]
+  }
+  set entries [dict create]
+  foreach pin $pins {
+    set instance [get_full_name [$pin instance]]
+    if {[dict exists $sinks $instance $clock] && [lindex [dict get $sinks $instance $clock] 1] eq "register"} {
+      lassign [dict get $sinks $instance $clock] sink_pin kind nominal
+      dict set entries $sink_pin [list $sink_pin $nominal]
+    }
+  }
+  return [dict values $entries]
+}
+
+# Measure every register of each clock
+foreach clock [lsort [array names register_sinks]] {
+  insertion_row $clock registers $register_sinks($clock)
+}
+
+# Measure the top's own clk_smp registers, the only ones that the top's sign-off sees
+if {$level eq "demod"} {
+  set top_registers {}
+  foreach entry $register_sinks(clk_smp) {
+    if {![string match u_carrier*/* [lindex $entry 0]]} {
+      lappend top_registers $entry
+    }
+  }
+  insertion_row clk_smp top_registers $top_registers
+
+  # Measure the registers that capture the sample ports
+  set sample_ports [get_ports -quiet {smp*_data* smp*_valid}]
+  insertion_row clk_smp sample_registers [port_registers clk_smp $sample_ports in]
+}
+
+# Measure the registers that drive the LLR outputs
+set llr_ports [get_ports -quiet {llr*_data* llr*_valid llr*_sof}]
+insertion_row clk_sym llr_registers [port_registers clk_sym $llr_ports out]
+
+# Measure the forwarded clock at its output pin
+set llr_clock_port [get_ports -quiet llr_clk]
+if {[llength $llr_clock_port] == 1} {
+  set vertex [lindex [[sta::get_port_pin $llr_clock_port] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ llr_clk \^ \(clock} [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] > 0} {
+    set nominal [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+    insertion_row llr_clk pin [list [list llr_clk $nominal]]
+  }
+}
+close $insertion
 puts "clocks: done"
