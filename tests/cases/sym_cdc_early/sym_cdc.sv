@@ -77,16 +77,22 @@ module sym_cdc (
 
   // Check the multicycle path
   // Every pair that clk_sym takes must have stood unchanged through the clk_smp edge before the capture edge, which
-  // is what the two-cycle constraint on the pair registers assumes. The shadow copy is for simulation only.
+  // is what the two-cycle constraint on the pair registers assumes. The check waits for the first clk_smp reset,
+  // since a gate-level top starts its registers at random and may offer a pair before any reset. The shadow copy
+  // is for simulation only.
 `ifndef SYNTHESIS
   logic [63:0] held_before;
+  logic        reset_seen = 1'b0;
 
   always_ff @(posedge clk_smp) begin
     held_before <= {held_z, held_index};
+    if (rst_smp) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   pair_stable_two_cycles: assert property (
-    @(posedge clk_sym) disable iff (rst_sym)
+    @(posedge clk_sym) disable iff (rst_sym || !reset_seen)
     offer |-> {held_z, held_index} == held_before
   ) else $error("sym_cdc: clk_sym took a pair one clk_smp cycle after it changed");
 `endif
