@@ -188,20 +188,20 @@ run that covers each:
      - Holds. The engine's crossing from ``clk_smp`` gained slack, since the
        reads now start beside their SRAMs.
      - Trial C, ``clk_smp`` to ``clk_adp`` +1.318 ns against +0.738 ns;
-       sign-off timing of the release run.
+       sign-off timing of demod-19, passed.
    * - FP-2
      - low
      - ``cbus`` to partition 3 is the tightest long bus if timed in one
        ``clk_smp`` cycle, with about 3 ns to spare.
      - Holds without an exception.
-     - Sign-off timing of the release run.
+     - Sign-off timing of demod-19, passed.
    * - FP-3
      - medium
      - The trunk's longest branch could be the west site's rather than
        carrier 3's, and might exceed its 3.0 ns share.
      - The trunk splits at the middle of the outermost sites, so the two
        extremes are balanced, and every branch has the same repeater count.
-     - Clock stage log; ``make clock-figures`` on the release run.
+     - Clock stage log; ``make clock-figures`` on demod-19, passed.
    * - FP-4
      - high
      - Site and west sinks, behind short trees, could arrive 1.44 ns before
@@ -210,14 +210,14 @@ run that covers each:
      - The clock stage pads each site's gates and leaves to the insertion
        that the partition's timing views give at its clock pins, in rounds
        until they agree.
-     - ``make clock-figures``: 0.369, 0.490 and 0.148 ns in demod-18; the
-       release run in the run table.
+     - ``make clock-figures``: 0.413, 0.283 and 0.181 ns in demod-19, the
+       release run, passed.
    * - FP-5
      - medium
      - Insertion could reach 4.94 ns against 5.1 ns, which a 5% derate
        would break.
      - The trunk came in far below its share.
-     - ``make clock-figures``: at most 3.370 ns in demod-18.
+     - ``make clock-figures``: at most 4.019 ns in demod-19, passed.
    * - FP-6
      - medium
      - Sample inputs with a minimum input delay near 3.4 ns would miss hold

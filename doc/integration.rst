@@ -2,15 +2,22 @@ Integration notes
 =================
 
 Spikenard-DEMOD sits between the digital front end on its north edge and the
-four frame decoders on its south edge. This guide tells you how to place it in
-the payload's receive chip and what you receive with it.
+four frame decoders on its south edge. Its outline is 5,253.60 x 1,111.32 um
+(4.73:1), with the four carrier partitions in a row along the length and the
+west region at the west end. This guide tells you how to place it in the
+payload's receive chip, what it assumes of its neighbours, and what you
+receive with it. Figures are those of release 1.0, runs carrier-9 and
+demod-19, and of the project's checks on them, unless another run is named
+beside them.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views after ``make signoff`` and
-``make timing-checks`` have run, into build/handoff/. They are never
-committed, and the target stops if any view is missing.
+``make handoff`` collects the views into build/handoff/ after ``make signoff``
+and ``make timing-checks`` have run. It copies them as those runs left them
+and rebuilds nothing. It writes nothing if a level's whole sign-off run does
+not give SIGNOFF PASS, if a view is missing or empty, or if a view changed
+after sign-off read it. The views are never committed.
 
 ================  ===============================================
 View              Contents
@@ -21,47 +28,309 @@ LEF               the partition's abstract
 Liberty           the partition at the slow, typical and fast
                   corners
 netlist           Verilog of the top and of the partition
-SPEF              each level at each sign-off corner
+SPEF              each level at the slow, typical and fast
+                  corners, from sign-off's extraction
 SDC               ``func`` and ``shift`` of both levels
-slack table       by clock pair and corner, from flat timing
+slack table       by clock pair and corner, from flat timing, as
+                  CSV and text
+MANIFEST          every view with its size, SHA-256 and source,
+                  the commit and whether the tree was clean, and
+                  each level's sign-off run with its verdict
 ================  ===============================================
 
-Each Liberty view is written in a session of its own corner, from constraints
-without a driving cell, so that the fast view keeps the fast clock-to-output
-times.
+Compare the hashes in the MANIFEST with your copies before you place the
+block. Each Liberty view is written in a session of its own corner, from
+constraints without a driving cell, so that the fast view keeps the fast
+clock-to-output times. A trial hand-off with ``HANDOFF_ALLOW_OPEN=1`` records
+an open verdict in the MANIFEST instead of stopping on it. Such a hand-off is
+not signed off.
 
-Pins and sides
---------------
+Pins
+----
 
-Sample ports ``smpK_*`` lie on the north edge above partition K, on
-TopMetal1, and LLR ports ``llrK_*`` on the south edge below partition K. The
-register port, ``clk_smp``, ``clk_cfg``, ``rst_n`` and the scan pins lie on
-the west edge. ``llr_clk`` lies at the south-west end, so that you can route
-it to the decoders along the south edge beside the LLR buses.
+Every pin lies on the die edge. Pins of one group are spread evenly, in name
+order, over the span given, and the table gives their number. K is 0 to 3,
+and the test and scan pins are ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+and ``scan_out[7:0]``. West-edge spans are measured from the south edge
+of the partitions, which lies 41.58 um above the die's south edge.
 
-Clocks
-------
+=========================  =====  ===============================================  ==========
+Ports                      Edge   Span                                             Layer
+=========================  =====  ===============================================  ==========
+``smpK_*`` (17)            north  above partition K, over its middle third         TopMetal1
+``llrK_*`` (27)            south  below partition K, its width less 20 um at       Metal4
+                                  each side
+``llr_clk``                west   south end, level with the channel under the      Metal3
+                                  partitions
+``cfg_*`` (43)             west   40 to 340 um                                     Metal3
+test and scan (18)         west   360 to 540 um                                    Metal3
+``rst_n``, ``clk_cfg``     west   560 to 580 um                                    Metal3
+``clk_smp``                west   level with the logic strip above the partitions  Metal3
+=========================  =====  ===============================================  ==========
 
-You drive ``clk_smp`` at 133 MHz from the payload synthesizer and
-``clk_cfg`` at 20 MHz from the register bus. The divided clocks are made
-inside. The LLR ports are launched on ``clk_sym`` and leave with
-``llr_clk``, a forwarded copy of it, so the decoders capture each word on the
-rising edge of ``llr_clk`` with the 6.0 ns output budget counted from that
-pin. In scan shift ``llr_clk`` carries ``clk_smp``.
+The sample ports cross the SRAM band on TopMetal1, which the SRAMs leave
+free. ``llr_clk`` leaves at the south-west end, so that you can route it to
+the decoders along the south edge beside the LLR buses.
+
+Keep-outs and margins
+---------------------
+
+These are the block's own. It asks for no halo outside its outline, but its
+pins sit on the die edge, so leave room for your routes to reach them on their
+layers.
+
+=============================  =================================  ==========================================
+Item                           Size                               Purpose
+=============================  =================================  ==========================================
+core margin                    9.60 um west and east, 11.34 um    no cells, only the pins and their wires
+                               south and north
+SRAM halo                      10.0 um                            placement blockage around each SRAM
+partition halo                 4.8 um                             rows cut around each partition
+channel between partitions     29.76 um                           placement blockage, routing only
+channel under the partitions   30.24 um                           the LLR output buffers
+=============================  =================================  ==========================================
+
+The partitions route Metal1 to Metal5. The top routes signals from Metal2 to
+TopMetal1 and uses TopMetal1 and TopMetal2 for its supply grid. A route of
+your own over the outline could only use TopMetal2 between the straps, and the
+block's timing and IR drop were judged without any.
 
 Power
 -----
 
-The top's grid is TopMetal2 over TopMetal1, and you connect to its TopMetal2
-straps. The static IR-drop limit of 3% is shared as 1.5% to the top and 1.5%
-to each partition. Your chip grid must keep its own drop to the
-``demod`` supply pins out of that budget.
+The top's grid is TopMetal2 (horizontal) over TopMetal1 (vertical). On both
+layers the ``VDD`` and ``VSS`` straps are 2.2 um wide, and each net repeats
+every 75.6 um, the first strap 13.6 um inside the core. You connect to the
+TopMetal2 straps. The partitions join the grid through their Metal5 straps,
+and the SRAMs through Metal5 stripes over their supply pins.
+
+The static IR-drop limit of 3% a rail is shared out as 1.5% to the top and
+1.5% to each partition, since their drops add. It covers the drop inside the
+block, from its own supply pins to the cells. The drop of your grid up to
+those pins comes on top of it and is yours to budget.
+
+==========================  ==========  ===================================  ==============================
+Level                       Share       Measured                             Run
+==========================  ==========  ===================================  ==============================
+partition                   1.5%        0.094%                               sign-off, carrier-9
+top                         1.5%        0.165%                               sign-off, demod-19
+both levels, each rail      3%          0.259% ``VDD``, 0.243% ``VSS``       ``make ir-drop``, demod-19
+==========================  ==========  ===================================  ==============================
+
+Boundary conditions
+-------------------
+
+The constraints time every port against these drivers, loads and budgets.
+Check them against your front end and decoders.
+
+====================================  ====================================================  ==========
+Ports                                 Constraint                                            Mode
+====================================  ====================================================  ==========
+every input, clocks included          driven by ``sg13g2_buf_4`` (pin X)                    both
+every output, ``llr_clk`` included    10 fF load                                            both
+``smpK_*``                            input delay 3.4 ns max and 0 min, from the mean       functional
+                                      arrival of ``clk_smp`` at the block's registers
+``llrK_*``                            output delay 6.0 ns max and 0 min, against            functional
+                                      ``llr_clk`` at its pin
+``cfg_*``                             25 ns in and out, 0 min, from the mean arrival of     functional
+                                      ``clk_cfg``
+``scan_in``, ``scan_out``             half the ``clk_smp`` period (3.759 ns), chains idle   functional
+every port                            half the 40 ns shift period, from the mean arrival    shift
+                                      of ``clk_smp``
+``rst_n``                             at most one period to its synchronizers (7.518 ns,    both
+                                      40 ns in shift), no hold check
+====================================  ====================================================  ==========
+
+A driver weaker than ``sg13g2_buf_4``, or more than 10 fF of wire and input on
+an output, is outside what the block was timed with. Put a buffer next to such
+a pin. The LLR pins are driven by output buffers in the channel under the
+partitions.
+
+Clocks and insertion delay
+--------------------------
+
+You drive ``clk_smp`` at 133 MHz from the payload synthesizer and ``clk_cfg``
+at 20 MHz from the register bus. The divided clocks are made inside. The LLR
+ports are launched on ``clk_sym`` and leave with ``llr_clk``, a forwarded
+copy of it, so the decoders capture each word on the rising edge of
+``llr_clk``. In scan shift ``llr_clk`` carries ``clk_smp``.
+
+The sample and register ports are timed from the mean arrival of their clock
+at the block's registers, not from the pin. At 7.518 ns a sample may arrive
+up to 3.4 ns after the ``clk_smp`` edge reaches the block's registers, and the
+block keeps the rest, 7.518 - 3.4 - 0.226 = 3.892 ns after the 3% setup
+uncertainty, for its path to the port registers. For this split to hold, your
+tree must clock the front end's launching registers at the same moment as the
+block's registers, that is, at the arrival at the block's ``clk_smp`` pin plus
+the block's mean insertion delay, at every corner. Treat the ``clk_smp`` pin
+as a sink with that insertion when you balance your tree. A front end clocked
+later than the block's registers loses the difference from its 3.4 ns. One
+clocked earlier must hold its outputs for the difference after its own edge,
+since the hold bound at the pins is 0 ns.
+
+The LLR outputs do not depend on your ``clk_smp`` tree. The constraints hold
+each word to settle at the pins within 15.036 - 6.0 - 0.452 = 8.584 ns of the
+``llr_clk`` edge at its pin, and to change no earlier than that edge. Route
+``llr_clk`` beside the LLR buses and match its delay to theirs. The 6.0 ns
+must cover the data wire to the decoders and their setup time, less the delay
+of ``llr_clk`` to their registers. For hold, the delay of ``llr_clk`` to the
+decoders' registers plus their hold time must not exceed the data wire delay.
+Flat timing of demod-19 leaves +5.910 ns of setup slack at the slow corner and
++0.483 ns of hold slack at the fast corner on these outputs. If the decoders
+move the words onto a clock of your own tree, that crossing is yours, and the
+``llr_clk`` figures below give its phase.
+
+Insertion delay from the pin, in ns, on the layouts of demod-19 and
+carrier-9 with sign-off's extraction. Each cell gives the earliest, the mean
+and the latest arrival.
+
+=============================================  =========  ===================  ===================  ===================
+Clock at                                       Registers  Slow corner          Typical              Fast corner
+=============================================  =========  ===================  ===================  ===================
+``clk_smp``, every register of both levels     8,183      3.606, 3.693, 4.019  2.279, 2.347, 2.575  1.537, 1.593, 1.796
+``clk_smp``, the sample port registers         68         3.841, 3.897, 3.953  2.432, 2.469, 2.498  1.633, 1.664, 1.688
+``clk_sym``, every register of both levels     6,752      3.540, 3.639, 3.823  2.253, 2.313, 2.463  1.527, 1.566, 1.682
+``clk_sym``, the partitions' LLR registers     108        3.566, 3.630, 3.706  2.273, 2.307, 2.336  1.545, 1.564, 1.585
+``clk_adp``, every register                    2,246      3.776, 3.832, 3.957  2.399, 2.458, 2.499  1.629, 1.692, 1.714
+``llr_clk`` pin                                           3.270                2.110                1.455
+``clk_cfg``, every register                    245        1.017, 1.031, 1.049  0.644, 0.659, 0.669  0.430, 0.450, 0.457
+=============================================  =========  ===================  ===================  ===================
+
+The sample budgets count from the mean of ``clk_smp`` over the registers of
+both levels, 3.693 ns at the slow corner, 2.347 ns at the typical and 1.593 ns
+at the fast one, and the register port from the mean of ``clk_cfg``. These
+means leave out clock gates and SRAMs. In the same sessions the constraints
+compute their own reference, which agrees with them to within 1 ps. The sample
+ports are captured in the top's sites, whose registers are clocked 0.204 ns
+later than that mean at the slow corner. The top's own sign-off reads the
+partitions as abstracts, so it sees only the top's 907 ``clk_smp`` registers,
+whose mean is 3.880 ns at the slow corner.
+
+The LLR registers are the partitions' ``clk_sym`` registers that drive the LLR
+pins through output buffers. ``llr_clk`` reaches its pin before the mean LLR
+register is clocked, by 0.360 ns at the slow corner and 0.109 ns at the fast
+one.
+
+``make clock-figures`` measures these figures at the slow, typical and fast
+corners, in one session for each, and writes them to insertion.txt in its
+output folder. Each arrival is the mean of early and late arrival, without the
+5% derates. The same command judges the skew and insertion limits at every
+corner, and the slow corner binds each of them. The latest sink is
+``site_1.u_relay.swapped_in`` at 4.019 ns against the 5.1 ns insertion limit.
+The largest skew of one clock across the hierarchy is 0.413 ns (``clk_smp``)
+against 0.8 ns, and the largest skew between ``clk_smp`` and a divided clock
+at crossing registers is 0.420 ns (``clk_sym``) against 0.8 ns. Within a
+partition the skew is at most 0.071 ns against 0.6 ns.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. Two-flop synchronizers take it into
+``clk_smp`` and ``clk_cfg``, so you can release it at any time, but both
+clocks must run while it is low. Bring the block up as follows:
+
+1. Start ``clk_smp`` and ``clk_cfg`` and hold ``rst_n`` low for at least four
+   ``clk_cfg`` cycles (200 ns), the shortest reset that the testbench applies.
+2. Release ``rst_n``. The register port answers once its synchronizer lets
+   it out of reset, and ``cfg_ack`` stays low until then. In the testbench
+   the first read (``ID``, 0x5D01) is answered within five ``clk_cfg`` cycles.
+3. Every carrier leaves reset disabled, with its clocks stopped and its
+   domains held in reset. Set its bit in ``CARRIER_EN`` and poll
+   ``RESET_BUSY`` until it reads 0. The enable sequence takes 32 ``clk_smp``
+   cycles.
+4. Write the carrier registers. Write the seed words into the bank that
+   ``SEED_BANK`` does not name, then switch ``SEED_BANK`` and load each
+   carrier's taps with ``ENGINE_CMD``.
+5. Send samples. Samples that arrive before a carrier's enable sequence ends
+   are dropped.
+
+While the reset runs, every clock gate is open at the ``clk_smp`` rate, so
+that each domain sees clock edges under reset. ``llr_clk`` therefore runs at
+133 MHz from about eight ``clk_smp`` cycles after ``rst_n`` falls until about
+twelve after it rises, and only then at 66.5 MHz. The LLR ports are cleared
+within a few of those edges and ``llr_valid`` stays low until a carrier is
+enabled and has symbols, but the LLR paths are not timed for the fast rate.
+From power-up until the first reset reaches the gates, ``llr_clk`` and the LLR
+ports are undefined. Hold the decoders' capture logic in reset over both
+spans. ``make four-state`` checks that no control output is unknown after
+reset.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[c]`` through the top's west flops, chain c of
-partitions 0 to 3, and back through the north band to ``scan_out[c]``.
 Shift at up to 25 MHz on ``clk_smp`` with ``test_mode`` and ``scan_en`` high.
-Lockup latches sit where a chain changes clock tree and at each partition's
-scan output.
+Every clock gate is then open and the ``clk_cfg`` domain runs on the west
+``clk_smp`` leaf. Eight chains run from ``scan_in[c]`` through the west
+region, through chain c of partitions 0 to 3, and back along the sites to
+``scan_out[c]``.
+
+The top's flops of a chain come in three stretches: its share of the west
+region's ``clk_smp`` flops, then of the register port's ``clk_cfg`` flops,
+then one more west flop ahead of partition 0. After partition 3 the chain
+returns along the sites. A lockup latch (``scan_lockup_<chain>_<n>``) follows
+each change of clock tree and each partition's scan output, six a chain and
+48 in all. Inside a partition the chain runs through the ``clk_sym`` flops
+first and ends on a ``clk_smp`` flop, without a latch.
+
+=====================================  ===========  ===========  ========
+Segment                                Chains 0-2   Chains 3-6   Chain 7
+=====================================  ===========  ===========  ========
+top flops, spare flops included        494          493          488
+partition 0, 1, 2 and 3, each          421          421          412
+total                                  2,178        2,177        2,136
+=====================================  ===========  ===========  ========
+
+The lengths are those that ``make scan-shift`` found by shifting every chain
+of the release run's netlists (carrier-9 and demod-19), which passed.
+
+Spare cells
+-----------
+
+Spare groups stand on a grid over each partition and over the top's logic
+strip and west region, for a later change in the metal layers alone. A group
+holds an inverter, a NAND2, a NOR2, a 2:1 multiplexer and a buffer, with a
+tie-high and a tie-low cell of its own, and every other group of the
+partition and of the west region also a scan flop. Instances are named
+``spare_<group>_<cell>`` (``spare_7_nand2``, ``spare_west_2_flop``,
+``spare_strip_5_mux2``), and their tie nets end in ``_high`` and ``_low``.
+Gate inputs are tied to their group's tie cells. Each flop holds 0, takes
+``clk_smp`` from the nearest leaf of the tree and sits in a scan chain, so
+it needs no exception. The strip's groups have no flop, since the nearest
+clock leaf there can be hundreds of microns away.
+
+================  ======  =====  =====  ==========
+Region            Groups  Cells  Flops  Area (um2)
+================  ======  =====  =====  ==========
+each partition    24      180    12     2,504
+top, west region  6       45     3      626
+top, logic strip  8       56     0      581
+================  ======  =====  =====  ==========
+
+The spares take 0.47% of a partition's cell area and 0.25% of the top's own.
+To use one, clear its dont_touch, disconnect its inputs from the tie net and
+connect them to the new logic.
+
+Not checked at block level
+--------------------------
+
+* Density. The top's layout flow fills every metal to the kit's density
+  rules, and the partition's flow adds no fill of its own. Sign-off's DRC
+  leaves the density rules out, so neither is checked.
+* The SRAMs' insides. DRC and LVS read the kit's SRAMs as black boxes.
+* The merged GDS as one layout. The top's DRC reads the partitions as black
+  boxes, and each partition is signed off on its own (carrier-9).
+* Timing at the partitions' pins in the top's own sign-off, which reads the
+  partitions' abstracts and timing views, so its figures there are estimates.
+  ``make flat-timing`` times both levels together on sign-off's extraction
+  and passes on demod-19.
+* The block with the real front end and decoders. The testbench models them
+  from the interface guide (Spikenard-DEMOD interface).
+
+The top's GDS holds the kit's standard cells twice under the same names, once
+from the kit and once from the partition's GDS, and the two 2P SRAMs' shared
+sub-cells twice. A comparison of each partition and SRAM in the merged GDS
+with its source, layer by layer, found no difference (demod-18), and
+sign-off's DRC and LVS pass on it, but your tools may warn of the duplicates.
+
+Nothing was rerun for this guide. Its figures are read from the runs and
+checks named beside them.

@@ -23,6 +23,7 @@ carrier-5  40,282    placed       +0.845    0.000     not run    0         not r
 carrier-6  33,556    GDS          -2.886    -19.16    +0.062     0         0         527,602 um2, 59.2%  :doc:`carrier-routed`
 carrier-7  33,556    GDS          +1.039    0.000     +0.056     0         0         528,987 um2, 59.4%  :doc:`carrier-signoff`
 carrier-8  33,556    GDS          +0.941    0.000     +0.053     0         0         526,383 um2, 59.1%  :doc:`demod-extraction`
+carrier-9  33,556    GDS          +1.059    0.000     +0.037     0         0         533,203 um2, 59.9%  :doc:`release-1.0`
 =========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
 Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
@@ -39,7 +40,9 @@ the shift budget (:doc:`scan-hop`). Its whole sign-off run gives SIGNOFF
 PASS. Run carrier-8 is the flow as it stands, the same design with the
 technology LEF's via resistances in every estimate and extraction
 (:doc:`demod-extraction`). Its whole sign-off run gives SIGNOFF PASS, and its
-figures are that run's. The picture shows it routed.
+figures are that run's. Run carrier-9 is release 1.0, the same design with
+spare cells (:doc:`spare-cells`), built from a clean checkout. Its whole
+sign-off run gives SIGNOFF PASS. The picture shows it routed.
 
 .. image:: carrier-routed.png
 
@@ -67,6 +70,7 @@ demod-15        not kept  GDS          +0.324    0.000     +0.064     not kept  
 demod-16        27,902    GDS          +0.310    0.000     -0.014     0 (193)     0         468,926 um2, 35.4%  :doc:`demod-signoff`
 demod-17        not kept  GDS          +0.335    0.000     +0.018     not kept    not run   488,529 um2, 36.9%  :doc:`demod-extraction`
 demod-18        27,171    GDS          +0.352    0.000     +0.060     0 (177)     0         461,841 um2, 34.9%  :doc:`demod-extraction`
+demod-19        28,887    GDS          0.000     0.000     +0.070     0 (587)     0         485,082 um2, 36.7%  :doc:`release-1.0`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -92,9 +96,19 @@ sign-off's count of placed cells, which leaves out the 47,658 fill cells.
 Runs demod-17 and demod-18 read the views of carrier-8 and take the
 technology LEF's via resistances, and both pass through the new ECO stage
 (:doc:`demod-extraction`). The figures of demod-17 come from sign-off's
-timing and electrical checks alone. Run demod-18 is the flow as it stands,
-with the clock balancing mended, and ``make final-demod`` rebuilds it from
-the committed flow. Its figures are those of its whole sign-off run, which
-gives SIGNOFF PASS. The picture shows its placement density.
+timing and electrical checks alone. Run demod-18 has the clock balancing
+mended, and its whole sign-off run gives SIGNOFF PASS.
+
+Run demod-19 is release 1.0 (:doc:`release-1.0`), built from a clean
+checkout with each history pair over its own partition
+(:doc:`demod-floorplan`, which also gives the three floorplan trials judged
+at global route) and with spare cells (:doc:`spare-cells`). Its whole
+sign-off run gives SIGNOFF PASS. Its setup figure is that of a lockup latch
+that borrows 0.027 ns, and the next path keeps +0.103 ns. The overflow in
+brackets counts tracks over the reduced capacity, all on edges with free
+tracks. The picture shows its placement density, and the overview below its
+partitions, SRAMs and supply grid.
 
 .. image:: demod-routed.png
+
+.. image:: demod-overview.png

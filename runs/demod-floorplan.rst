@@ -67,10 +67,14 @@ engine's crossing from ``clk_smp``, where the sites' sample and error reads
 now start beside their SRAMs. ``clk_smp`` to ``clk_sym`` loses 0.016 ns, on
 the scan hop into ``u_carrier1``. Hold after repair is unchanged.
 
-Trial C is the floorplan of the release. The release run's figures, clock
-skew among them, are in the run table.
+Trial C is the floorplan of release 1.0, which adds spare cells to it
+(demod-19). Measured by ``make clock-figures`` at the slow corner, the
+release's skew across the hierarchy is 0.413 ns for ``clk_smp``, 0.283 ns
+for ``clk_sym`` and 0.181 ns for ``clk_adp``, against 0.369, 0.490 and
+0.148 ns in demod-18, all within 0.8 ns. Its global route ends with 587
+tracks over the adjusted capacity, still none on an edge without free
+tracks.
 
-Not checked in these trials: clock skew by the project's own script (it needs
-a signed-off layout, so it was measured on the release run only), the ECO
-stage, sign-off, and the sample input timing at the ports, which the pins'
-unchanged places leave as they were.
+Not checked in the trials themselves: clock skew by the project's own script
+(it needs a signed-off layout, so it was measured on the release run only),
+the ECO stage and sign-off.
