@@ -62,6 +62,12 @@ run. In ``slack.txt`` such a bounded row reads:
 
    func   slow   clk_cfg  clk_smp      6.222        16         -         0  bounded by set_max_delay 7.518 ns, hold not checked
 
+Release 1.0 (demod-19 with carrier-9) gave the table that its hand-off
+carries, from the same command. Its worst figures are setup 0.000 ns at the
+slow corner, at a lockup latch that borrows 0.027 ns, functional hold
++0.070 ns and shift hold +0.053 ns at the fast corner, and ``clk_smp`` to
+``clk_sym`` keeps +0.086 ns at the slow corner.
+
 The first flat run and demod-18 compare as follows:
 
 ==============================  ====================  ===============
