@@ -260,7 +260,13 @@ run that covers each:
        change of clock tree.
      - ``make scan-shift`` and sign-off hold in ``shift``.
 
-Of its other findings, three were not taken. The partition's 58% (FP-8) is
+Four more cases hold as they stand: Metal5 over the SRAMs keeps room for the
+band buses beside the supply stripes (FP-14), the sample inputs cross the
+SRAMs on TopMetal1 between the supply straps (FP-15), the seed tables sit
+stacked by the engine (FP-17), and the IR shares add to the 3% limit
+(FP-19, measured by ``make ir-drop`` on demod-19 at 0.259% and 0.243%).
+
+Of its other findings, four were not taken. The partition's 58% (FP-8) is
 standard-cell area over core area on the placed, repaired partition, which
 the floorplan check holds within one point. Sizes in the section are rounded,
 while the flow places everything on the 0.48 by 0.42 um track grid (FP-9).
