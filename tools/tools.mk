@@ -22,7 +22,7 @@ EQ_WALL_S  ?= 900
 # Versions that CI expects
 TOOL_CHECK = $(GATESYN) --version && $(LAYPNR) -version && $(POPPY) --version && $(EQCHECK) --version
 
-# Synthesize one level: level, black boxes, resets, sources.
+# Synthesize one level: level, black boxes, resets, sources, and its folder in the build.
 # The stamp holds a hash of every input, so a level is built again only when
 # one changes. The build goes to a fresh folder, and each result replaces the
 # old one only when it differs, so the layout behind it reruns on content too.
@@ -32,29 +32,29 @@ SYNTH_RESULTS := synth.v synth.sdc cells.txt cell_usage.txt stages
 SYNTH_NEW := synth.new.$(shell echo $$PPID)
 
 define synthesis
-$(BUILD)/$(1)/synth.stamp: FORCE
+$(BUILD)/$(5)/synth.stamp: FORCE
 	@scripts/stamp $$@ "$(2) $(3)" tools/synth.tcl tools/tools.mk constraints/$(1)_func.sdc $(4)
 
-$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.stamp
-	@echo "synth: $(1), log in $(BUILD)/$(1)/synth.log"
-	@rm -rf $(BUILD)/$(1)/$(SYNTH_NEW)
-	@mkdir -p $(BUILD)/$(1)/$(SYNTH_NEW)
-	@$(SYNTH_RUN) $(1) $(BUILD)/$(1)/$(SYNTH_NEW) constraints/$(1)_func.sdc $(SYNTH_THREADS) "$(2)" "$(3)" $(4) \
-	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/synth.log; rm -rf $(BUILD)/$(1)/$(SYNTH_NEW); exit 1; }
-	@cp constraints/$(1)_func.sdc $(BUILD)/$(1)/$(SYNTH_NEW)/synth.sdc
+$(BUILD)/$(5)/synth.done: $(BUILD)/$(5)/synth.stamp
+	@echo "synth: $(5), log in $(BUILD)/$(5)/synth.log"
+	@rm -rf $(BUILD)/$(5)/$(SYNTH_NEW)
+	@mkdir -p $(BUILD)/$(5)/$(SYNTH_NEW)
+	@$(SYNTH_RUN) $(1) $(BUILD)/$(5)/$(SYNTH_NEW) constraints/$(1)_func.sdc $(SYNTH_THREADS) "$(2)" "$(3)" $(4) \
+	  > $(BUILD)/$(5)/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(5)/synth.log; rm -rf $(BUILD)/$(5)/$(SYNTH_NEW); exit 1; }
+	@cp constraints/$(1)_func.sdc $(BUILD)/$(5)/$(SYNTH_NEW)/synth.sdc
 	@for result in $(SYNTH_RESULTS); do \
-	  diff -rq $(BUILD)/$(1)/$(SYNTH_NEW)/$$$$result $(BUILD)/$(1)/$$$$result > /dev/null 2>&1 \
-	    || { rm -rf $(BUILD)/$(1)/$$$$result; mv $(BUILD)/$(1)/$(SYNTH_NEW)/$$$$result $(BUILD)/$(1)/$$$$result; echo "synth: new $$$$result"; }; \
+	  diff -rq $(BUILD)/$(5)/$(SYNTH_NEW)/$$$$result $(BUILD)/$(5)/$$$$result > /dev/null 2>&1 \
+	    || { rm -rf $(BUILD)/$(5)/$$$$result; mv $(BUILD)/$(5)/$(SYNTH_NEW)/$$$$result $(BUILD)/$(5)/$$$$result; echo "synth: new $$$$result"; }; \
 	done
-	@rm -rf $(BUILD)/$(1)/$(SYNTH_NEW)
-	@grep -E '^(synth:|Warning|Note: \[FLOW-04[02]\])' $(BUILD)/$(1)/synth.log
+	@rm -rf $(BUILD)/$(5)/$(SYNTH_NEW)
+	@grep -E '^(synth:|Warning|Note: \[FLOW-04[02]\])' $(BUILD)/$(5)/synth.log
 	@touch $$@
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.done ;
+$(BUILD)/$(5)/synth.v: $(BUILD)/$(5)/synth.done ;
 endef
 
-$(eval $(call synthesis,carrier,,rst_smp rst_sym,$(CARRIER_SOURCES)))
-$(eval $(call synthesis,demod,carrier,rst_n,$(DEMOD_SOURCES)))
+$(eval $(call synthesis,carrier,,rst_smp rst_sym,$(CARRIER_SOURCES),carrier))
+$(eval $(call synthesis,demod,carrier,rst_n,$(DEMOD_SOURCES),demod))
 
 # Prove the partition's last CI netlist equal to its RTL.
 # eqcheck refuses paths through links and inputs in its own folder,
