@@ -33,6 +33,7 @@ include tools/tools.mk
 -include mk/verification.mk
 -include mk/timing.mk
 -include mk/handoff.mk
+-include mk/eco.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
@@ -42,7 +43,7 @@ EQ_NETLIST          ?= $(BUILD)/carrier/placed.v
 # The placement step writes the placed netlist beside its DEF
 $(BUILD)/carrier/placed.v: $(BUILD)/carrier/placed.def
 
-.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff signoff-runs \
+.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff signoff-1.0 signoff-runs eco-signoff-runs \
   layout-checks own-checks ci clean FORCE
 
 help:
@@ -52,7 +53,8 @@ help:
 	@echo "make bench        run the testbench at both levels through sign-off"
 	@echo "make early        check constraints and taps of both levels before routing"
 	@echo "make ci           the checks that CI runs on every landing"
-	@echo "make signoff      the full sign-off of both levels and the own checks"
+	@echo "make signoff      release 1.1: rebuild 1.0, apply the ECO, sign off both levels and run the own checks"
+	@echo "make signoff-1.0  release 1.0: the full sign-off of both levels and the own checks"
 	@echo "make handoff      collect the hand-off views and their MANIFEST after make signoff"
 	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
@@ -86,13 +88,22 @@ early-carrier: $(CARRIER_EARLY_INPUT)
 early-demod: $(DEMOD_EARLY_INPUT) $(BUILD)/carrier/carrier.lef
 	$(SIGNOFF) run signoff/demod.toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/demod-early
 
-# Full sign-off, partition first, on the routed layouts of the layout flow
+# Release 1.1 sign-off, partition first, on the ECO of the release 1.0 databases that make rebuilds
+# The whole runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the
+# timing checks, which read sign-off's extraction, after them.
+signoff: eco-layouts
+	@$(MAKE) --no-print-directory -j2 eco-signoff-runs eco-layout-checks
+	@$(MAKE) --no-print-directory eco-timing-checks
+
+eco-signoff-runs: eco-layouts
+	$(SIGNOFF) run signoff/carrier_eco.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/demod_eco.toml -j $(SIGNOFF_CORES) --record
+
+# Release 1.0 sign-off on the routed layouts of the layout flow
 CARRIER_FINAL ?= $(BUILD)/carrier/final.def
 DEMOD_FINAL   ?= $(BUILD)/demod/final.def
 
-# The whole runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the
-# timing checks, which read sign-off's extraction, after them.
-signoff: $(CARRIER_FINAL) $(DEMOD_FINAL)
+signoff-1.0: $(CARRIER_FINAL) $(DEMOD_FINAL) $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds $(BUILD)/demod/final.gds
 	@$(MAKE) --no-print-directory -j2 signoff-runs layout-checks
 	@$(MAKE) --no-print-directory timing-checks
 
