@@ -31,6 +31,7 @@ LEVELS        := carrier demod
 include tools/tools.mk
 -include flow/flow.mk
 -include mk/verification.mk
+-include mk/eco_bench.mk
 -include mk/timing.mk
 -include mk/handoff.mk
 -include mk/eco.mk

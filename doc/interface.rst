@@ -97,7 +97,7 @@ Global registers, in the ``clk_cfg`` domain:
 =======  ================  ====  ========  =============================================
 Address  Name              Type  Reset     Function
 =======  ================  ====  ========  =============================================
-0x00     ``ID``            RO    0x5D01    design identifier
+0x00     ``ID``            RO    0x5D02    design identifier, 0x5D01 in release 1.0
 0x01     ``CARRIER_EN``    RW    0x0000    [3:0] carrier enables
 0x02     ``SOFT_RESET``    W1    0x0000    [3:0] carrier ``clk_smp``, [7:4] carrier ``clk_sym``, [8] engine; reads 0
 0x03     ``RESET_BUSY``    RO    0x0000    same bits, high while the pulse or an enable sequence runs
@@ -106,6 +106,9 @@ Address  Name              Type  Reset     Function
 0x06     ``SEED_DATA_I``   RW    0x0000    I half of the next seed word
 0x07     ``SEED_DATA_Q``   W     0x0000    Q half; the write stores ``{I, Q}`` at ``SEED_ADDR``
 =======  ================  ====  ========  =============================================
+
+``ID`` tells the metal revision. It reads 0x5D02 from release 1.1 on, whose
+change was made in the metal layers alone, and 0x5D01 in release 1.0.
 
 Engine registers, in ``clk_adp`` over the register bus:
 

@@ -280,7 +280,7 @@ verify      there: else if ``N_Q >= T``                          verify
 verify      there: else                                          hunt
 locked      expected end of the pilot field: ``N_0 >= T``        locked, misses 0
 locked      there: else if ``N_Q >= T``                          locked
-locked      there: else, misses + 1, and at 4 misses             hunt
+locked      there: else, misses + 1, and at 3 misses             hunt
 ==========  ===================================================  =============
 
 Whenever a judged symbol has ``N_Q >= T`` with ``Q`` not 0, ``step = Q`` is
@@ -298,6 +298,12 @@ flags follow the state after that symbol is judged, so the symbol that
 completes the move to locked is already flagged. Every judged hit, in
 quadrant 0 too, sets the frame position to 31. The correlator window is
 cleared to code 0 by ``rst_sym``.
+
+The state table is that of release 1.1. In release 1.0 the locked state
+returned to hunt at the fourth consecutive missed pilot field, so after the
+pilot fields stopped matching one more frame was marked with ``llr_sof`` and
+pilot flags. The change is made in the metal layers alone (see the run record
+of ECO 1.1).
 
 Error generator (``err_gen``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 
 # Frozen files that the patched copy starts from
 ECO_FROZEN := $(PACKAGE) $(LIB_RTL) $(CARRIER_RTL) $(DEMOD_RTL) $(sort $(wildcard tb/*.sv model/*.py)) \
-  $(sort $(wildcard tests/cases/*/* tests/cases/*/*/*))
+  $(sort $(shell find tests/cases -type f))
 
 # Patched copy of the RTL, testbench, model and cases, made again when a patch or a frozen file changes
 $(ECO)/source.stamp: FORCE
