@@ -33,12 +33,14 @@ verification-report:
 # the pairs against clk_sym, so some captures come at the two-cycle minimum.
 MULTICYCLE_OUT ?= $(VERIFICATION)/multicycle_case
 MULTICYCLE_TEST ?= gaps
+MULTICYCLE_UNIT ?= rtl/carrier/sym_cdc.sv
+MULTICYCLE_EARLY ?= tests/cases/sym_cdc_early/sym_cdc.sv
 
 .PHONY: multicycle-case
 
 multicycle-case:
 	@scripts/multicycle_case $(MULTICYCLE_OUT) "$(FOUR_STATE_SIM)" $(MULTICYCLE_TEST) \
-	  rtl/carrier/sym_cdc.sv tests/cases/sym_cdc_early/sym_cdc.sv $(FOUR_STATE_SOURCES)
+	  $(MULTICYCLE_UNIT) $(MULTICYCLE_EARLY) $(FOUR_STATE_SOURCES)
 
 # Carrier loop and coefficient update latency benches
 LATENCY_OUT ?= $(VERIFICATION)/latency

@@ -4,11 +4,18 @@ import glob
 import hashlib
 import json
 import os
+import re
 import subprocess
 import tomllib
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 PARTITIONS = ["u_carrier0", "u_carrier1", "u_carrier2", "u_carrier3"]
+
+# Configurations of a later release, such as signoff/carrier_eco.toml with SIGNOFF_SUFFIX=_eco
+# The level's instances, constraints and clocks keep their names, as the ECO changes none of them.
+SUFFIX = os.environ.get("SIGNOFF_SUFFIX", "")
+if not re.fullmatch(r"(_[A-Za-z0-9]+)*", SUFFIX):
+    raise SystemExit(f"SIGNOFF_SUFFIX {SUFFIX!r} is no suffix of a configuration name, such as _eco")
 
 
 def digest(path):
@@ -19,17 +26,26 @@ def digest(path):
     return hash.hexdigest()
 
 
+def config_name(level):
+    return level + SUFFIX
+
+
+def config_file(level):
+    return f"signoff/{config_name(level)}.toml"
+
+
 def routed_def(level):
-    with open(f"signoff/{level}.toml", "rb") as file:
+    with open(config_file(level), "rb") as file:
         return tomllib.load(file)["files"]["def"]
 
 
-# List the level's sign-off output folders, newest first
+# List the configuration's sign-off output folders, newest first
 def signoff_folders(level):
+    name = config_name(level)
     folders = []
-    for folder in glob.glob(f"build/signoff/{level}*/"):
-        name = os.path.basename(folder.rstrip("/"))
-        if name == level or name.startswith(level + "-"):
+    for folder in glob.glob(f"build/signoff/{name}*/"):
+        base = os.path.basename(folder.rstrip("/"))
+        if base == name or base.startswith(name + "-"):
             folders.append(folder)
     return sorted(folders, key=os.path.getmtime, reverse=True)
 
@@ -66,6 +82,8 @@ def signoff_layout(level, folder, current):
 
 # Find the routed level as sign-off extracted it, else the layout flow's own extraction
 def find_layout(level, folder=None):
+    if not os.path.isfile(config_file(level)):
+        return None, f"{level}: no sign-off configuration {config_file(level)}"
     def_file = routed_def(level)
     if not os.path.isfile(def_file):
         return None, f"{level}: no routed layout, {def_file} is missing"
@@ -92,6 +110,8 @@ def find_layout(level, folder=None):
 
 # Find the report of the newest whole sign-off run on the level's current DEF
 def find_whole_run(level):
+    if not os.path.isfile(config_file(level)):
+        return None, f"{level}: no sign-off configuration {config_file(level)}"
     def_file = routed_def(level)
     if not os.path.isfile(def_file):
         return None, f"{level}: no routed layout, {def_file} is missing"
@@ -103,7 +123,7 @@ def find_whole_run(level):
             continue
         with open(path) as file:
             report = json.load(file)
-        if report.get("name") != level:
+        if report.get("name") != config_name(level):
             continue
         if report.get("not_run"):
             passed_over.append(f"{path} left out {len(report['not_run'])} checks")
