@@ -35,6 +35,7 @@ include tools/tools.mk
 -include mk/timing.mk
 -include mk/handoff.mk
 -include mk/eco.mk
+-include mk/eco_checks.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
@@ -44,7 +45,7 @@ EQ_NETLIST          ?= $(BUILD)/carrier/placed.v
 # The placement step writes the placed netlist beside its DEF
 $(BUILD)/carrier/placed.v: $(BUILD)/carrier/placed.def
 
-.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff signoff-1.0 signoff-runs eco-signoff-runs \
+.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod bench-eco signoff signoff-1.0 signoff-runs eco-signoff-runs \
   layout-checks own-checks ci clean FORCE
 
 help:
@@ -60,6 +61,10 @@ help:
 	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
 	@echo "make multicycle-case  run the symbol handover's multicycle checks on the unit and on an early copy"
+	@echo "make eco-source   write the patched copy of release 1.1 from the frozen files and eco/"
+	@echo "make eco-layouts  apply the ECO to the rebuilt release 1.0 layouts of both levels"
+	@echo "make eco-bench-on-1.0  run the 1.1 tests on the 1.0 RTL, where each must fail"
+	@echo "make eco-layout-checks, eco-timing-checks  the own checks on the ECO layouts"
 
 # Synthesis
 synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v
@@ -80,6 +85,10 @@ bench: bench-demod bench-carrier
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$*-bench
 
+# Patched testbench of release 1.1 at RTL, through sign-off's bench check
+bench-eco: $(ECO)/source.done
+	$(SIGNOFF) run signoff/demod_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/demod_eco-bench
+
 # Constraints before routing, on each level's placed DEF or synthesized netlist
 early: early-carrier early-demod
 
@@ -94,6 +103,7 @@ early-demod: $(DEMOD_EARLY_INPUT) $(BUILD)/carrier/carrier.lef
 # timing checks, which read sign-off's extraction, after them.
 signoff: eco-layouts
 	@$(MAKE) --no-print-directory -j2 eco-signoff-runs eco-layout-checks
+	@$(MAKE) --no-print-directory release-clock-figures
 	@$(MAKE) --no-print-directory eco-timing-checks
 
 eco-signoff-runs: eco-layouts

@@ -5,31 +5,35 @@ HANDOFF ?= $(BUILD)/handoff
 # Set to 1 for a trial hand-off that records an open verdict instead of stopping on it
 HANDOFF_ALLOW_OPEN ?= 0
 
-# Whole sign-off runs of each level
-HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json)
+# Release that the views belong to, with its whole sign-off runs and layouts
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_LAYOUTS := $(BUILD)/eco
+HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)_eco/report.json)
+HANDOFF_TIMING  := $(OWNCHECK)/eco/flat-demod
 
 # Corners that sign-off extracts, in the names of its parasitics files
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Views as hand-off file and source
+# The partition's LEF must equal release 1.0's, as the ECO's view step checks.
 HANDOFF_VIEWS := \
-  gds/demod.gds=$(BUILD)/demod/final.gds \
-  gds/carrier.gds=$(BUILD)/carrier/carrier.gds \
-  lef/carrier.lef=$(BUILD)/carrier/carrier.lef \
-  $(foreach corner,slow typ fast,lib/carrier_$(corner).lib=$(BUILD)/carrier/carrier_$(corner).lib) \
-  netlist/demod.v=$(BUILD)/demod/final.v \
-  netlist/carrier.v=$(BUILD)/carrier/final.v \
+  gds/demod.gds=$(HANDOFF_LAYOUTS)/demod/final.gds \
+  gds/carrier.gds=$(HANDOFF_LAYOUTS)/carrier/carrier.gds \
+  lef/carrier.lef=$(HANDOFF_LAYOUTS)/carrier/carrier.lef \
+  $(foreach corner,slow typ fast,lib/carrier_$(corner).lib=$(HANDOFF_LAYOUTS)/carrier/carrier_$(corner).lib) \
+  netlist/demod.v=$(HANDOFF_LAYOUTS)/demod/final.v \
+  netlist/carrier.v=$(HANDOFF_LAYOUTS)/carrier/final.v \
   $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-    spef/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)/parasitics/$(corner).spef)) \
+    spef/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)_eco/parasitics/$(corner).spef)) \
   $(foreach level,$(LEVELS),$(foreach mode,func shift,sdc/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc)) \
-  timing/slack.csv=$(OWNCHECK)/flat-demod/slack.csv \
-  timing/slack.txt=$(OWNCHECK)/flat-demod/slack.txt
+  timing/slack.csv=$(HANDOFF_TIMING)/slack.csv \
+  timing/slack.txt=$(HANDOFF_TIMING)/slack.txt
 
 .PHONY: handoff handoff-case
 
 # The views are no prerequisites, because a hand-off must take what sign-off judged and never rebuild it
 handoff:
-	@HANDOFF_ALLOW_OPEN=$(HANDOFF_ALLOW_OPEN) scripts/handoff $(HANDOFF) "$(HANDOFF_REPORTS)" "$(HANDOFF_VIEWS)"
+	@HANDOFF_ALLOW_OPEN=$(HANDOFF_ALLOW_OPEN) HANDOFF_RELEASE=$(HANDOFF_RELEASE) scripts/handoff $(HANDOFF) "$(HANDOFF_REPORTS)" "$(HANDOFF_VIEWS)"
 
 # Bad inputs that the hand-off must refuse
 HANDOFF_CASE := tests/cases/handoff_bad
