@@ -64,3 +64,18 @@ $(ECO)/demod/final.gds: $(ECO)/demod/final.def $(ECO)/carrier/carrier.gds $(ECO)
 eco-carrier: $(ECO)/carrier/final.gds $(ECO)/carrier/carrier.gds $(ECO)/carrier/carrier.lef $(ECO)/carrier/synth.v
 eco-demod: $(ECO)/demod/final.gds $(ECO)/demod/synth.v
 eco-layouts: eco-carrier eco-demod
+
+# Pictures of the ECO's new wires over the cells they join
+.PHONY: eco-pictures
+eco-pictures: $(ECO)/carrier/final.def $(ECO)/demod/final.def
+	$(call eco_picture,carrier,)
+	$(call eco_picture,demod,$(SRAM_LEFS) $(ECO)/carrier/carrier.lef)
+
+# Draw one level's ECO area; arguments: level, macro views
+define eco_picture
+	@mkdir -p $(ECO)/$(1)/pictures
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/$(1)/final.def PICTURE_PNG=$(ECO)/$(1)/pictures/eco.png PICTURE_NETS='eco_*' \
+	  PICTURE_LEFS="$(2)" openroad -no_init -exit flow/eco/picture.tcl > $(ECO)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO)/$(1)/logs/picture.log; exit 1; }
+	@grep '^picture:' $(ECO)/$(1)/logs/picture.log
+endef
