@@ -7,17 +7,18 @@ four frame decoders on its south edge. Its outline is 5,253.60 x 1,111.32 um
 west region at the west end. This guide tells you how to place it in the
 payload's receive chip, what it assumes of its neighbours, and what you
 receive with it. Figures are those of release 1.0, runs carrier-9 and
-demod-19, and of the project's checks on them, unless another run is named
-beside them.
+demod-19, and of the project's checks on them, unless release 1.1 or another
+run is named beside them.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views into build/handoff/ after ``make signoff``
-and ``make timing-checks`` have run. It copies them as those runs left them
-and rebuilds nothing. It writes nothing if a level's whole sign-off run does
-not give SIGNOFF PASS, if a view is missing or empty, or if a view changed
-after sign-off read it. The views are never committed.
+``make handoff`` collects the views of release 1.1 into build/handoff/ after
+``make signoff`` has run, and names the release in the MANIFEST. It copies
+them as those runs left them and rebuilds nothing. It writes nothing if a
+level's whole sign-off run does not give SIGNOFF PASS, if a view is missing
+or empty, or if a view changed after sign-off read it. The views are never
+committed.
 
 ================  ===============================================
 View              Contents
@@ -37,6 +38,31 @@ MANIFEST          every view with its size, SHA-256 and source,
                   the commit and whether the tree was clean, and
                   each level's sign-off run with its verdict
 ================  ===============================================
+
+Release 1.1
+-----------
+
+Release 1.1 changes two rules in the metal layers alone (the interface guide
+and the specification give them): a carrier hunts again at the third missed
+pilot field, and ``ID`` reads 0x5D02. Every cell of both levels keeps its
+master and place, and the outline, pins, pin order, clock tree and base
+layers are those of release 1.0, as sign-off's frozen check shows at both
+levels. Take these views again from a 1.1 hand-off:
+
+=========================  =========================================================
+Taken again from 1.1       Why
+=========================  =========================================================
+partition and top GDS      the metal layers of both levels changed
+partition Liberty          the partition's timing changed by a few ps
+netlists of both levels    six gates of the partition and six of the top are rewired
+SPEF of both levels        the rerouted nets
+slack table                flat timing of the ECO layouts
+=========================  =========================================================
+
+The partition's LEF is unchanged, and the ECO's view step stops unless it
+equals release 1.0's byte for byte. The pins, their layers and places, the
+SDC of both levels, the keep-outs and the supply grid are unchanged too, so
+your floorplan and constraints of release 1.0 stand.
 
 Compare the hashes in the MANIFEST with your copies before you place the
 block. Each Liberty view is written in a session of its own corner, from
@@ -308,7 +334,22 @@ top, logic strip  8       56     0      581
 
 The spares take 0.47% of a partition's cell area and 0.25% of the top's own.
 To use one, clear its dont_touch, disconnect its inputs from the tie net and
-connect them to the new logic.
+connect them to the new logic, as the ECO scripts in flow/eco/ do.
+
+Release 1.1 used three gates of one group in each partition and six gates
+of two groups in the top. The rest remain for a later change:
+
+================  ===================================  ========================================
+Region            Used in 1.1                          Left
+================  ===================================  ========================================
+each partition    ``spare_7``: inverter, NOR2, mux     23 whole groups, ``spare_7``'s NAND2,
+                                                       buffer and flop, so 117 gates and 12 flops
+top, west region  ``spare_west_0``: inverter, NOR2,    ``spare_west_0``'s buffer and flop,
+                  NAND2, mux; ``spare_west_1``:        ``spare_west_1``'s inverter, NAND2 and
+                  NOR2, mux                            buffer, 4 whole groups, so 24 gates and
+                                                       3 flops
+top, logic strip  none                                 8 whole groups, 40 gates
+================  ===================================  ========================================
 
 Not checked at block level
 --------------------------

@@ -302,8 +302,8 @@ cleared to code 0 by ``rst_sym``.
 The state table is that of release 1.1. In release 1.0 the locked state
 returned to hunt at the fourth consecutive missed pilot field, so after the
 pilot fields stopped matching one more frame was marked with ``llr_sof`` and
-pilot flags. The change is made in the metal layers alone (see the run record
-of ECO 1.1).
+pilot flags. The change is made in the metal layers alone (run record
+"Release 1.1 ECO").
 
 Error generator (``err_gen``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,6 +24,7 @@ carrier-6  33,556    GDS          -2.886    -19.16    +0.062     0         0    
 carrier-7  33,556    GDS          +1.039    0.000     +0.056     0         0         528,987 um2, 59.4%  :doc:`carrier-signoff`
 carrier-8  33,556    GDS          +0.941    0.000     +0.053     0         0         526,383 um2, 59.1%  :doc:`demod-extraction`
 carrier-9  33,556    GDS          +1.059    0.000     +0.037     0         0         533,203 um2, 59.9%  :doc:`release-1.0`
+ECO 1.1    33,556    metal ECO    +1.059    0.000     +0.037     not run   0         533,203 um2, 59.9%  :doc:`eco-1.1`
 =========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
 Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
@@ -43,6 +44,12 @@ technology LEF's via resistances in every estimate and extraction
 figures are that run's. Run carrier-9 is release 1.0, the same design with
 spare cells (:doc:`spare-cells`), built from a clean checkout. Its whole
 sign-off run gives SIGNOFF PASS. The picture shows it routed.
+
+Row ECO 1.1 is release 1.1, the metal-only ECO of carrier-9's routed
+database (:doc:`eco-1.1`). Its whole sign-off run, carrier_eco, gives
+SIGNOFF PASS with every cell in its release place, and seven nets rerouted.
+The ECO routes only the touched nets in detail, so it has no overflow figure
+of its own.
 
 .. image:: carrier-routed.png
 
@@ -71,6 +78,7 @@ demod-16        27,902    GDS          +0.310    0.000     -0.014     0 (193)   
 demod-17        not kept  GDS          +0.335    0.000     +0.018     not kept    not run   488,529 um2, 36.9%  :doc:`demod-extraction`
 demod-18        27,171    GDS          +0.352    0.000     +0.060     0 (177)     0         461,841 um2, 34.9%  :doc:`demod-extraction`
 demod-19        28,887    GDS          0.000     0.000     +0.070     0 (587)     0         485,082 um2, 36.7%  :doc:`release-1.0`
+ECO 1.1         28,887    metal ECO    0.000     0.000     +0.070     not run     0         485,082 um2, 36.7%  :doc:`eco-1.1`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -108,6 +116,11 @@ that borrows 0.027 ns, and the next path keeps +0.103 ns. The overflow in
 brackets counts tracks over the reduced capacity, all on edges with free
 tracks. The picture shows its placement density, and the overview below its
 partitions, SRAMs and supply grid.
+
+Row ECO 1.1 is release 1.1, the metal-only ECO of demod-19's routed database
+with the partition's ECO views (:doc:`eco-1.1`). Its whole sign-off run,
+demod_eco, gives SIGNOFF PASS with every cell in its release place, and 19
+nets rerouted.
 
 .. image:: demod-routed.png
 

@@ -88,3 +88,63 @@ with exactly those figures.
 Not checked in this run: the density rules, which sign-off's DRC leaves out,
 the insides of the SRAMs and, in the top's DRC, the partitions, which are
 black boxes there and signed off on their own.
+
+Flat slack by clock pair
+------------------------
+
+``make flat-timing`` on the release runs (carrier-9 and demod-19, sign-off's
+extraction) gave this table, in ns. A pair bounded by ``set_max_delay`` has
+no hold check, since each of its paths ends at a synchronizer or at data that
+a synchronized handshake holds.
+
+.. code-block:: text
+
+   mode   corner launch   capture      setup endpoints      hold endpoints  note
+   func   slow   clk_smp  clk_smp      0.000     16126     0.189     16126
+   func   slow   clk_smp  clk_sym      0.086       417     0.382       417
+   func   slow   clk_smp  clk_adp      0.971       291     0.291       291
+   func   slow   clk_smp  clk_cfg      6.497        13         -         0  bounded by set_max_delay 7.518 ns, hold not checked
+   func   slow   clk_sym  clk_smp      3.711       145     0.365       145
+   func   slow   clk_sym  clk_sym      2.040     12896     0.238     12896
+   func   slow   clk_sym  clk_adp      9.585       227     0.399       227
+   func   slow   clk_sym  llr_clk      5.910       108     1.350       108
+   func   slow   clk_adp  clk_smp      0.744       359     0.412       359
+   func   slow   clk_adp  clk_sym      8.273       575     0.413       575
+   func   slow   clk_adp  clk_adp      2.151      4214     0.257      4214
+   func   slow   clk_adp  clk_cfg     27.913        27         -         0  bounded by set_max_delay 30.072 ns, hold not checked
+   func   slow   clk_cfg  clk_smp      5.984        15         -         0  bounded by set_max_delay 7.518 ns, hold not checked
+   func   slow   clk_cfg  clk_adp     27.213        88         -         0  bounded by set_max_delay 30.072 ns, hold not checked
+   func   slow   clk_cfg  clk_cfg     21.857       490     0.373       490
+   func   typ    clk_smp  clk_smp      1.481     16126     0.112     16126
+   func   typ    clk_smp  clk_sym      1.296       417     0.212       417
+   func   typ    clk_smp  clk_adp      1.760       291     0.213       291
+   func   typ    clk_smp  clk_cfg      6.888        13         -         0  bounded by set_max_delay 7.518 ns, hold not checked
+   func   typ    clk_sym  clk_smp      5.170       145     0.202       145
+   func   typ    clk_sym  clk_sym      6.825     12896     0.184     12896
+   func   typ    clk_sym  clk_adp     11.509       227     0.222       227
+   func   typ    clk_sym  llr_clk      7.003       108     0.789       108
+   func   typ    clk_adp  clk_smp      1.909       359     0.237       359
+   func   typ    clk_adp  clk_sym     10.839       575     0.247       575
+   func   typ    clk_adp  clk_adp      2.448      4214     0.141      4214
+   func   typ    clk_adp  clk_cfg     28.814        27         -         0  bounded by set_max_delay 30.072 ns, hold not checked
+   func   typ    clk_cfg  clk_smp      6.609        15         -         0  bounded by set_max_delay 7.518 ns, hold not checked
+   func   typ    clk_cfg  clk_adp     28.351        88         -         0  bounded by set_max_delay 30.072 ns, hold not checked
+   func   typ    clk_cfg  clk_cfg     22.501       490     0.204       490
+   func   fast   clk_smp  clk_smp      2.295     16126     0.081     16126
+   func   fast   clk_smp  clk_sym      1.966       417     0.145       417
+   func   fast   clk_smp  clk_adp      2.195       291     0.105       291
+   func   fast   clk_smp  clk_cfg      7.113        13         -         0  bounded by set_max_delay 7.518 ns, hold not checked
+   func   fast   clk_sym  clk_smp      5.952       145     0.104       145
+   func   fast   clk_sym  clk_sym      9.608     12896     0.086     12896
+   func   fast   clk_sym  clk_adp     12.577       227     0.111       227
+   func   fast   clk_sym  llr_clk      7.571       108     0.483       108
+   func   fast   clk_adp  clk_smp      2.462       359     0.142       359
+   func   fast   clk_adp  clk_sym     12.219       575     0.140       575
+   func   fast   clk_adp  clk_adp      2.575      4214     0.070      4214
+   func   fast   clk_adp  clk_cfg     29.305        27         -         0  bounded by set_max_delay 30.072 ns, hold not checked
+   func   fast   clk_cfg  clk_smp      6.973        15         -         0  bounded by set_max_delay 7.518 ns, hold not checked
+   func   fast   clk_cfg  clk_adp     28.961        88         -         0  bounded by set_max_delay 30.072 ns, hold not checked
+   func   fast   clk_cfg  clk_cfg     22.860       490     0.114       490
+   shift  slow   clk_smp  clk_smp     15.249     35384     0.186     35384
+   shift  typ    clk_smp  clk_smp     16.748     35384     0.114     35384
+   shift  fast   clk_smp  clk_smp     17.459     35384     0.053     35384
