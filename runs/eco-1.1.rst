@@ -37,7 +37,9 @@ inverted low bit (``spare_7_inv`` at 275.04, 298.62 um), ``misses == 1``
 (``spare_7_nor2`` at 279.84, 298.62 um) and ``misses != 0`` (``spare_7_mux2``
 at 282.72, 298.62 um, which passes the low bit when it is set and the high
 bit otherwise, so it needs no tie). The pins of 7 nets changed: the two
-``misses`` nets, the three new nets and the group's two tie nets.
+``misses`` nets, the three new nets (``eco_misses_low_inverted``,
+``eco_one_miss``, ``eco_any_miss``) and the group's tie nets ``spare_7_low``
+and ``spare_7_high``.
 
 Top
 ---
@@ -64,8 +66,12 @@ Spare cell              Function                                    Place (um)
 
 ``spare_west_0`` is the nearest group with all four kinds, 123.6 um from the
 registers, and ``spare_west_1`` the nearest other one with a NOR2 and a mux,
-162.5 um. The pins of 16 nets changed: the six new nets, both old data
-inputs, three address nets, ``take_global`` and the four tie nets. The top
+162.5 um. The pins of 16 nets changed: the six new nets
+(``eco_address_low_zero``, ``eco_take_global_inverted``,
+``eco_take_global_low``, ``eco_id_read_inverted``, ``eco_rdata_next_low``,
+``eco_rdata_next_high``), both old data inputs (``_00745_``, ``_00781_``),
+``u_reg_port.address[2:0]``, ``take_global`` (``_00727_``) and the tie nets
+of both groups. The top
 takes the partition's new GDS and Liberty. Its LEF equals release 1.0's, as
 the view step checks.
 
