@@ -77,18 +77,18 @@ at either axis, which the slicer and the demapper use. Each quadrant holds a
 template of points, listed here for the first quadrant with the unit vector
 that the design uses (``round(255 cos)``, ``round(255 sin)``):
 
-=====  ======  =========  ==========  =============  =============
-Point  Ring    Angle      Unit vector 32-APSK label  16-APSK label
-=====  ======  =========  ==========  =============  =============
-0      1       45         180, 180    000            00
-1      2       15         246, 66     001            01
-2      2       45         180, 180    011            11
-3      2       75         66, 246     010            10
-4      3       11.25      250, 50     101            (none)
-5      3       33.75      212, 142    111            (none)
-6      3       56.25      142, 212    110            (none)
-7      3       78.75      50, 250     100            (none)
-=====  ======  =========  ==========  =============  =============
+=====  ======  =========  ===========  =============  =============
+Point  Ring    Angle      Unit vector  32-APSK label  16-APSK label
+=====  ======  =========  ===========  =============  =============
+0      1       45         180, 180     000            00
+1      2       15         246, 66      001            01
+2      2       45         180, 180     011            11
+3      2       75         66, 246      010            10
+4      3       11.25      250, 50      101            (none)
+5      3       33.75      212, 142     111            (none)
+6      3       56.25      142, 212     110            (none)
+7      3       78.75      50, 250      100            (none)
+=====  ======  =========  ===========  =============  =============
 
 A symbol carries five bits ``b4 b3 b2 b1 b0`` in 32-APSK and four bits
 ``b4 b3 b2 b1`` in 16-APSK. ``b4`` is 1 for negative I and ``b3`` for negative
@@ -362,15 +362,15 @@ each ``clk_sym`` rising edge and ``adp_phase`` in the cycle before each
 register pipelines of equal depth. At each site, clock-gate wrappers cut the
 local ``clk_smp`` leaf:
 
-==================  ====================================================
-Gate                Enable
-==================  ====================================================
+===================  ====================================================
+Gate                 Enable
+===================  ====================================================
 carrier ``clk_smp``  ``carrier_on or rst_global``
 carrier ``clk_sym``  ``(sym_phase and carrier_on) or rst_global``
 site ``clk_adp``     ``adp_phase or rst_global``
 west ``clk_adp``     ``adp_phase or rst_global``
 west ``clk_sym``     ``sym_phase or rst_global``
-==================  ====================================================
+===================  ====================================================
 
 ``carrier_on`` is high while the carrier is enabled and also while its domain
 resets run during an enable or disable sequence. ``rst_global`` is high only
