@@ -13,7 +13,7 @@ ECO_CLOCK_TOLERANCE_PS ?= 5
 # Threads of the antenna deck, every core when empty
 ANTENNA_THREADS ?=
 
-.PHONY: release-clock-figures eco-layout-checks eco-four-state eco-latency eco-multicycle-case eco-scan-shift eco-antenna-strict \
+.PHONY: release-clock-figures eco-layout-checks eco-base-layers eco-base-layers-case eco-four-state eco-latency eco-multicycle-case eco-scan-shift eco-antenna-strict \
   eco-timing-checks eco-flat-timing eco-clock-figures eco-ir-drop eco-clock-compare eco-clock-compare-case
 
 # Checks at RTL on the patched copy, with its testbench and cases
@@ -39,10 +39,21 @@ eco-antenna-strict:
 	@ANTENNA_BUILD=$(ECO) ANTENNA_THREADS=$(ANTENNA_THREADS) ANTENNA_OUT=$(ECO_OWNCHECK)/antenna \
 	  $(PYTHON_EXE) scripts/antenna_strict
 
+# Compare each level's GDS with release 1.0's outside the metal and via layers
+# Sign-off's frozen check compares the databases, and this the streamed layouts.
+eco-base-layers:
+	@for level in $(LEVELS); do \
+	  $(PYTHON_EXE) scripts/base_layers $(BUILD)/$$level/final.gds $(ECO)/$$level/final.gds || exit 1; \
+	done
+
+# Altered copies of the partition's ECO layout, on which the comparison must fail
+eco-base-layers-case:
+	@$(PYTHON_EXE) scripts/base_layers --case $(ECO)/carrier/final.gds $(ECO_OWNCHECK)/base-layers-case
+
 # Run every layout check, and fail if one fails
 eco-layout-checks:
 	@status=0; \
-	for check in four-state latency multicycle-case scan-shift antenna-strict; do \
+	for check in four-state latency multicycle-case scan-shift antenna-strict base-layers; do \
 	  $(MAKE) --no-print-directory eco-$$check || status=1; \
 	done; \
 	exit $$status

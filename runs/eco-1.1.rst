@@ -130,6 +130,21 @@ The own checks:
    ir: PASS
    clock-compare: PASS, 153 figures compared, largest movement 1 ps
 
+``make eco-base-layers`` compares the streamed GDS of each level with release
+1.0's, cell by cell, outside the metal and via layers. It came after the
+release commit, so it ran on the release run's layouts afterwards:
+
+.. code-block:: text
+
+   base-layers: 56 cells (12 wiring cells left out), 76906 instances and 3438 base-layer shapes compared in 8 s
+   base-layers: PASS, only metal and via layers differ
+   base-layers: 195 cells (250 wiring cells left out), 159441 instances and 12628 base-layer shapes compared in 11 s
+   base-layers: PASS, only metal and via layers differ
+
+Wiring cells are the vias, which the GDS holds as cells of metal and via
+shapes only. ``make eco-base-layers-case`` sees the comparison fail on a copy
+with one inverter moved by a site and on a copy with a new diffusion shape.
+
 The clock tree is frozen, so ``make eco-clock-compare`` compares every clock
 figure with release 1.0's, both on sign-off's extraction (the release's from
 extraction-only sign-off runs of the rebuilt 1.0 layouts). Every insertion,
