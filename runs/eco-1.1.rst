@@ -88,13 +88,16 @@ metals keep their fill, as the frozen check shows.
 Sign-off
 --------
 
-Release 1.1 is commit ``34ff02e``. A fresh clone of that commit, with an
-empty build folder, ran ``make signoff SIGNOFF_CORES=10`` from 23:07 to
-00:41. It rebuilt release 1.0 at both levels, whose routed DEFs equal those
+Release 1.1 is commit ``e0006a8``. A fresh clone of that commit, with an
+empty build folder, ran ``make signoff SIGNOFF_CORES=10`` from 00:58 to
+02:28. It rebuilt release 1.0 at both levels, whose routed DEFs equal those
 of the release 1.0 run byte for byte, applied the ECO, ran the whole
 sign-off of each level under its ECO configuration with ``--record``,
 partition first, and ran every own check on the ECO layouts. Every step
-passed and make ended with status 0. Sign-off's verdicts:
+passed and make ended with status 0. A first clean run, at commit
+``34ff02e`` (23:07 to 00:41), had passed in the same way with the same ECO
+layouts and figures, but without the base-layer comparison, which came
+after it. Sign-off's verdicts:
 
 .. code-block:: text
 
@@ -107,7 +110,7 @@ passed and make ended with status 0. Sign-off's verdicts:
    goals demod_eco: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 19 (at most 24)
    PASS  equiv        5 of 5 items passed (carrier_eco), 6 of 6 (demod_eco)
    PASS  rtl          6 of 6 items passed (carrier_eco), 7 of 7 (demod_eco)
-   PASS  drc          3 of 3 items passed, 3708 s (demod_eco)
+   PASS  drc          3 of 3 items passed, 3806 s (demod_eco)
    PASS  lvs          13 of 13 items passed (demod_eco)
    PASS  levels       carrier: build/signoff/carrier_eco/report.json says PASS
 
@@ -123,27 +126,30 @@ The own checks:
    latency: PASS (loop 6, update at most 34)      (patched copy)
    multicycle_case PASS: test gaps                (patched copy)
    scan_shift PASS: 2 levels passed, 0 failed     (8 chains of 412 to 421 flops, 8 of 2,136 to 2,178)
-   antenna: pass carrier: no marker over 31 rules, 12 min
-   antenna: pass demod: no marker over 31 rules, 29 min
+   antenna: pass carrier: no marker over 31 rules, 11 min
+   antenna: pass demod: no marker over 31 rules, 28 min
    flat: PASS, no negative slack in 6 sessions of 2 modes
    clocks: PASS, every figure within its limit at the slow, typ, fast corners
    ir: PASS
    clock-compare: PASS, 153 figures compared, largest movement 1 ps
 
 ``make eco-base-layers`` compares the streamed GDS of each level with release
-1.0's, cell by cell, outside the metal and via layers. It came after the
-release commit, so it ran on the release run's layouts afterwards:
+1.0's, cell by cell, outside the metal and via layers:
 
 .. code-block:: text
 
    base-layers: 56 cells (12 wiring cells left out), 76906 instances and 3438 base-layer shapes compared in 8 s
    base-layers: PASS, only metal and via layers differ
-   base-layers: 195 cells (250 wiring cells left out), 159441 instances and 12628 base-layer shapes compared in 11 s
+   base-layers: 195 cells (250 wiring cells left out), 159441 instances and 12628 base-layer shapes compared in 15 s
    base-layers: PASS, only metal and via layers differ
 
 Wiring cells are the vias, which the GDS holds as cells of metal and via
 shapes only. ``make eco-base-layers-case`` sees the comparison fail on a copy
 with one inverter moved by a site and on a copy with a new diffusion shape.
+
+``make handoff`` then collected the views of this run, 20 of them, with a
+MANIFEST that names release 1.1, commit ``e0006a8``, a clean tree and both
+levels' SIGNOFF PASS.
 
 The clock tree is frozen, so ``make eco-clock-compare`` compares every clock
 figure with release 1.0's, both on sign-off's extraction (the release's from

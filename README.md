@@ -24,7 +24,7 @@ and `ID` reads 0x5D02, not 0x5D01. Every cell of both levels keeps its master
 and place, and only the metal and via layers changed. The partition's LEF,
 the pins, the constraints and the clock tree are those of release 1.0.
 
-Release 1.1 is commit `34ff02e`. From a clean checkout of it with an empty
+Release 1.1 is commit `e0006a8`. From a clean checkout of it with an empty
 build folder, `make signoff` rebuilt release 1.0 at both levels, applied the
 ECO, ran the whole sign-off of the partition (carrier_eco) and of the top
 (demod_eco) under their ECO configurations with `--record`, and ran every own
@@ -35,6 +35,7 @@ check on the ECO layouts:
     frozen: 0 changes at both levels; cells added, removed, moved, resized 0; nets rerouted 7 and 19
     four_state PASS, latency PASS, multicycle_case PASS, scan_shift PASS
     antenna: pass carrier and demod, no marker over 31 rules
+    base-layers: PASS at both levels, only metal and via layers differ
     flat: PASS, clocks: PASS, ir: PASS, clock-compare: PASS (largest movement 1 ps)
 
 Both levels are signed off, and nothing is pending. The figures of both runs
