@@ -16,7 +16,7 @@ VERIFY = 1
 LOCKED = 2
 
 # Misses at the end of the pilot field before the synchronizer hunts again
-SYNC_MISSES = 4
+SYNC_MISSES = 3
 
 # Template points of the first quadrant: ring, angle, unit vector, 32-APSK and 16-APSK labels
 TEMPLATE = (

@@ -137,7 +137,7 @@ module frame_sync
       locked_next = 1'b1;
       misses_next = 2'd0;
     end else if (judged && !hit) begin
-      if (locked && misses != 2'd3) begin
+      if (locked && misses != 2'd2) begin
         misses_next = misses + 2'd1;
       end else begin
         synced_next = 1'b0;

@@ -34,7 +34,7 @@ module reg_port (
   input  logic [15:0] bus_rdata
 );
 
-  localparam logic [15:0] DESIGN_ID = 16'h5D01;
+  localparam logic [15:0] DESIGN_ID = 16'h5D02;
 
   // Register the port inputs
   logic        request;
