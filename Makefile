@@ -23,19 +23,17 @@ KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# Sign-off
+# Sign-off of the 150 MHz grade, one configuration a level
 SIGNOFF       := signoff
 SIGNOFF_CORES ?= 4
 LEVELS        := carrier demod
+GRADE         := 150
 
 include tools/tools.mk
 -include flow/flow.mk
 -include mk/verification.mk
--include mk/eco_bench.mk
 -include mk/timing.mk
 -include mk/handoff.mk
--include mk/eco.mk
--include mk/eco_checks.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
@@ -45,7 +43,7 @@ EQ_NETLIST          ?= $(BUILD)/carrier/placed.v
 # The placement step writes the placed netlist beside its DEF
 $(BUILD)/carrier/placed.v: $(BUILD)/carrier/placed.def
 
-.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod bench-eco signoff signoff-1.0 signoff-runs eco-signoff-runs \
+.PHONY: help synth cells equivalence tools-check lock validate bench early early-carrier early-demod signoff signoff-runs \
   layout-checks own-checks ci clean FORCE
 
 help:
@@ -55,16 +53,12 @@ help:
 	@echo "make bench        run the testbench at both levels through sign-off"
 	@echo "make early        check constraints and taps of both levels before routing"
 	@echo "make ci           the checks that CI runs on every landing"
-	@echo "make signoff      release 1.1: rebuild 1.0, apply the ECO, sign off both levels and run the own checks"
-	@echo "make signoff-1.0  release 1.0: the full sign-off of both levels and the own checks"
+	@echo "make signoff      release 2.0: build both levels, sign them off and run the own checks"
 	@echo "make handoff      collect the hand-off views and their MANIFEST after make signoff"
 	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
 	@echo "make multicycle-case  run the symbol handover's multicycle checks on the unit and on an early copy"
-	@echo "make eco-source   write the patched copy of release 1.1 from the frozen files and eco/"
-	@echo "make eco-layouts  apply the ECO to the rebuilt release 1.0 layouts of both levels"
-	@echo "make eco-bench-on-1.0  run the 1.1 tests on the 1.0 RTL, where each must fail"
-	@echo "make eco-layout-checks, eco-timing-checks  the own checks on the ECO layouts"
+	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
 
 # Synthesis
 synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v
@@ -83,44 +77,30 @@ validate:
 bench: bench-demod bench-carrier
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$*-bench
-
-# Patched testbench of release 1.1 at RTL, through sign-off's bench check
-bench-eco: $(ECO)/source.done
-	$(SIGNOFF) run signoff/demod_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/demod_eco-bench
+	$(SIGNOFF) run signoff/$*$(GRADE).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$*-bench
 
 # Constraints before routing, on each level's placed DEF or synthesized netlist
 early: early-carrier early-demod
 
 early-carrier: $(CARRIER_EARLY_INPUT)
-	$(SIGNOFF) run signoff/carrier.toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/carrier-early
+	$(SIGNOFF) run signoff/carrier$(GRADE).toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/carrier-early
 
 early-demod: $(DEMOD_EARLY_INPUT) $(BUILD)/carrier/carrier.lef
-	$(SIGNOFF) run signoff/demod.toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/demod-early
+	$(SIGNOFF) run signoff/demod$(GRADE).toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/demod-early
 
-# Release 1.1 sign-off, partition first, on the ECO of the release 1.0 databases that make rebuilds
+# Release 2.0 sign-off on the routed layouts of the layout flow, partition first
 # The whole runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the
 # timing checks, which read sign-off's extraction, after them.
-signoff: eco-layouts
-	@$(MAKE) --no-print-directory -j2 eco-signoff-runs eco-layout-checks
-	@$(MAKE) --no-print-directory release-clock-figures
-	@$(MAKE) --no-print-directory eco-timing-checks
-
-eco-signoff-runs: eco-layouts
-	$(SIGNOFF) run signoff/carrier_eco.toml -j $(SIGNOFF_CORES) --record
-	$(SIGNOFF) run signoff/demod_eco.toml -j $(SIGNOFF_CORES) --record
-
-# Release 1.0 sign-off on the routed layouts of the layout flow
 CARRIER_FINAL ?= $(BUILD)/carrier/final.def
 DEMOD_FINAL   ?= $(BUILD)/demod/final.def
 
-signoff-1.0: $(CARRIER_FINAL) $(DEMOD_FINAL) $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds $(BUILD)/demod/final.gds
+signoff: $(CARRIER_FINAL) $(DEMOD_FINAL) $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds $(BUILD)/demod/final.gds
 	@$(MAKE) --no-print-directory -j2 signoff-runs layout-checks
 	@$(MAKE) --no-print-directory timing-checks
 
 signoff-runs: $(CARRIER_FINAL) $(DEMOD_FINAL)
-	$(SIGNOFF) run signoff/carrier.toml -j $(SIGNOFF_CORES) --record
-	$(SIGNOFF) run signoff/demod.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/carrier$(GRADE).toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/demod$(GRADE).toml -j $(SIGNOFF_CORES) --record
 
 layout-checks: $(CARRIER_FINAL) $(DEMOD_FINAL)
 	@status=0; \

@@ -5,17 +5,16 @@ source /opt/signoff/sdc.tcl
 # Clocks
 
 # clk_smp, the carrier's sample clock leaf
-set smp_period 7.518
+set smp_period 6.666
 create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
-set_clock_uncertainty -setup 0.226 [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.200 [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
 
 # clk_sym, the carrier's symbol clock leaf, rising edges aligned with clk_smp.
 # The period is exactly twice clk_smp, so that the timer finds the shared edges.
-# The specification's 15.037 ns is the same period rounded up.
 set sym_period [expr {2 * $smp_period}]
 create_clock -name clk_sym -period $sym_period -waveform [list 0 $smp_period] [get_ports clk_sym]
-set_clock_uncertainty -setup 0.452 [get_clocks clk_sym]
+set_clock_uncertainty -setup 0.400 [get_clocks clk_sym]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_sym]
 
 # Variation and electrical limits

@@ -5,9 +5,9 @@ source /opt/signoff/sdc.tcl
 # Clocks
 
 # clk_smp, the master from the west pin
-set smp_period 7.518
+set smp_period 6.666
 create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
-set_clock_uncertainty -setup 0.226 [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.200 [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
 
 # Clock gates that cut the divided clocks, at the west site and at each carrier site
@@ -16,18 +16,18 @@ set adp_gates [get_pins {*.u_adp_gate.u_cell/GCLK}]
 
 # clk_sym, one generated clock over all its gate outputs, open every second clk_smp cycle
 create_generated_clock -name clk_sym -source [get_ports clk_smp] -master_clock clk_smp -edges {1 2 5} $sym_gates
-set_clock_uncertainty -setup 0.452 [get_clocks clk_sym]
+set_clock_uncertainty -setup 0.400 [get_clocks clk_sym]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_sym]
 
 # clk_adp, one generated clock over all its gate outputs, open every fourth clk_smp cycle
 create_generated_clock -name clk_adp -source [get_ports clk_smp] -master_clock clk_smp -edges {1 2 9} $adp_gates
-set_clock_uncertainty -setup 0.903 [get_clocks clk_adp]
+set_clock_uncertainty -setup 0.800 [get_clocks clk_adp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_adp]
 
 # llr_clk, the west clk_sym leaf forwarded to the decoders
 set west_sym_gate [get_pins {u_clkgen.u_sym_gate.u_cell/GCLK}]
 create_generated_clock -name llr_clk -source $west_sym_gate -master_clock clk_sym -divide_by 1 [get_ports llr_clk]
-set_clock_uncertainty -setup 0.452 [get_clocks llr_clk]
+set_clock_uncertainty -setup 0.400 [get_clocks llr_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks llr_clk]
 
 # clk_cfg, the register port clock, asynchronous to the others

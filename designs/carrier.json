@@ -3,8 +3,8 @@
   "files": ["rtl/demod_pkg.sv", "rtl/lib/clock_gate.sv", "rtl/carrier/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "clk_sym", "period_ns": 15.037, "target_ns": 15.037}
+    {"port": "clk_smp", "period_ns": 6.666, "target_ns": 6.666},
+    {"port": "clk_sym", "period_ns": 13.332, "target_ns": 13.332}
   ],
   "reset": {"port": "rst_smp", "active": "high", "sync": true},
   "more_resets": [{"port": "rst_sym", "active": "high", "sync": true}],
@@ -18,7 +18,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=apsk16", "+test=training", "+test=train4", "+test=quadrant", "+test=gaps",
-                 "+test=reset_smp", "+test=reset_sym", "+test=reset_engine", "+test=disable", "+test=reset_load", "+test=regs"]
+                 "+test=reset_smp", "+test=reset_sym", "+test=reset_engine", "+test=pilot_stop", "+test=reset_load", "+test=revision"]
   },
   "spec": "doc/specification.rst",
   "model": "model/partition.py",

@@ -3,7 +3,7 @@
   "files": ["rtl/demod_pkg.sv", "rtl/lib/*.sv", "rtl/carrier/*.sv", "rtl/demod/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 7.518, "target_ns": 7.518},
+    {"port": "clk_smp", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "clk_cfg", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -15,7 +15,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=apsk16", "+test=training", "+test=train4", "+test=quadrant", "+test=gaps",
-                 "+test=reset_smp", "+test=reset_sym", "+test=reset_engine", "+test=disable", "+test=reset_load", "+test=regs"]
+                 "+test=reset_smp", "+test=reset_sym", "+test=reset_engine", "+test=pilot_stop", "+test=reset_load", "+test=revision"]
   },
   "spec": "doc/specification.rst",
   "model": "model",

@@ -6,16 +6,17 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_ALLOW_OPEN ?= 0
 
 # Release that the views belong to, with its whole sign-off runs and layouts
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_LAYOUTS := $(BUILD)/eco
-HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)_eco/report.json)
-HANDOFF_TIMING  := $(OWNCHECK)/eco/flat-demod
+HANDOFF_RELEASE ?= 2.0
+HANDOFF_GRADE   ?= 150 MHz
+HANDOFF_LAYOUTS := $(BUILD)
+HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)$(GRADE)/report.json)
+HANDOFF_TIMING  := $(OWNCHECK)/flat-demod
 
 # Corners that sign-off extracts, in the names of its parasitics files
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Views as hand-off file and source
-# The partition's LEF must equal release 1.0's, as the ECO's view step checks.
+# The partition's LEF keeps the outline and pin shapes of release 1.1, as make lef-compare checks.
 HANDOFF_VIEWS := \
   gds/demod.gds=$(HANDOFF_LAYOUTS)/demod/final.gds \
   gds/carrier.gds=$(HANDOFF_LAYOUTS)/carrier/carrier.gds \
@@ -24,7 +25,7 @@ HANDOFF_VIEWS := \
   netlist/demod.v=$(HANDOFF_LAYOUTS)/demod/final.v \
   netlist/carrier.v=$(HANDOFF_LAYOUTS)/carrier/final.v \
   $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-    spef/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)_eco/parasitics/$(corner).spef)) \
+    spef/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)$(GRADE)/parasitics/$(corner).spef)) \
   $(foreach level,$(LEVELS),$(foreach mode,func shift,sdc/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc)) \
   timing/slack.csv=$(HANDOFF_TIMING)/slack.csv \
   timing/slack.txt=$(HANDOFF_TIMING)/slack.txt
@@ -33,7 +34,7 @@ HANDOFF_VIEWS := \
 
 # The views are no prerequisites, because a hand-off must take what sign-off judged and never rebuild it
 handoff:
-	@HANDOFF_ALLOW_OPEN=$(HANDOFF_ALLOW_OPEN) HANDOFF_RELEASE=$(HANDOFF_RELEASE) scripts/handoff $(HANDOFF) "$(HANDOFF_REPORTS)" "$(HANDOFF_VIEWS)"
+	@HANDOFF_ALLOW_OPEN=$(HANDOFF_ALLOW_OPEN) HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_GRADE="$(HANDOFF_GRADE)" scripts/handoff $(HANDOFF) "$(HANDOFF_REPORTS)" "$(HANDOFF_VIEWS)"
 
 # Bad inputs that the hand-off must refuse
 HANDOFF_CASE := tests/cases/handoff_bad

@@ -1,4 +1,4 @@
-include = "signoff/demod.limits.toml"
+include = "signoff/demod150.limits.toml"
 design = "designs/demod.json"
 
 # Views of the carrier partition, from its own layout build
@@ -23,8 +23,8 @@ sdc = ["constraints/demod_shift.sdc"]
 [[timing.clock]]
 name = "llr_clk"
 modes = ["func"]
-period_ns = 15.037
-uncertainty_ns = [0.05, 0.452]
+period_ns = 13.332
+uncertainty_ns = [0.05, 0.400]
 
 # Drivers and loads at every port
 [[timing.port]]

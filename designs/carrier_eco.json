@@ -1,32 +1,0 @@
-{
-  "top": "carrier",
-  "files": ["build/eco/src/rtl/demod_pkg.sv", "build/eco/src/rtl/lib/clock_gate.sv", "build/eco/src/rtl/carrier/*.sv"],
-  "inc": [],
-  "clocks": [
-    {"port": "clk_smp", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "clk_sym", "period_ns": 15.037, "target_ns": 15.037}
-  ],
-  "reset": {"port": "rst_smp", "active": "high", "sync": true},
-  "more_resets": [{"port": "rst_sym", "active": "high", "sync": true}],
-  "bench": {
-    "top": "demod_tb",
-    "files": ["build/eco/src/rtl/lib/clock_mux.sv", "build/eco/src/rtl/lib/sram_*.sv", "build/eco/src/rtl/lib/sync_bit.sv", "build/eco/src/rtl/demod/*.sv",
-              "build/eco/src/tb/bench_util_pkg.sv", "build/eco/src/tb/llr_checker_pkg.sv", "build/eco/src/tb/register_program_pkg.sv", "build/eco/src/tb/case_checks_pkg.sv", "build/eco/src/tb/demod_tb.sv"],
-    "inc": [],
-    "data": ["build/eco/src/tests/cases"],
-    "instance": "dut.u_carrier0",
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +cases=build/eco/src/tests/cases", "+test=apsk16 +cases=build/eco/src/tests/cases", "+test=training +cases=build/eco/src/tests/cases",
-                 "+test=train4 +cases=build/eco/src/tests/cases", "+test=quadrant +cases=build/eco/src/tests/cases", "+test=gaps +cases=build/eco/src/tests/cases",
-                 "+test=reset_smp +cases=build/eco/src/tests/cases", "+test=reset_sym +cases=build/eco/src/tests/cases", "+test=reset_engine +cases=build/eco/src/tests/cases",
-                 "+test=pilot_stop +cases=build/eco/src/tests/cases", "+test=reset_load +cases=build/eco/src/tests/cases", "+test=revision +cases=build/eco/src/tests/cases"]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/partition.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/carrier_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
