@@ -80,10 +80,14 @@ $(BUILD)/carrier/carrier.gds: $(BUILD)/carrier/final.gds
 signoff: $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds
 
 # Each corner's timing view is written in a session of its own, so that no corner's delays leak into another's.
+# The LEF must keep the outline and pin shapes of release 1.1, so that either grade drops into the same top.
+LEF_REFERENCE := tests/cases/lef_release_1.1/carrier_shapes.txt
+
 $(BUILD)/carrier/carrier.lef: $(BUILD)/carrier/final.def flow/carrier/abstract.tcl
 	$(call layout_step,carrier,abstract_fast,flow/carrier/abstract.tcl,FLOW_CORNER=fast)
 	$(call layout_step,carrier,abstract_typ,flow/carrier/abstract.tcl,FLOW_CORNER=typ)
 	$(call layout_step,carrier,abstract_slow,flow/carrier/abstract.tcl,FLOW_CORNER=slow)
+	@scripts/lef_shapes $@ $(LEF_REFERENCE) || { rm -f $@; exit 1; }
 
 # Top
 $(BUILD)/demod/scan.odb: $(BUILD)/demod/synth.v constraints/demod_func.sdc $(BUILD)/carrier/carrier.lef flow/demod/floorplan.tcl $(DEMOD_FLOW)
@@ -114,6 +118,15 @@ $(BUILD)/demod/final.gds: $(BUILD)/demod/final.def $(BUILD)/carrier/carrier.gds 
 
 # Sign-off reads the top's GDS beside its DEF
 signoff: $(BUILD)/demod/final.gds
+
+# A copy of the partition's LEF with one pin moved, which the comparison must fail
+.PHONY: lef-case
+lef-case: $(BUILD)/carrier/carrier.lef
+	@mkdir -p $(BUILD)/owncheck/lef-case
+	@sed -E '0,/^ +RECT +([0-9.]+) /s//        RECT  9\1 /' $< > $(BUILD)/owncheck/lef-case/carrier.lef
+	@if scripts/lef_shapes $(BUILD)/owncheck/lef-case/carrier.lef $(LEF_REFERENCE); then \
+	  echo "lef-case: FAIL, a moved pin passed the comparison"; exit 1; fi
+	@echo "lef-case: PASS, the moved pin was found"
 
 # Floorplan and scan targets on the placed layouts
 check-floorplan: check-floorplan-carrier check-floorplan-demod

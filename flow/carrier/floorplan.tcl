@@ -9,7 +9,7 @@ link_design $design
 read_checked_sdc $sdc_file
 connect_supplies
 
-# Size the core from the synthesized cell area
+# Measure the synthesized cell area against the fixed core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set synth_area 0.0
@@ -17,16 +17,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_growth * $synth_area / $target_utilization}]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set sites [expr {round(sqrt($core_area * $core_aspect) / $site_width)}]
-set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 puts [format "floorplan: synthesized cells %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-  $synth_area $core_width $core_height $rows $sites]
+  $synth_area $core_width $core_height $core_rows $core_sites]
 
 # Make the die and rows
 set die_width [expr {$core_width + 2 * $core_margin_x}]

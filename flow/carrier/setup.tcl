@@ -13,9 +13,10 @@ source flow/lib/spare.tcl
 
 # Floorplan
 set target_utilization 0.58
-# Scan and repair grow the cell area from the synthesized netlist by this factor, as measured on the last placed run.
-set cell_growth 1.135
-set core_aspect [expr {1020.0 / 700.0}]
+# Keep the core of release 1.0, 2,371 sites by 207 rows, so that every grade has the same outline and pins.
+# It was sized as 1.135 times the synthesized cell area over the target utilization.
+set core_sites 2371
+set core_rows 207
 set core_margin_x 4.80
 set core_margin_y 7.56
 
@@ -26,8 +27,11 @@ set pin_layer Metal4
 
 # Scan
 # Chains run through the clk_sym flops first and end on a clk_smp flop. The top's lockup latch behind scan_out then
-# opens on clk_smp, and the next partition's first flop captures on clk_sym, a whole clk_sym period after the launch.
+# opens on clk_smp, half a clk_smp period before the next partition captures.
 set scan_clocks {clk_sym clk_smp}
+# Each chain starts on the clk_smp flop nearest its scan input. A clk_sym flop there took a 1.4 ns delay cell for
+# hold against the clk_smp input budget, which the top's hop then had to cross within that half period.
+set scan_head_clock clk_smp
 
 # Clock tree
 set clock_cluster_size 8
