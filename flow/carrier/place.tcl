@@ -30,7 +30,7 @@ add_spare_groups spare [lmap value [list [$core xMin] [$core yMin] [$core xMax] 
 # Stitch the chains by location
 set scan_in [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]]
 set scan_out [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]]
-stitch_scan_chains $scan_in $scan_out $scan_clocks
+stitch_scan_chains $scan_in $scan_out $scan_clocks $scan_head_clock
 
 # Buffer every port that switches
 # Each port then has one known load and drive for the top, and no port net reaches into the logic.

@@ -85,12 +85,44 @@ proc end_stretch {insts first_stage} {
 # Stitch chains by location, one clock after another
 # Each chain takes a vertical slice of every clock's flops, in the order of the clocks given, and runs south through
 # the first clock's slice and north through the next, so that a chain starts and ends near the north edge.
+# With a head clock, each chain first takes that clock's flop nearest its scan input, out of its slice.
 # A chain ends on its last flop, whose output also drives the scan output. The top puts the lockup latch behind the
 # port, on the clock pin that times it.
 # A synchronizer's first stage (register names matching first_stage) or a flop that drives a port never ends a chain.
-proc stitch_scan_chains {scan_in scan_out clocks {first_stage {u_sync_[^.]*\.stage\\?\[0}}} {
+proc stitch_scan_chains {scan_in scan_out clocks {head_clock ""} {first_stage {u_sync_[^.]*\.stage\\?\[0}}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set chains [llength $scan_in]
+
+  # Take each chain's head flop, nearest its scan input
+  set heads {}
+  set taken {}
+  if {$head_clock ne ""} {
+    set candidates {}
+    foreach cell [all_registers -clock [get_clocks $head_clock] -edge_triggered -cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[$inst findITerm SCD] ne "NULL" && ![regexp $first_stage [$inst getName]]} {
+        lappend candidates [list $inst {*}[inst_location $inst]]
+      }
+    }
+    for {set c 0} {$c < $chains} {incr c} {
+      set box [[lindex [[$block findBTerm [lindex $scan_in $c]] getBPins] 0] getBBox]
+      set pin_x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
+      set pin_y [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
+      set nearest ""
+      foreach entry $candidates {
+        lassign $entry inst x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {![dict exists $taken [$inst getName]] && ($nearest eq "" || $distance < $best)} {
+          set nearest $inst
+          set best $distance
+        }
+      }
+      dict set taken [$nearest getName] 1
+      lappend heads $nearest
+      puts [format "scan: chain %d starts on %s, %.1f um from its scan input" $c [$nearest getName] $best]
+    }
+  }
 
   # Sort each clock's scan flops into vertical slices
   set slices {}
@@ -99,7 +131,7 @@ proc stitch_scan_chains {scan_in scan_out clocks {first_stage {u_sync_[^.]*\.sta
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
       set inst [$block findInst [get_full_name $cell]]
-      if {[$inst findITerm SCD] ne "NULL"} {
+      if {[$inst findITerm SCD] ne "NULL" && ![dict exists $taken [$inst getName]]} {
         lappend flops [list $inst {*}[inst_location $inst]]
       }
     }
@@ -117,6 +149,9 @@ proc stitch_scan_chains {scan_in scan_out clocks {first_stage {u_sync_[^.]*\.sta
 
     # Link the chain from its input port through its flops
     set order [end_stretch [lmap entry [dict get $slices $c] {lindex $entry 0}] $first_stage]
+    if {$head_clock ne ""} {
+      set order [linsert $order 0 [lindex $heads $c]]
+    }
     set previous [[$block findBTerm [lindex $scan_in $c]] getNet]
     foreach inst $order {
       [$inst findITerm SCD] connect $previous
@@ -306,6 +341,19 @@ proc stitch_top_scan_chains {scan_in scan_out partitions west_box separate_clock
         set box [$clock_pin getBBox]
         set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
         set y [expr {double([[$inst getBBox] yMax]) / $dbu + 8.0}]
+
+        # Put a latch that feeds the next partition beside that partition's scan input, on its site's clock
+        # The hop from the latch has half a clk_smp period, and the wire along the band from the previous
+        # partition took 0.7 ns of it. The data side has the other half period.
+        set next [expr {$i + 1 < [llength $elements] ? [lindex $elements [expr {$i + 1}]] : ""}]
+        if {[lindex $next 0] eq "partition"} {
+          set next_inst [lindex $next 1]
+          set clock_pin [related_clock_pin $next_inst "scan_out\[$c\]"]
+          set clock_net [$clock_pin getNet]
+          set box [[$next_inst findITerm "scan_in\[$c\]"] getBBox]
+          set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
+          set y [expr {double([[$next_inst getBBox] yMax]) / $dbu + 8.0}]
+        }
       }
       set next_domain [expr {$i + 1 < [llength $elements] ? [lindex $elements [expr {$i + 1}] 2] : $domain}]
       if {$kind eq "partition" || $next_domain != $domain} {
