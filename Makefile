@@ -104,7 +104,7 @@ signoff-runs: $(CARRIER_FINAL) $(DEMOD_FINAL)
 
 layout-checks: $(CARRIER_FINAL) $(DEMOD_FINAL)
 	@status=0; \
-	for check in four-state latency multicycle-case scan-shift antenna-strict; do \
+	for check in check-floorplan four-state latency multicycle-case scan-shift antenna-strict; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -93,8 +93,12 @@ $(BUILD)/carrier/carrier.lef: $(BUILD)/carrier/final.def flow/carrier/abstract.t
 $(BUILD)/demod/scan.odb: $(BUILD)/demod/synth.v constraints/demod_func.sdc $(BUILD)/carrier/carrier.lef flow/demod/floorplan.tcl $(DEMOD_FLOW)
 	$(call layout_step,demod,floorplan,flow/demod/floorplan.tcl)
 
+# The top's die and pins must be those of release 1.1
+PINS_REFERENCE := tests/cases/lef_release_1.1/demod_pins.txt
+
 $(BUILD)/demod/placed.def: $(BUILD)/demod/scan.odb flow/demod/place.tcl
 	$(call layout_step,demod,place,flow/demod/place.tcl)
+	@scripts/lef_shapes --def $@ $(PINS_REFERENCE) || { rm -f $@; exit 1; }
 
 $(BUILD)/demod/clock.odb: $(BUILD)/demod/placed.def flow/demod/clock.tcl
 	$(call layout_step,demod,clock,flow/demod/clock.tcl)
@@ -127,6 +131,17 @@ lef-case: $(BUILD)/carrier/carrier.lef
 	@if scripts/lef_shapes $(BUILD)/owncheck/lef-case/carrier.lef $(LEF_REFERENCE); then \
 	  echo "lef-case: FAIL, a moved pin passed the comparison"; exit 1; fi
 	@echo "lef-case: PASS, the moved pin was found"
+
+# A copy of the top's pins with cfg_ack moved north, which the comparison must fail
+.PHONY: pins-case
+pins-case:
+	@mkdir -p $(BUILD)/owncheck/pins-case
+	@{ echo "DIEAREA ( 0 0 ) ( 5253600 1111320 ) ;"; echo "PINS 243 ;"; \
+	  grep '^pin ' $(PINS_REFERENCE) | sed -E 's/^pin /- /; s/$$/ ;/; /^- cfg_ack /s/FIXED \( ([0-9]+) ([0-9]+) \)/FIXED ( \1 9\2 )/'; \
+	  echo "END PINS"; } > $(BUILD)/owncheck/pins-case/demod.def
+	@if scripts/lef_shapes --def $(BUILD)/owncheck/pins-case/demod.def $(PINS_REFERENCE); then \
+	  echo "pins-case: FAIL, a moved pin passed the comparison"; exit 1; fi
+	@echo "pins-case: PASS, the moved pin was found"
 
 # Floorplan and scan targets on the placed layouts
 check-floorplan: check-floorplan-carrier check-floorplan-demod

@@ -22,9 +22,12 @@ proc judge {name ok detail} {
 # Utilization is held to 58% within one point: a row of the core is 0.4% of its height, and repair moves the cell
 # area by under half a point between runs of one netlist, so a wider miss means that the netlist changed and the
 # flow's growth factor must be measured again.
+# Both grades keep the outlines of release 1.0 exactly, so that either drops into the same place.
 set targets {
-  carrier {utilization 58.0 utilization_tolerance 1.0 aspect 1.457 aspect_tolerance 0.15 top_layer Metal5 chains 8}
-  demod {aspect 5.0 aspect_tolerance 0.5 top_layer TopMetal1 channel 30.0 sram_halo 10.0 partition_halo 4.8 chains 8 partition_chains 4}
+  carrier {utilization 58.0 utilization_tolerance 1.0 aspect 1.457 aspect_tolerance 0.15 width 1147.68 height 797.58
+    top_layer Metal5 chains 8}
+  demod {aspect 5.0 aspect_tolerance 0.5 width 5253.60 height 1111.32 top_layer TopMetal1 channel 30.0 sram_halo 10.0
+    partition_halo 4.8 chains 8 partition_chains 4}
 }
 set target [dict get $targets $level]
 
@@ -77,6 +80,8 @@ set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
 set goal [dict get $target aspect]
 judge outline [expr {abs($aspect - $goal) <= [dict get $target aspect_tolerance] * $goal}] \
   [format "%.1f x %.1f um, aspect %.2f against %.2f" [um [$die dx]] [um [$die dy]] $aspect $goal]
+judge "outline size" [expr {abs([um [$die dx]] - [dict get $target width]) < 0.001 && abs([um [$die dy]] - [dict get $target height]) < 0.001}] \
+  [format "%.2f x %.2f um against %.2f x %.2f um" [um [$die dx]] [um [$die dy]] [dict get $target width] [dict get $target height]]
 
 # Check the routing layers
 set top_layer [dict get $target top_layer]
