@@ -16,7 +16,7 @@ HANDOFF_TIMING  := $(OWNCHECK)/flat-demod
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Views as hand-off file and source
-# The partition's LEF keeps the outline and pin shapes of release 1.1, as make lef-compare checks.
+# The partition's LEF keeps the outline and pin shapes of release 1.1, as its view step checks.
 HANDOFF_VIEWS := \
   gds/demod.gds=$(HANDOFF_LAYOUTS)/demod/final.gds \
   gds/carrier.gds=$(HANDOFF_LAYOUTS)/carrier/carrier.gds \
