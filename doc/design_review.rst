@@ -273,6 +273,95 @@ while the flow places everything on the 0.48 by 0.42 um track grid (FP-9).
 ``EQ_TAPS`` is 4 in the delivered design, and the west region holds the
 synthesized top with room to spare (FP-10, FP-11).
 
+150 MHz grade
+-------------
+
+The 150 MHz grade (release 2.0) was reviewed in the same way, against the
+requirements, the plan's section on the grade and the grade's limits, with
+its budgets worked through at the new periods. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - high as read, none in the design
+     - The plan's port table still named ``llr_phase``, a ``clk_smp`` output
+       held to 6.0 ns. At 6.666 ns that leaves 0.466 ns against about
+       0.56 ns of clock-to-output and port buffer.
+     - None needed. The design has had no ``llr_phase`` since release 1.0
+       (R2-6). It forwards the west ``clk_sym`` leaf as ``llr_clk``, at
+       13.332 ns in this grade, and times the LLR outputs from that pin. The
+       plan's table now says so.
+     - Sign-off timing of the ``llr*`` ports in ``demod150``, and the
+       ``clk_sym`` to ``llr_clk`` row of the grade's flat clock-pair table
+       (``make flat-timing``), *not yet run*.
+   * - GR-2
+     - high
+     - The testbench drives ``clk_smp`` at 7.518 ns unless told otherwise,
+       so the workload would give 1,330 Mb/s against the 1,500 Mb/s goal, and
+       its activity for power would come out at 0.887 of the true rate,
+       hiding about 11% of the IR drop.
+     - None in the testbench, which takes ``+period_ns``. Sign-off passes it
+       the first clock's period from designs/carrier.json and
+       designs/demod.json, now 6.666 ns, in each bench run of ``carrier150``
+       and ``demod150``. Power and IR drop take the workload's activity from
+       that run.
+     - Sign-off goal ``bench_llr_mbps`` of at least 1,500, the workload's
+       line giving its ``clk_smp`` period of 6.666 ns quoted in the release
+       2.0 record, and the power and IR drop of that run, *not yet run*.
+   * - GR-3
+     - high
+     - The plan projected every path over one ``clk_smp`` period. At its own
+       window, ``clk_adp`` inside the top would go from +2.151 to -1.15 ns,
+       and ``clk_smp`` to ``clk_sym`` from +0.086 to -0.71 ns, of which the
+       0.307 ns crossing skew is under half.
+     - The plan projects each pair at its own window (specification,
+       section "Timing budgets"). The trial of the grade measured
+       ``clk_adp`` in the top at +1.681 ns, so the engine keeps its RTL
+       without a pipeline stage. Every miss of ``clk_smp`` to ``clk_sym``
+       (-0.742 ns) was a functional-mode scan hop from a top lockup latch
+       into a partition, with half a ``clk_smp`` period. Each partition chain
+       now starts on the ``clk_smp`` flop nearest its scan input, and each
+       latch that feeds a partition sits beside that scan input, which gave
+       +1.830 ns.
+     - Run record of the grade's trial, by clock pair at each pair's own
+       window, on the flow's extraction at the slow corner. The clock-pair
+       slack table of the release 2.0 record, *not yet run*.
+   * - GR-4
+     - high as read, none in the design
+     - The grade's limits bound neither insertion delay nor skew, so a tree
+       of 5.107 ns would pass sign-off.
+     - None needed. Sign-off's clock figures count one level's registers, so
+       ``make clock-figures`` measures insertion and skew over the hierarchy
+       at every corner against the specification's limits, and
+       ``make signoff`` fails when it fails.
+     - ``make clock-figures`` on the release 2.0 run, *not yet run*.
+   * - GR-5
+     - high
+     - A ``cells`` setting of 67,000 let synthesis reach three times the
+       planned partition size, since sign-off allows 1.5 times the setting.
+     - The grade keeps the settings of the 133 MHz grade, 36,000 and 28,000
+       cells, so the ceilings are 54,000 and 42,000. Area is held by the
+       unchanged outlines and the 58% placed utilization.
+     - Sign-off's size check in ``carrier150`` and ``demod150``, and the
+       floorplan check (exact outlines, 58% within one point on the placed
+       partition), which ``make signoff`` runs on both placed levels, *not
+       yet run* on the release. The comparisons of the partition's LEF and
+       the top's pins with release 1.1's (``make lef-case``,
+       ``make pins-case``) run in CI.
+
+Two minor notes were fixed in the plan: 84 ``clk_adp`` cycles at 133 MHz are
+2.53 us, not 2.79 us, and the 133 MHz periods in the constraints are 15.036
+and 30.072 ns. Since a bound on die area does not fix an outline, the grade
+keeps both outlines exactly and compares the partition's LEF with that of
+release 1.1.
+
 Findings not taken
 ------------------
 

@@ -6,19 +6,22 @@ four frame decoders on its south edge. Its outline is 5,253.60 x 1,111.32 um
 (4.73:1), with the four carrier partitions in a row along the length and the
 west region at the west end. This guide tells you how to place it in the
 payload's receive chip, what it assumes of its neighbours, and what you
-receive with it. Figures are those of release 1.0, runs carrier-9 and
-demod-19, and of the project's checks on them, unless release 1.1 or another
-run is named beside them.
+receive with it. It covers release 1.1, which runs ``clk_smp`` at 133 MHz and
+is the mission's design, and release 2.0, a 150 MHz grade of the same design
+in the same outlines and with the same pins. Figures are those of release
+1.0, runs carrier-9 and demod-19, and of the project's checks on them, unless
+release 1.1 or another run is named beside them. The measured figures of
+release 2.0 are given in its release record.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.1 into build/handoff/ after
-``make signoff`` has run, and names the release in the MANIFEST. It copies
-them as those runs left them and rebuilds nothing. It writes nothing if a
-level's whole sign-off run does not give SIGNOFF PASS, if a view is missing
-or empty, or if a view changed after sign-off read it. The views are never
-committed.
+``make handoff`` collects the views of release 2.0 into build/handoff/ after
+``make signoff`` has run, and names the release and its grade in the
+MANIFEST. It copies them as those runs left them and rebuilds nothing. It
+writes nothing if a level's whole sign-off run does not give SIGNOFF PASS, if
+a view is missing or empty, or if a view changed after sign-off read it. The
+views are never committed.
 
 ================  ===============================================
 View              Contents
@@ -38,6 +41,13 @@ MANIFEST          every view with its size, SHA-256 and source,
                   the commit and whether the tree was clean, and
                   each level's sign-off run with its verdict
 ================  ===============================================
+
+Compare the hashes in the MANIFEST with your copies before you place the
+block. Each Liberty view is written in a session of its own corner, from
+constraints without a driving cell, so that the fast view keeps the fast
+clock-to-output times. A trial hand-off with ``HANDOFF_ALLOW_OPEN=1`` records
+an open verdict in the MANIFEST instead of stopping on it. Such a hand-off is
+not signed off.
 
 Release 1.1
 -----------
@@ -59,17 +69,74 @@ SPEF of both levels        the rerouted nets
 slack table                flat timing of the ECO layouts
 =========================  =========================================================
 
-The partition's LEF is unchanged, and the ECO's view step stops unless it
-equals release 1.0's byte for byte. The pins, their layers and places, the
-SDC of both levels, the keep-outs and the supply grid are unchanged too, so
-your floorplan and constraints of release 1.0 stand.
+The partition's LEF is unchanged, since the view step of the 1.1 build stops
+unless it equals release 1.0's byte for byte. The pins, their layers and
+places, the SDC of both levels, the keep-outs and the supply grid are
+unchanged too, so your floorplan and constraints of release 1.0 stand.
 
-Compare the hashes in the MANIFEST with your copies before you place the
-block. Each Liberty view is written in a session of its own corner, from
-constraints without a driving cell, so that the fast view keeps the fast
-clock-to-output times. A trial hand-off with ``HANDOFF_ALLOW_OPEN=1`` records
-an open verdict in the MANIFEST instead of stopping on it. Such a hand-off is
-not signed off.
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1 built again for ``clk_smp`` at 150 MHz, from RTL
+that holds the 1.1 changes. Its function, register map and ``ID`` (0x5D02)
+are those of 1.1. Every cell of both levels is synthesized, placed and routed
+again, so take these views again from a 2.0 hand-off:
+
+=========================  =========================================================
+Taken again from 2.0       Why
+=========================  =========================================================
+partition and top GDS      both levels were placed and routed again
+partition Liberty          the partition's netlist and layout are new, at the slow,
+                           typical and fast corners
+netlists of both levels    synthesized and repaired for the shorter period
+SPEF of both levels        the new wiring, at the three corners
+SDC of both levels         the functional clocks, the scan port budgets, the
+                           ``rst_n`` bound and the ``clk_cfg`` bounds follow the new
+                           periods, and the shift SDC comes with them unchanged
+slack table                flat timing of the 2.0 layouts by clock pair and corner
+=========================  =========================================================
+
+These stay as in release 1.1:
+
+* The partition's LEF. Its core is fixed at the 2,371 sites by 207 rows of
+  1.1, and the view step compares each new LEF's outline, pin and obstruction
+  shapes with those of 1.1 and stops on any difference. ``make lef-case``
+  shows the comparison failing on a copy with one pin moved.
+* The top's outline of 5,253.60 x 1,111.32 um and its pins, their order,
+  layers and places. The top's placement step compares its die area and
+  its pins with those of 1.1 and stops on any difference, and
+  ``make pins-case`` shows the comparison failing with ``cfg_ack`` moved.
+  The floorplan check also requires both outlines unchanged.
+* The port budgets of 3.4, 6.0 and 25 ns, the keep-outs and the supply grid
+  with its IR-drop shares.
+
+Your front end and decoders must run at the new rates, with ``clk_smp`` at
+150 MHz and ``llr_clk`` at 75 MHz. The share of each period that the budgets
+leave inside the block is smaller (specification, section "Timing budgets"),
+and the interface guide gives the port timing at 150 MHz. Power rises with
+the clock. The release 2.0 record gives the power and IR drop of its sign-off
+run, with the workload's activity at 150 MHz.
+
+Rebuilding a release
+--------------------
+
+Main builds release 2.0 only. Releases 1.0 (commit ``305dedc``) and 1.1
+(commit ``e0006a8``) rebuild from their own commits, for example in a
+worktree of their own:
+
+.. code-block:: text
+
+   git worktree add ../spikenard-1.1 e0006a8
+   cd ../spikenard-1.1
+   make signoff
+   make handoff
+
+At 1.1's commit ``make signoff`` rebuilds release 1.0, applies the metal-only
+ECO and signs off both levels under their ECO configurations (run record
+"Release 1.1 ECO"). At 1.0's commit it builds and signs off release 1.0 (run
+record "Release 1.0"). Main holds no ECO of its own. Its metal-only ECO
+procedures in flow/eco/metal_eco.tcl stay as the block's method for a later
+change with the spare cells of both levels.
 
 Pins
 ----
@@ -160,11 +227,12 @@ every output, ``llr_clk`` included    10 fF load                                
                                       ``llr_clk`` at its pin
 ``cfg_*``                             25 ns in and out, 0 min, from the mean arrival of     functional
                                       ``clk_cfg``
-``scan_in``, ``scan_out``             half the ``clk_smp`` period (3.759 ns), chains idle   functional
+``scan_in``, ``scan_out``             half the ``clk_smp`` period (3.759 or 3.333 ns),      functional
+                                      chains idle
 every port                            half the 40 ns shift period, from the mean arrival    shift
                                       of ``clk_smp``
-``rst_n``                             at most one period to its synchronizers (7.518 ns,    both
-                                      40 ns in shift), no hold check
+``rst_n``                             at most one period to its synchronizers (7.518 or     both
+                                      6.666 ns, 40 ns in shift), no hold check
 ====================================  ====================================================  ==========
 
 A driver weaker than ``sg13g2_buf_4``, or more than 10 fF of wire and input on
@@ -175,20 +243,22 @@ partitions.
 Clocks and insertion delay
 --------------------------
 
-You drive ``clk_smp`` at 133 MHz from the payload synthesizer and ``clk_cfg``
-at 20 MHz from the register bus. The divided clocks are made inside. The LLR
-ports are launched on ``clk_sym`` and leave with ``llr_clk``, a forwarded
-copy of it, so the decoders capture each word on the rising edge of
-``llr_clk``. In scan shift ``llr_clk`` carries ``clk_smp``.
+You drive ``clk_smp`` from the payload synthesizer, at 133 MHz for release
+1.1 or 150 MHz for release 2.0, and ``clk_cfg`` at 20 MHz from the register
+bus. The divided clocks are made inside. The LLR ports are launched on
+``clk_sym`` and leave with ``llr_clk``, a forwarded copy of it, so the
+decoders capture each word on the rising edge of ``llr_clk``. In scan shift
+``llr_clk`` carries ``clk_smp``.
 
 The sample and register ports are timed from the mean arrival of their clock
 at the block's registers, not from the pin. At 7.518 ns a sample may arrive
 up to 3.4 ns after the ``clk_smp`` edge reaches the block's registers, and the
 block keeps the rest, 7.518 - 3.4 - 0.226 = 3.892 ns after the 3% setup
-uncertainty, for its path to the port registers. For this split to hold, your
-tree must clock the front end's launching registers at the same moment as the
-block's registers, that is, at the arrival at the block's ``clk_smp`` pin plus
-the block's mean insertion delay, at every corner. Treat the ``clk_smp`` pin
+uncertainty, for its path to the port registers. At 6.666 ns it keeps
+6.666 - 3.4 - 0.200 = 3.066 ns. For this split to hold, your tree must clock
+the front end's launching registers at the same moment as the block's
+registers, that is, at the arrival at the block's ``clk_smp`` pin plus the
+block's mean insertion delay, at every corner. Treat the ``clk_smp`` pin
 as a sink with that insertion when you balance your tree. A front end clocked
 later than the block's registers loses the difference from its 3.4 ns. One
 clocked earlier must hold its outputs for the difference after its own edge,
@@ -196,10 +266,11 @@ since the hold bound at the pins is 0 ns.
 
 The LLR outputs do not depend on your ``clk_smp`` tree. The constraints hold
 each word to settle at the pins within 15.036 - 6.0 - 0.452 = 8.584 ns of the
-``llr_clk`` edge at its pin, and to change no earlier than that edge. Route
-``llr_clk`` beside the LLR buses and match its delay to theirs. The 6.0 ns
-must cover the data wire to the decoders and their setup time, less the delay
-of ``llr_clk`` to their registers. For hold, the delay of ``llr_clk`` to the
+``llr_clk`` edge at its pin at 133 MHz, or 13.332 - 6.0 - 0.400 = 6.932 ns at
+150 MHz, and to change no earlier than that edge. Route ``llr_clk`` beside
+the LLR buses and match its delay to theirs. The 6.0 ns must cover the data
+wire to the decoders and their setup time, less the delay of ``llr_clk`` to
+their registers. For hold, the delay of ``llr_clk`` to the
 decoders' registers plus their hold time must not exceed the data wire delay.
 Flat timing of demod-19 leaves +5.910 ns of setup slack at the slow corner and
 +0.483 ns of hold slack at the fast corner on these outputs. If the decoders
@@ -246,7 +317,9 @@ corner, and the slow corner binds each of them. The latest sink is
 The largest skew of one clock across the hierarchy is 0.413 ns (``clk_smp``)
 against 0.8 ns, and the largest skew between ``clk_smp`` and a divided clock
 at crossing registers is 0.420 ns (``clk_sym``) against 0.8 ns. Within a
-partition the skew is at most 0.071 ns against 0.6 ns.
+partition the skew is at most 0.071 ns against 0.6 ns. Release 2.0 keeps
+these limits, and its release record gives its own figures from the same
+command.
 
 Reset
 -----
@@ -259,7 +332,7 @@ clocks must run while it is low. Bring the block up as follows:
    ``clk_cfg`` cycles (200 ns), the shortest reset that the testbench applies.
 2. Release ``rst_n``. The register port answers once its synchronizer lets
    it out of reset, and ``cfg_ack`` stays low until then. In the testbench
-   the first read (``ID``, 0x5D01) is answered within five ``clk_cfg`` cycles.
+   the first read (``ID``) is answered within five ``clk_cfg`` cycles.
 3. Every carrier leaves reset disabled, with its clocks stopped and its
    domains held in reset. Set its bit in ``CARRIER_EN`` and poll
    ``RESET_BUSY`` until it reads 0. The enable sequence takes 32 ``clk_smp``
@@ -272,8 +345,9 @@ clocks must run while it is low. Bring the block up as follows:
 
 While the reset runs, every clock gate is open at the ``clk_smp`` rate, so
 that each domain sees clock edges under reset. ``llr_clk`` therefore runs at
-133 MHz from about eight ``clk_smp`` cycles after ``rst_n`` falls until about
-twelve after it rises, and only then at 66.5 MHz. The LLR ports are cleared
+the ``clk_smp`` rate from about eight ``clk_smp`` cycles after ``rst_n``
+falls until about twelve after it rises, and only then at half that rate
+(66.5 MHz in release 1.1, 75 MHz in release 2.0). The LLR ports are cleared
 within a few of those edges and ``llr_valid`` stays low until a carrier is
 enabled and has symbols, but the LLR paths are not timed for the fast rate.
 From power-up until the first reset reaches the gates, ``llr_clk`` and the LLR
@@ -296,7 +370,11 @@ then one more west flop ahead of partition 0. After partition 3 the chain
 returns along the sites. A lockup latch (``scan_lockup_<chain>_<n>``) follows
 each change of clock tree and each partition's scan output, six a chain and
 48 in all. Inside a partition the chain runs through the ``clk_sym`` flops
-first and ends on a ``clk_smp`` flop, without a latch.
+first and ends on a ``clk_smp`` flop, without a latch. In release 2.0 each
+partition chain starts on the ``clk_smp`` flop nearest its scan input, ahead
+of its ``clk_sym`` flops, and each latch that feeds a partition sits beside
+that partition's scan input, on its site's clock, so that the hop meets half
+a ``clk_smp`` period in the functional mode.
 
 =====================================  ===========  ===========  ========
 Segment                                Chains 0-2   Chains 3-6   Chain 7
@@ -307,7 +385,8 @@ total                                  2,178        2,177        2,136
 =====================================  ===========  ===========  ========
 
 The lengths are those that ``make scan-shift`` found by shifting every chain
-of the release run's netlists (carrier-9 and demod-19), which passed.
+of the release run's netlists (carrier-9 and demod-19), which passed. The
+release record of 2.0 gives the scan shift result of its own run.
 
 Spare cells
 -----------
@@ -334,10 +413,11 @@ top, logic strip  8       56     0      581
 
 The spares take 0.47% of a partition's cell area and 0.25% of the top's own.
 To use one, clear its dont_touch, disconnect its inputs from the tie net and
-connect them to the new logic, as the ECO scripts in flow/eco/ do.
+connect them to the new logic with the metal-only ECO procedures in
+flow/eco/metal_eco.tcl.
 
 Release 1.1 used three gates of one group in each partition and six gates
-of two groups in the top. The rest remain for a later change:
+of two groups in the top. The rest remain for a later change of 1.1:
 
 ================  ===================================  ========================================
 Region            Used in 1.1                          Left
@@ -350,6 +430,9 @@ top, west region  ``spare_west_0``: inverter, NOR2,    ``spare_west_0``'s buffer
                                                        3 flops
 top, logic strip  none                                 8 whole groups, 40 gates
 ================  ===================================  ========================================
+
+Release 2.0 holds the 1.1 change in its RTL, so all its spare groups are
+unused.
 
 Not checked at block level
 --------------------------

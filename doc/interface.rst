@@ -13,7 +13,7 @@ All ports are single-bit unless a width is given. ``k`` is 0 to 3.
 =====================  =====  =========  ==========  ==========================================
 Port                   Dir    Clock      Edge        Function
 =====================  =====  =========  ==========  ==========================================
-``clk_smp``            in     (clock)    west        133 MHz master, 25 MHz in scan shift
+``clk_smp``            in     (clock)    west        master at 133 or 150 MHz, 25 MHz in shift
 ``clk_cfg``            in     (clock)    west        20 MHz register port clock
 ``rst_n``              in     async      west        reset, active low
 ``test_mode``          in     static     west        1 in scan modes
@@ -35,12 +35,119 @@ Port                   Dir    Clock      Edge        Function
 =====================  =====  =========  ==========  ==========================================
 
 The LLR ports change on the rising edge of ``clk_sym``, which ``llr_clk``
-carries. Sample ports are taken on every rising edge of ``clk_smp``.
+carries. Sample ports are taken on every rising edge of ``clk_smp``. Release
+1.1 runs ``clk_smp`` at 133 MHz and release 2.0 at 150 MHz. Both have these
+pins in the same order, on the same places and layers.
+
+Port timing
+-----------
+
+The tables give the budgets of release 2.0, with ``clk_smp`` at 6.666 ns,
+``clk_sym`` and ``llr_clk`` at 13.332 ns and ``clk_cfg`` at 50 ns. A budget
+counts from the mean arrival of the port's clock at the block's registers,
+except the LLR budget, which counts from the ``llr_clk`` edge at its pin.
+Every input is timed with an ``sg13g2_buf_4`` driver and every output with a
+10 fF load.
+
+North edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Port
+     - Clock
+     - Budget
+     - You must meet
+   * - ``smpk_data[15:0]``, ``smpk_valid``
+     - ``clk_smp``
+     - input delay 3.4 ns max, 0 ns min
+     - Each sample is valid at the pins at most 3.4 ns after the ``clk_smp``
+       edge reaches the block's registers, and does not change before that
+       edge.
+
+South edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Port
+     - Clock
+     - Budget
+     - You must meet
+   * - ``llrk_data[24:0]``, ``llrk_valid``, ``llrk_sof``
+     - ``clk_sym``, captured on ``llr_clk``
+     - output delay 6.0 ns max, 0 ns min, from the ``llr_clk`` pin
+     - The data wire to the decoders and their setup time, less the delay of
+       ``llr_clk`` to their registers, fit in 6.0 ns. The delay of
+       ``llr_clk`` to those registers plus their hold time does not exceed
+       the data wire's delay.
+   * - ``llr_clk``
+     - ``clk_sym`` forwarded, 13.332 ns
+     - 10 fF load
+     - The decoders capture each LLR word on its rising edge. Route it
+       beside the LLR buses.
+
+West edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Port
+     - Clock
+     - Budget
+     - You must meet
+   * - ``clk_smp``
+     - (clock)
+     - period 6.666 ns
+     - Your tree clocks the front end at the arrival of ``clk_smp`` at the
+       block's registers (integration notes, section "Clocks and insertion
+       delay").
+   * - ``clk_cfg``
+     - (clock)
+     - period 50 ns
+     - Nothing beyond the period. It is asynchronous to ``clk_smp``.
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[15:0]``
+     - ``clk_cfg``
+     - input delay 25 ns max, 0 ns min
+     - Inputs are valid at most 25 ns after the ``clk_cfg`` edge reaches the
+       block's registers, and do not change before that edge.
+   * - ``cfg_ack``, ``cfg_rdata[15:0]``
+     - ``clk_cfg``
+     - output delay 25 ns max, 0 ns min
+     - Your path from the pins to your registers, setup time included, fits
+       in 25 ns. For hold, the block changes them no earlier than the
+       ``clk_cfg`` edge at its registers.
+   * - ``rst_n``
+     - asynchronous
+     - 6.666 ns inside, to its synchronizers
+     - Assert and release it at any time, with both clocks running
+       (integration notes, section "Reset").
+   * - ``test_mode``, ``scan_en``
+     - static
+     - held at 0 in the functional mode
+     - Both stay low outside scan test.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_smp``
+     - half the period, 3.333 ns, in and out
+     - Nothing in the functional mode, where the chains are idle.
+
+In the shift mode all ports are timed on the 40 ns shift clock on the
+``clk_smp`` pin, with half the period, 20 ns, in and out.
+
+Release 1.1 has the same budgets, except those that are a share of a period.
+With ``clk_smp`` at 7.518 ns its scan ports have 3.759 ns and ``rst_n`` is
+bounded by 7.518 ns. The specification derives each budget and what it
+leaves inside the block (section "Timing budgets").
 
 Partition ports
 ---------------
 
-Every partition port is registered on both sides of the boundary.
+Every partition port is registered on both sides of the boundary, and each
+side has half the port's clock period (specification, section "Timing
+budgets").
 
 =========================  =====  =========  ==========================================
 Port                       Dir    Clock      Function
@@ -107,8 +214,9 @@ Address  Name              Type  Reset     Function
 0x07     ``SEED_DATA_Q``   W     0x0000    Q half; the write stores ``{I, Q}`` at ``SEED_ADDR``
 =======  ================  ====  ========  =============================================
 
-``ID`` tells the metal revision. It reads 0x5D02 from release 1.1 on, whose
-change was made in the metal layers alone, and 0x5D01 in release 1.0.
+``ID`` tells the function and register map. It reads 0x5D01 in release 1.0
+and 0x5D02 in releases 1.1 and 2.0, whose function and register map are the
+same, so it does not tell the 133 MHz and 150 MHz grades apart.
 
 Engine registers, in ``clk_adp`` over the register bus:
 

@@ -302,8 +302,8 @@ cleared to code 0 by ``rst_sym``.
 The state table is that of release 1.1. In release 1.0 the locked state
 returned to hunt at the fourth consecutive missed pilot field, so after the
 pilot fields stopped matching one more frame was marked with ``llr_sof`` and
-pilot flags. The change is made in the metal layers alone (run record
-"Release 1.1 ECO").
+pilot flags. Release 1.1 made the change in the metal layers alone (run
+record "Release 1.1 ECO"), and release 2.0 holds it in the RTL.
 
 Error generator (``err_gen``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,12 +355,13 @@ Top
 Clocks
 ~~~~~~
 
-``clk_smp`` (7.518 ns) enters at the west edge. ``clkgen`` runs a 2-bit phase
-counter on the ungated ``clk_smp``. ``sym_phase`` is high in the cycle before
-each ``clk_sym`` rising edge and ``adp_phase`` in the cycle before each
-``clk_adp`` rising edge. Both enables reach the five clock sites through
-register pipelines of equal depth. At each site, clock-gate wrappers cut the
-local ``clk_smp`` leaf:
+``clk_smp`` enters at the west edge, with a period of 7.518 ns in release 1.1
+and 6.666 ns in release 2.0 (section "Timing budgets"). ``clkgen`` runs a
+2-bit phase counter on the ungated ``clk_smp``. ``sym_phase`` is high in the
+cycle before each ``clk_sym`` rising edge and ``adp_phase`` in the cycle
+before each ``clk_adp`` rising edge. Both enables reach the five clock sites
+through register pipelines of equal depth. At each site, clock-gate wrappers
+cut the local ``clk_smp`` leaf:
 
 ===================  ====================================================
 Gate                 Enable
@@ -380,9 +381,10 @@ forwarded on ``llr_clk``, and the decoders sample the LLR ports on it. In
 scan shift, every gate is open and ``llr_clk`` carries ``clk_smp``.
 
 The constraints define ``clk_sym`` and ``clk_adp`` as generated clocks of
-exactly two and four ``clk_smp`` periods (15.036 and 30.072 ns), so that the
-timer finds their edges aligned with the master's. Both lie within the
-specification's periods.
+exactly two and four ``clk_smp`` periods, so that the timer finds their edges
+aligned with the master's. At 133 MHz these are 15.036 and 30.072 ns, a few
+picoseconds shorter than the periods of 66.5 and 33.25 MHz, and at 150 MHz
+they are 13.332 and 26.664 ns.
 
 Resets
 ~~~~~~
@@ -523,7 +525,9 @@ last sample of a block to its update in use             see below    84 clk_adp
 The update latency is met in the RTL with the schedule above: partition to
 error 10, error write and read 2, read and gradient 12, tap update 6,
 transform and transfer overlapped 36, swap and relay 4, margin 14 (all in
-``clk_adp``). The RTL assertion in the engine measures every update.
+``clk_adp``). The RTL assertion in the engine measures every update. Both
+limits are counted in cycles, so they are the same in both speed grades. Their
+length in time is given in section "Timing budgets".
 
 Size
 ----
@@ -546,7 +550,9 @@ design      86,000         152,739      17,327     2,141,592
 Cells are standard cells, buffers and tie cells included. Area is the cells'
 own area from the synthesis cell usage report, before any placement growth.
 The top's figures leave out its four partitions and ten SRAMs, which take
-714,126 um2.
+714,126 um2. These counts come from the 133 MHz synthesis. Release 2.0
+synthesizes the same RTL for its shorter period, and its counts are given in
+its release record.
 
 Only registers, clock gates and macros keep their hierarchical names in the
 flat netlists. Every other cell is counted with the unit whose registers, clock
@@ -676,7 +682,10 @@ repaired partition, and is held at 58%. The first floorplan took 1.3 x
 synthesized cell area / 0.58, and the first placement measured a growth of
 1.135 from synthesis to the placed design, which the floorplan now uses. The
 tree and the repairs after it bring the final partition to 59.2%. Spare cells
-take 0.3% of it.
+take 0.3% of it. Release 2.0 keeps the core of release 1.1, 2,371 sites by
+207 rows, rather than sizing it from its own synthesis, so that both grades have
+the same outline and pins. Its utilization is held to the same 58% within one
+point.
 
 Partitions route on Metal1 to Metal5 and offer Metal5 supply straps. The top
 routes up to TopMetal1, with its grid on TopMetal2 (horizontal) over
@@ -685,7 +694,7 @@ East-west buses of the band run in the logic strip and on Metal5 over the
 SRAMs. TopMetal1 over the SRAMs carries the sample inputs south.
 
 Clock budgets at the slow corner, pin to sink, for all three synchronous
-clocks:
+clocks, the same in both speed grades:
 
 ===========================  =========
 Segment                      Budget
@@ -709,3 +718,152 @@ trees, well within the 0.8 ns target.
 
 The static IR-drop limit of 3% is shared out as 1.5% to the top and 1.5% to
 each partition, since their drops add.
+
+Timing budgets
+--------------
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 1.1 runs ``clk_smp`` at 133 MHz and is the mission's design. Release
+2.0 is a 150 MHz grade of the same design, with the same function, register
+map and ``ID``, the same outlines and the same pins, so that it can replace
+1.1 in place. Its sign-off configurations are ``carrier150`` and ``demod150``.
+The clocks of the two grades, and the figures that follow from them, are:
+
+========================================  ======================  ======================
+Figure                                    133 MHz, release 1.1    150 MHz, release 2.0
+========================================  ======================  ======================
+``clk_smp`` period                        7.518 ns                6.666 ns
+``clk_sym`` period, 2 ``clk_smp``         15.036 ns               13.332 ns
+``clk_adp`` period, 4 ``clk_smp``         30.072 ns               26.664 ns
+setup uncertainty, 3% of each period      0.226, 0.452, 0.903 ns  0.200, 0.400, 0.800 ns
+symbol rate per carrier                   66.5 Msymbol/s          75 Msymbol/s
+LLR bits, four carriers at 32-APSK        1,330 Mb/s              1,500 Mb/s
+carrier loop, 6 ``clk_sym``               90.2 ns                 80.0 ns
+update in use, at most 84 ``clk_adp``     2.53 us                 2.24 us
+========================================  ======================  ======================
+
+Hold uncertainty is 50 ps on all clocks. ``clk_cfg`` runs at 50 ns with
+1.5 ns of setup uncertainty, and the scan shift clock at 40 ns with 1.2 ns,
+in both grades. The clock budgets, IR-drop shares and floorplan of section
+"Floorplan and clocking" hold for both grades, and both are timed at the slow
+and fast corners with 5% OCV. The testbench measures the LLR rate at the
+grade's period, which sign-off passes to it as ``+period_ns``.
+
+Synchronous crossings
+~~~~~~~~~~~~~~~~~~~~~
+
+The three synchronous clocks rise together on every fourth ``clk_smp`` edge,
+and the timer checks each path against the nearest capture edge after its
+launch. The window of a path is therefore set by its pair of clocks, not by
+the slower one. The capture clock's setup uncertainty comes off the window,
+and the rest must cover the path, the setup time and the skew between the
+two registers.
+
+======================================================  ===========  ================  ================
+Launch to capture                                       Window       133 MHz (ns)      150 MHz (ns)
+======================================================  ===========  ================  ================
+``clk_smp``, ``clk_sym`` or ``clk_adp`` to ``clk_smp``  1 clk_smp    7.518 - 0.226     6.666 - 0.200
+                                                                     = 7.292           = 6.466
+``clk_smp`` to ``clk_sym``                              1 clk_smp    7.518 - 0.452     6.666 - 0.400
+                                                                     = 7.066           = 6.266
+``clk_smp`` to ``clk_adp``                              1 clk_smp    7.518 - 0.903     6.666 - 0.800
+                                                                     = 6.615           = 5.866
+symbol handover, ``sym_cdc`` pair to ``clk_sym``        2 clk_smp    15.036 - 0.452    13.332 - 0.400
+                                                                     = 14.584          = 12.932
+``clk_sym`` or ``clk_adp`` to ``clk_sym``               2 clk_smp    15.036 - 0.452    13.332 - 0.400
+                                                                     = 14.584          = 12.932
+``clk_sym`` to ``clk_adp``                              2 clk_smp    15.036 - 0.903    13.332 - 0.800
+                                                                     = 14.133          = 12.532
+``clk_adp`` to ``clk_adp``                              4 clk_smp    30.072 - 0.903    26.664 - 0.800
+                                                                     = 29.169          = 25.864
+scan hop from a lockup latch into a partition           1/2 clk_smp  3.759             3.333
+======================================================  ===========  ================  ================
+
+The crossing from ``clk_smp`` to ``clk_sym`` is one ``clk_smp`` period
+because a ``clk_smp`` register can launch in the cycle just before a
+``clk_sym`` edge. The symbol handover is the only exception among the
+synchronous clocks. Its held pair is offered for two ``clk_smp`` cycles from
+one cycle after it is loaded (section "Symbol handover"), so the partition's
+constraints give these paths a multicycle path of two ``clk_smp`` cycles,
+counted at the launch clock. The unit's assertion checks the offer window in
+each simulation.
+
+A lockup latch behind a partition's scan output is on ``clk_smp`` and opens
+for its low phase. The scan flop after it captures on the next rising edge,
+half a period after the latch opens. The hop is a timed path in the
+functional mode, since the scan data input keeps its setup check with
+``scan_en`` low. The capture clock's uncertainty comes off the half period as
+above. In release 1.1 each partition chain started on a ``clk_sym`` flop,
+whose scan input had a delay cell of about 1.4 ns for hold, and the latch sat
+at the previous partition. In release 2.0 each partition chain starts on the
+``clk_smp`` flop nearest its scan input, and the top puts each latch that
+feeds a partition beside that partition's scan input, on its site's clock.
+The half period of 3.333 ns then holds only a short wire and no delay cell.
+
+Ports
+~~~~~
+
+The top's port budgets are absolute, since the front end's and decoders'
+delays do not scale with the block's clock. They are the same in both grades,
+so the share left inside the block shrinks with the period. Each share below
+is the period less the budget outside and the setup uncertainty of the
+capture clock.
+
+==========================  ===========  ==========  =====================  =====================
+Ports                       Clock        Outside     Inside, 133 MHz        Inside, 150 MHz
+==========================  ===========  ==========  =====================  =====================
+``smpK_*`` in               clk_smp      3.4 ns      7.518 - 3.4 - 0.226    6.666 - 3.4 - 0.200
+                                                     = 3.892 ns             = 3.066 ns
+``llrK_*`` out              clk_sym      6.0 ns      15.036 - 6.0 - 0.452   13.332 - 6.0 - 0.400
+                                                     = 8.584 ns             = 6.932 ns
+``cfg_*`` in and out        clk_cfg      25 ns       50 - 25 - 1.5          50 - 25 - 1.5
+                                                     = 23.5 ns              = 23.5 ns
+``scan_in``, ``scan_out``   clk_smp      1/2 period  3.759 - 0.226          3.333 - 0.200
+                                                     = 3.533 ns             = 3.133 ns
+==========================  ===========  ==========  =====================  =====================
+
+The sample, register and scan budgets count from the mean arrival of their
+clock at the block's registers. The LLR budget counts from ``llr_clk`` at its
+pin, so the LLR share runs from that edge to the data at the pins. The scan
+ports carry no traffic in the functional mode, but are timed all the same.
+``rst_n`` must reach its synchronizers within one ``clk_smp`` period (7.518
+or 6.666 ns, 40 ns in the shift mode), without a hold check. In the shift
+mode every port has half the 40 ns period outside, in both grades.
+
+Every partition port is registered on both sides of the boundary. The
+partition's constraints give each port half its clock's period outside, for
+the top's side, so these budgets shrink with the period:
+
+======================  ==============  ====================  ====================
+Partition ports         Half period     Inside, 133 MHz       Inside, 150 MHz
+======================  ==============  ====================  ====================
+on ``clk_smp``          3.759, 3.333    3.759 - 0.226         3.333 - 0.200
+                                        = 3.533 ns            = 3.133 ns
+on ``clk_sym``          7.518, 6.666    7.518 - 0.452         6.666 - 0.400
+                                        = 7.066 ns            = 6.266 ns
+======================  ==============  ====================  ====================
+
+The top's path from or to a partition pin has the other half, less the same
+uncertainty. In the shift mode each side has 20 ns.
+
+Crossings with ``clk_cfg``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between ``clk_cfg`` and a synchronous clock ends at a synchronizer
+or at data that a synchronized handshake holds. The constraints bound each
+such path, in both directions and without clock latency, by the period of the
+synchronous clock, the shorter of the two, and leave out its hold check. The
+bounds follow the grade:
+
+==============================  ===============  ===============
+Crossing                        133 MHz          150 MHz
+==============================  ===============  ===============
+``clk_cfg`` and ``clk_smp``     7.518 ns         6.666 ns
+``clk_cfg`` and ``clk_sym``     15.036 ns        13.332 ns
+``clk_cfg`` and ``clk_adp``     30.072 ns        26.664 ns
+==============================  ===============  ===============
+
+The register port crosses only with ``clk_smp`` and ``clk_adp``, so the bound
+with ``clk_sym`` has no paths.
