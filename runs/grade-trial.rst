@@ -25,20 +25,20 @@ release 1.0's flat table on sign-off's extraction, which release 1.1 left
 unchanged for these pairs. The projection is the plan's, which took every pair
 over its own window.
 
-=========================  ===========  ===============  ===============  ==============
-Pair                       Window       133 MHz, 1.1     150 MHz, plan    150 MHz, trial
-=========================  ===========  ===============  ===============  ==============
-``clk_smp`` to ``clk_smp``  1 clk_smp    0.000 (latch)    +0.23            +0.791
-``clk_smp`` to ``clk_sym``  1 clk_smp    +0.086           -0.71            -0.742
-``clk_smp`` to ``clk_adp``  1 clk_smp    +0.971           +0.15 to +0.22   +0.769
-``clk_sym`` to ``clk_smp``  1 clk_smp    +3.711           +2.89            +3.622
-``clk_sym`` to ``clk_sym``  2 clk_smp    +2.040           +0.39            +1.416
-``clk_sym`` to ``clk_adp``  2 clk_smp    +9.585           not given        +7.814
-``clk_sym`` to ``llr_clk``  port         +5.910           not given        +4.484
-``clk_adp`` to ``clk_smp``  1 clk_smp    +0.744           -0.08            +0.546
-``clk_adp`` to ``clk_sym``  2 clk_smp    +8.273           not given        +6.351
-``clk_adp`` to ``clk_adp``  4 clk_smp    +2.151           -1.15            +1.681
-=========================  ===========  ===============  ===============  ==============
+============================  ===========  ===============  ===============  ==============
+Pair                          Window       133 MHz, 1.1     150 MHz, plan    150 MHz, trial
+============================  ===========  ===============  ===============  ==============
+``clk_smp`` to ``clk_smp``    1 clk_smp    0.000 (latch)    +0.23            +0.791
+``clk_smp`` to ``clk_sym``    1 clk_smp    +0.086           -0.71            -0.742
+``clk_smp`` to ``clk_adp``    1 clk_smp    +0.971           +0.15 to +0.22   +0.769
+``clk_sym`` to ``clk_smp``    1 clk_smp    +3.711           +2.89            +3.622
+``clk_sym`` to ``clk_sym``    2 clk_smp    +2.040           +0.39            +1.416
+``clk_sym`` to ``clk_adp``    2 clk_smp    +9.585           not given        +7.814
+``clk_sym`` to ``llr_clk``    port         +5.910           not given        +4.484
+``clk_adp`` to ``clk_smp``    1 clk_smp    +0.744           -0.08            +0.546
+``clk_adp`` to ``clk_sym``    2 clk_smp    +8.273           not given        +6.351
+``clk_adp`` to ``clk_adp``    4 clk_smp    +2.151           -1.15            +1.681
+============================  ===========  ===============  ===============  ==============
 
 Hold held at every corner (+0.059 ns functional and +0.014 ns shift, fast
 corner), and the shift mode kept +15.125 ns of setup. Only ``clk_smp`` to
