@@ -32,6 +32,19 @@ set_propagated_clock [all_clocks]
 set_mode func
 report_timing_summary routed
 
+# Time the clk_smp inputs' hold 0.08 ns early in both modes
+# Their budgets count from the mean clk_smp arrival at the registers. Flat, the partitions' registers count in that
+# mean, which put it 0.048 ns earlier at the fast corner than the top alone sees it, and scan_in[7] missed hold
+# there by 0.016 ns while the top passed.
+set port_hold_margin 0.08
+set early_inputs [get_ports {smp*_data* smp*_valid scan_in*}]
+foreach mode {func shift} {
+  set_mode $mode
+  set_input_delay {*}[at_mean_arrival clk_smp] -min -$port_hold_margin $early_inputs
+}
+set_mode func
+report_timing_summary inputs_early
+
 # Judge the routed top against the ECO's margins, in ns
 # Hold keeps 0.02 ns in hand, since the rerouted nets are timed on estimates until they are extracted again. Setup
 # keeps 0.05 ns, since fill and the final extraction moved a routed top that met 0 ns with no limit miss to a slew
