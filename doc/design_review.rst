@@ -356,6 +356,12 @@ its budgets worked through at the new periods. Its findings:
        the top's pins with release 1.1's (``make lef-case``,
        ``make pins-case``) run in CI.
 
+The grade's sign-off configurations run ``pilot_stop`` and ``revision`` in
+place of ``disable`` and ``regs`` among their twelve bench runs. Both of these
+still run at 6.666 ns in ``make four-state``, which passes a test only on the
+bench's own verdict, so the rows above that name them stay covered in the
+grade.
+
 Two minor notes were fixed in the plan: 84 ``clk_adp`` cycles at 133 MHz are
 2.53 us, not 2.79 us, and the 133 MHz periods in the constraints are 15.036
 and 30.072 ns. Since a bound on die area does not fix an outline, the grade

@@ -12,20 +12,22 @@ the fast corner. Utilization is standard-cell area over core area.
 Partition ``carrier``
 ---------------------
 
-=========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
-Run        Cells     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Cell area, use      Record
-=========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
-carrier-1  44,086    placed       +0.554    0.000     not run    not run   not run   702,138 um2, 51.0%  :doc:`carrier-utilization`
-carrier-2  44,086    placed       +0.475    0.000     not run    0         not run   702,238 um2, 58.0%  :doc:`carrier-utilization`
-carrier-3  44,086    placed       +0.606    0.000     not run    not run   not run   702,855 um2, 58.0%  :doc:`carrier-data-flow`
-carrier-4  40,305    placed       +0.768    0.000     not run    0         not run   646,636 um2, 58.1%  this table
-carrier-5  40,282    placed       +0.845    0.000     not run    0         not run   647,111 um2, 58.1%  this table
-carrier-6  33,556    GDS          -2.886    -19.16    +0.062     0         0         527,602 um2, 59.2%  :doc:`carrier-routed`
-carrier-7  33,556    GDS          +1.039    0.000     +0.056     0         0         528,987 um2, 59.4%  :doc:`carrier-signoff`
-carrier-8  33,556    GDS          +0.941    0.000     +0.053     0         0         526,383 um2, 59.1%  :doc:`demod-extraction`
-carrier-9  33,556    GDS          +1.059    0.000     +0.037     0         0         533,203 um2, 59.9%  :doc:`release-1.0`
-ECO 1.1    33,556    metal ECO    +1.059    0.000     +0.037     not run   0         533,203 um2, 59.9%  :doc:`eco-1.1`
-=========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
+==========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
+Run         Cells     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Cell area, use      Record
+==========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
+carrier-1   44,086    placed       +0.554    0.000     not run    not run   not run   702,138 um2, 51.0%  :doc:`carrier-utilization`
+carrier-2   44,086    placed       +0.475    0.000     not run    0         not run   702,238 um2, 58.0%  :doc:`carrier-utilization`
+carrier-3   44,086    placed       +0.606    0.000     not run    not run   not run   702,855 um2, 58.0%  :doc:`carrier-data-flow`
+carrier-4   40,305    placed       +0.768    0.000     not run    0         not run   646,636 um2, 58.1%  this table
+carrier-5   40,282    placed       +0.845    0.000     not run    0         not run   647,111 um2, 58.1%  this table
+carrier-6   33,556    GDS          -2.886    -19.16    +0.062     0         0         527,602 um2, 59.2%  :doc:`carrier-routed`
+carrier-7   33,556    GDS          +1.039    0.000     +0.056     0         0         528,987 um2, 59.4%  :doc:`carrier-signoff`
+carrier-8   33,556    GDS          +0.941    0.000     +0.053     0         0         526,383 um2, 59.1%  :doc:`demod-extraction`
+carrier-9   33,556    GDS          +1.059    0.000     +0.037     0         0         533,203 um2, 59.9%  :doc:`release-1.0`
+ECO 1.1     33,556    metal ECO    +1.059    0.000     +0.037     not run   0         533,203 um2, 59.9%  :doc:`eco-1.1`
+carrier-10  33,775    GDS          +0.720    0.000     +0.060     0 (1)     0         535,362 um2, 60.1%  :doc:`grade-trial`
+carrier-11  33,775    GDS          +0.595    0.000     +0.050     0 (1)     0         534,784 um2, 60.1%  :doc:`release-2.0`
+==========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
 Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
 the partition to GDS with four equalizer taps. It is placed at 58.0% on a
@@ -50,6 +52,13 @@ database (:doc:`eco-1.1`). Its whole sign-off run, carrier_eco, gives
 SIGNOFF PASS with every cell in its release place, and seven nets rerouted.
 The ECO routes only the touched nets in detail, so it has no overflow figure
 of its own.
+
+Runs carrier-10 and carrier-11 are the 150 MHz grade, on release 1.1's core
+and pins. Run carrier-10 is the grade's trial (:doc:`grade-trial`), with
+figures from the flow's own timing views at the slow and fast corners. Run
+carrier-11 starts each scan chain on the ``clk_smp`` flop nearest its input
+(:doc:`grade-scan-hop`) and is release 2.0 (:doc:`release-2.0`). Its whole
+sign-off run, carrier150, gives SIGNOFF PASS, and its figures are that run's.
 
 .. image:: carrier-routed.png
 
@@ -79,6 +88,8 @@ demod-17        not kept  GDS          +0.335    0.000     +0.018     not kept  
 demod-18        27,171    GDS          +0.352    0.000     +0.060     0 (177)     0         461,841 um2, 34.9%  :doc:`demod-extraction`
 demod-19        28,887    GDS          0.000     0.000     +0.070     0 (587)     0         485,082 um2, 36.7%  :doc:`release-1.0`
 ECO 1.1         28,887    metal ECO    0.000     0.000     +0.070     not run     0         485,082 um2, 36.7%  :doc:`eco-1.1`
+demod-20        28,796    GDS          -0.928    -8.337    +0.080     0 (282)     0         485,820 um2, 36.7%  :doc:`grade-trial`
+demod-21        27,915    GDS          +0.836    0.000     +0.026     0 (180)     0         471,523 um2, 35.6%  :doc:`grade-scan-hop`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -121,6 +132,17 @@ Row ECO 1.1 is release 1.1, the metal-only ECO of demod-19's routed database
 with the partition's ECO views (:doc:`eco-1.1`). Its whole sign-off run,
 demod_eco, gives SIGNOFF PASS with every cell in its release place, and 19
 nets rerouted.
+
+Runs demod-20 and demod-21 are the 150 MHz grade, on release 1.1's die and
+pins, with the views of carrier-10 and carrier-11. Run demod-20 is the
+grade's trial (:doc:`grade-trial`). Its figures are the flow's, with the
+partitions as their timing views, and its cell count is the DEF's placed
+cells less fill and macros. Flat timing put its worst slack at -0.742 ns, on
+the scan hops into the partitions. Run demod-21 puts each latch that feeds a
+partition beside that partition's scan input (:doc:`grade-scan-hop`). Its
+whole sign-off run, demod150, gives SIGNOFF PASS, and its figures are that
+run's, but flat timing found one hold miss of 0.016 ns at a scan input
+(:doc:`grade-port-hold`).
 
 .. image:: demod-routed.png
 
