@@ -35,7 +35,7 @@ die of 1,147.68 x 797.58 um, has 3,347 scan flops in eight chains, and
 routes with no overflow and no DRC marker. Its WNS and TNS are those of the
 shift mode at the slow corner, where the eight scan outputs miss a budget
 that their lockup latches cannot meet. In the functional mode its setup
-slack is +0.944 ns and its TNS 0. The picture shows the routed partition.
+slack is +0.944 ns and its TNS 0.
 
 Run carrier-7 runs its chains through the ``clk_sym`` flops first and ends
 them on a ``clk_smp`` flop without a lockup latch, so the scan outputs meet
@@ -45,7 +45,7 @@ technology LEF's via resistances in every estimate and extraction
 (:doc:`demod-extraction`). Its whole sign-off run gives SIGNOFF PASS, and its
 figures are that run's. Run carrier-9 is release 1.0, the same design with
 spare cells (:doc:`spare-cells`), built from a clean checkout. Its whole
-sign-off run gives SIGNOFF PASS. The picture shows it routed.
+sign-off run gives SIGNOFF PASS.
 
 Row ECO 1.1 is release 1.1, the metal-only ECO of carrier-9's routed
 database (:doc:`eco-1.1`). Its whole sign-off run, carrier_eco, gives
@@ -59,6 +59,7 @@ figures from the flow's own timing views at the slow and fast corners. Run
 carrier-11 starts each scan chain on the ``clk_smp`` flop nearest its input
 (:doc:`grade-scan-hop`) and is release 2.0 (:doc:`release-2.0`). Its whole
 sign-off run, carrier150, gives SIGNOFF PASS, and its figures are that run's.
+The picture shows it routed.
 
 .. image:: carrier-routed.png
 
@@ -90,6 +91,7 @@ demod-19        28,887    GDS          0.000     0.000     +0.070     0 (587)   
 ECO 1.1         28,887    metal ECO    0.000     0.000     +0.070     not run     0         485,082 um2, 36.7%  :doc:`eco-1.1`
 demod-20        28,796    GDS          -0.928    -8.337    +0.080     0 (282)     0         485,820 um2, 36.7%  :doc:`grade-trial`
 demod-21        27,915    GDS          +0.836    0.000     +0.026     0 (180)     0         471,523 um2, 35.6%  :doc:`grade-scan-hop`
+demod-22        28,158    GDS          +0.824    0.000     +0.074     0 (180)     0         474,052 um2, 35.8%  :doc:`release-2.0`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -125,8 +127,7 @@ at global route) and with spare cells (:doc:`spare-cells`). Its whole
 sign-off run gives SIGNOFF PASS. Its setup figure is that of a lockup latch
 that borrows 0.027 ns, and the next path keeps +0.103 ns. The overflow in
 brackets counts tracks over the reduced capacity, all on edges with free
-tracks. The picture shows its placement density, and the overview below its
-partitions, SRAMs and supply grid.
+tracks.
 
 Row ECO 1.1 is release 1.1, the metal-only ECO of demod-19's routed database
 with the partition's ECO views (:doc:`eco-1.1`). Its whole sign-off run,
@@ -143,6 +144,13 @@ partition beside that partition's scan input (:doc:`grade-scan-hop`). Its
 whole sign-off run, demod150, gives SIGNOFF PASS, and its figures are that
 run's, but flat timing found one hold miss of 0.016 ns at a scan input
 (:doc:`grade-port-hold`).
+
+Run demod-22 holds the top's ``clk_smp`` inputs 0.08 ns early in its ECO stage
+(:doc:`grade-port-hold`) and is release 2.0 (:doc:`release-2.0`), built from
+a clean checkout with carrier-11. Its whole sign-off run, demod150, gives
+SIGNOFF PASS, and flat timing shows no negative slack. The picture shows its
+placement density, and the overview below its partitions, SRAMs and supply
+grid.
 
 .. image:: demod-routed.png
 
