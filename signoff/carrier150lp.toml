@@ -1,4 +1,4 @@
-include = "signoff/carrier150.limits.toml"
+include = "signoff/carrier150lp.limits.toml"
 design = "designs/carrier.json"
 
 # Both clock pins are leaves of clk_smp, cut by gates of equal delay in the top

@@ -1,4 +1,4 @@
-include = "signoff/demod150.limits.toml"
+include = "signoff/demod150lp.limits.toml"
 design = "designs/demod.json"
 
 # Views of the carrier partition, from its own layout build
