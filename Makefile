@@ -34,6 +34,7 @@ include tools/tools.mk
 -include mk/verification.mk
 -include mk/timing.mk
 -include mk/handoff.mk
+-include mk/side_by_side.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
@@ -58,6 +59,8 @@ help:
 	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
 	@echo "make multicycle-case  run the symbol handover's multicycle checks on the unit and on an early copy"
+	@echo "make side-by-side compare every output port with release 2.0 on every test"
+	@echo "make side-by-side-case  run the comparison on copies with a group loading late, which it must catch"
 	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
 
 # Synthesis

@@ -1,0 +1,33 @@
+# Side-by-side comparison with release 2.0
+
+SIDE_BY_SIDE_OUT ?= $(BUILD)/side_by_side
+SIDE_BY_SIDE_RELEASE ?= 275d4ab
+SIDE_BY_SIDE_TESTS ?=
+
+# Two runs at a time, since each run takes about one and a half cores
+SIDE_BY_SIDE_JOBS ?= 2
+
+SIDE_BY_SIDE_ARGS = --simulator "$(SIDE_BY_SIDE_SIM)" --models "$(KIT_MODELS)" --release $(SIDE_BY_SIDE_RELEASE) \
+  --jobs $(SIDE_BY_SIDE_JOBS)
+
+.PHONY: side-by-side side-by-side-case side-by-side-cases
+
+side-by-side:
+	@scripts/side_by_side $(SIDE_BY_SIDE_ARGS) --out $(SIDE_BY_SIDE_OUT) $(SIDE_BY_SIDE_TESTS)
+
+# Copies in which the FFT hold registers or the settings copies load one
+# cycle late. Each copy must mismatch in one of the tests.
+SIDE_BY_SIDE_GROUPS ?= hold settings
+SIDE_BY_SIDE_BAD_TESTS ?= quadrant last_write disabled_write
+
+side-by-side-case:
+	@status=0; \
+	for group in $(SIDE_BY_SIDE_GROUPS); do \
+	  scripts/side_by_side $(SIDE_BY_SIDE_ARGS) --out $(SIDE_BY_SIDE_OUT)_$$group --bad $$group \
+	    $(SIDE_BY_SIDE_BAD_TESTS) || status=1; \
+	done; \
+	exit $$status
+
+# Write the directed cases again
+side-by-side-cases:
+	python3 -m model.compare_cases
