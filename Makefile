@@ -107,7 +107,7 @@ signoff-runs: $(CARRIER_FINAL) $(DEMOD_FINAL)
 
 layout-checks: $(CARRIER_FINAL) $(DEMOD_FINAL)
 	@status=0; \
-	for check in check-floorplan four-state latency multicycle-case scan-shift antenna-strict; do \
+	for check in check-floorplan four-state latency multicycle-case scan-shift antenna-strict side-by-side side-by-side-case; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
