@@ -84,8 +84,23 @@ module carrier
     smp_index_q <= smp_index;
     coef_we_q <= coef_we;
     coef_addr_q <= coef_addr;
-    coef_data_q <= coef_data;
     coef_swap_q <= coef_swap;
+  end
+
+  // Register the coefficient word on a write
+  // The gate opens on the port's coef_we rather than on coef_we_q, because the
+  // shadow bank takes the word in the cycle of coef_we_q.
+  logic coef_clk;
+
+  clock_gate u_coef_gate (
+    .clk         (clk_smp),
+    .enable      (coef_we),
+    .test_enable (test_enable),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    coef_data_q <= coef_data;
   end
 
   // Register the clk_sym reset
@@ -137,15 +152,16 @@ module carrier
   logic [15:0] bin_index;
 
   ose_fft u_ose_fft (
-    .clk       (clk_smp),
-    .rst       (rst_smp_q),
-    .smp_valid (smp_valid_q),
-    .smp_data  (smp_data_q),
-    .smp_index (smp_index_q),
-    .bin_valid (bin_valid),
-    .bin_pair  (bin_pair),
-    .bin_data  (bin_data),
-    .bin_index (bin_index)
+    .clk         (clk_smp),
+    .rst         (rst_smp_q),
+    .test_enable (test_enable),
+    .smp_valid   (smp_valid_q),
+    .smp_data    (smp_data_q),
+    .smp_index   (smp_index_q),
+    .bin_valid   (bin_valid),
+    .bin_pair    (bin_pair),
+    .bin_data    (bin_data),
+    .bin_index   (bin_index)
   );
 
   // Filter the bins
@@ -181,6 +197,7 @@ module carrier
   ose_ifft u_ose_ifft (
     .clk            (clk_smp),
     .rst            (rst_smp_q),
+    .test_enable    (test_enable),
     .filtered_valid (filtered_valid),
     .filtered_pair  (filtered_pair),
     .filtered_data  (filtered_data),
@@ -196,16 +213,17 @@ module carrier
   logic [7:0]  sym_index;
 
   sym_cdc u_sym_cdc (
-    .clk_smp    (clk_smp),
-    .clk_sym    (clk_sym),
-    .rst_smp    (rst_smp_q),
-    .rst_sym    (rst_sym_q),
-    .pair_valid (pair_valid),
-    .pair_z     (pair_z),
-    .pair_index (pair_index),
-    .sym_valid  (sym_valid),
-    .sym_z      (sym_z),
-    .sym_index  (sym_index)
+    .clk_smp     (clk_smp),
+    .clk_sym     (clk_sym),
+    .rst_smp     (rst_smp_q),
+    .rst_sym     (rst_sym_q),
+    .test_enable (test_enable),
+    .pair_valid  (pair_valid),
+    .pair_z      (pair_z),
+    .pair_index  (pair_index),
+    .sym_valid   (sym_valid),
+    .sym_z       (sym_z),
+    .sym_index   (sym_index)
   );
 
   // Track the carrier phase

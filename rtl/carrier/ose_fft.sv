@@ -3,6 +3,7 @@
 module ose_fft (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // Samples
   input  logic        smp_valid,
@@ -41,9 +42,20 @@ module ose_fft (
     if (smp_valid && fill_count == 2'd2) begin
       fill_index_second <= smp_index;
     end
-    if (block_done) begin
-      block_index <= {fill_index_second, fill_index_first};
-    end
+  end
+
+  // Clock the block registers once a block
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_done),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_index <= {fill_index_second, fill_index_first};
   end
 
   // Sample window, newest last
@@ -173,20 +185,26 @@ module ose_fft (
   logic signed [9:0]  hold_even_q [4];
   logic signed [10:0] hold_twiddled_i [4];
   logic signed [10:0] hold_twiddled_q [4];
+  logic               hold_clk;
 
-  always_ff @(posedge clk) begin
-    if (odd_valid) begin
-      hold_even_i <= even_i;
-      hold_even_q <= even_q;
-      hold_twiddled_i[0] <= 11'(twiddled0_i);
-      hold_twiddled_q[0] <= 11'(twiddled0_q);
-      hold_twiddled_i[1] <= scaled[0][18:8];
-      hold_twiddled_q[1] <= scaled[1][18:8];
-      hold_twiddled_i[2] <= 11'(twiddled2_i);
-      hold_twiddled_q[2] <= 11'(twiddled2_q);
-      hold_twiddled_i[3] <= scaled[2][18:8];
-      hold_twiddled_q[3] <= scaled[3][18:8];
-    end
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (odd_valid),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_even_i <= even_i;
+    hold_even_q <= even_q;
+    hold_twiddled_i[0] <= 11'(twiddled0_i);
+    hold_twiddled_q[0] <= 11'(twiddled0_q);
+    hold_twiddled_i[1] <= scaled[0][18:8];
+    hold_twiddled_q[1] <= scaled[1][18:8];
+    hold_twiddled_i[2] <= 11'(twiddled2_i);
+    hold_twiddled_q[2] <= 11'(twiddled2_q);
+    hold_twiddled_i[3] <= scaled[2][18:8];
+    hold_twiddled_q[3] <= scaled[3][18:8];
   end
 
   // Output sequence of four bin pairs
@@ -237,9 +255,22 @@ module ose_fft (
   always_ff @(posedge clk) begin
     bin_pair <= emit_pair;
     bin_data <= {high_i, high_q, low_i, low_q};
-    if (emit && emit_pair == 2'd0) begin
-      bin_index <= block_index;
-    end
+  end
+
+  // Take the block index with the first pair
+  // It loads with the first pair rather than with the hold registers, because
+  // the previous block's last pair reads it in the cycle after odd_valid.
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (emit && emit_pair == 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    bin_index <= block_index;
   end
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module ose_ifft
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     test_enable,
 
   // Filtered pairs
   input  logic                     filtered_valid,
@@ -87,7 +88,19 @@ module ose_ifft
     return shifted[11:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  // Load the pair once a block
+  // The gate opens on acc_done rather than pair_valid, because pair_z must
+  // hold the finished sums by the cycle of pair_valid.
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (acc_done),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     pair_z <= {scale(acc6_i), scale(acc6_q), scale(acc4_i), scale(acc4_q)};
   end
 
@@ -100,10 +113,17 @@ module ose_ifft
   end
 
   // Block index, taken with the last pair
-  always_ff @(posedge clk) begin
-    if (filtered_valid && filtered_pair == 2'd3) begin
-      pair_index <= filtered_index;
-    end
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (filtered_valid && filtered_pair == 2'd3),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    pair_index <= filtered_index;
   end
 
 endmodule

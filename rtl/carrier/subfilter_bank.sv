@@ -207,10 +207,17 @@ module subfilter_bank
   assign filtered_pair = pair_pipe[STAGES-1];
 
   // Block index, taken with the last pair
-  always_ff @(posedge clk) begin
-    if (bin_valid && bin_pair == 2'd3) begin
-      filtered_index <= bin_index;
-    end
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (bin_valid && bin_pair == 2'd3),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    filtered_index <= bin_index;
   end
 
 endmodule
