@@ -101,7 +101,7 @@ module ose_fft (
   logic signed [8:0] bd_diff_q [2];
   logic              butterfly_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     for (int h = 0; h < 2; h++) begin
       ac_sum_i[h] <= 9'(frame_i[h]) + 9'(frame_i[h + 4]);
       ac_sum_q[h] <= 9'(frame_q[h]) + 9'(frame_q[h + 4]);
@@ -122,11 +122,21 @@ module ose_fft (
     end
   end
 
+  // Clock the butterfly results once a block
+  logic butterfly_clk;
+
+  clock_gate u_butterfly_gate (
+    .clk         (clk),
+    .enable      (butterfly_valid),
+    .test_enable (test_enable),
+    .gated_clk   (butterfly_clk)
+  );
+
   // Even DFT E(k)
   logic signed [9:0] even_i [4];
   logic signed [9:0] even_q [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge butterfly_clk) begin
     even_i[0] <= 10'(ac_sum_i[0]) + 10'(bd_sum_i[0]);
     even_q[0] <= 10'(ac_sum_q[0]) + 10'(bd_sum_q[0]);
     even_i[1] <= 10'(ac_diff_i[0]) + 10'(bd_diff_q[0]);
@@ -144,7 +154,7 @@ module ose_fft (
   logic signed [9:0] twiddled2_i;
   logic signed [9:0] twiddled2_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge butterfly_clk) begin
     twiddled0_i <= 10'(ac_sum_i[1]) + 10'(bd_sum_i[1]);
     twiddled0_q <= 10'(ac_sum_q[1]) + 10'(bd_sum_q[1]);
     twiddled2_i <= 10'(ac_sum_q[1]) - 10'(bd_sum_q[1]);
@@ -156,7 +166,7 @@ module ose_fft (
   logic signed [10:0] scale_arg [4];
   logic               odd_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge butterfly_clk) begin
     scale_arg[0] <= 11'(ac_diff_i[1]) + 11'(ac_diff_q[1]) + 11'(bd_diff_q[1]) - 11'(bd_diff_i[1]);
     scale_arg[1] <= 11'(ac_diff_q[1]) - 11'(ac_diff_i[1]) - 11'(bd_diff_i[1]) - 11'(bd_diff_q[1]);
     scale_arg[2] <= 11'(ac_diff_q[1]) - 11'(ac_diff_i[1]) + 11'(bd_diff_i[1]) + 11'(bd_diff_q[1]);
