@@ -3,6 +3,7 @@
 module ose_fft (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // Samples
   input  logic        smp_valid,
@@ -41,9 +42,20 @@ module ose_fft (
     if (smp_valid && fill_count == 2'd2) begin
       fill_index_second <= smp_index;
     end
-    if (block_done) begin
-      block_index <= {fill_index_second, fill_index_first};
-    end
+  end
+
+  // Clock the block registers once a block
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_done),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_index <= {fill_index_second, fill_index_first};
   end
 
   // Sample window, newest last
@@ -89,7 +101,7 @@ module ose_fft (
   logic signed [8:0] bd_diff_q [2];
   logic              butterfly_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     for (int h = 0; h < 2; h++) begin
       ac_sum_i[h] <= 9'(frame_i[h]) + 9'(frame_i[h + 4]);
       ac_sum_q[h] <= 9'(frame_q[h]) + 9'(frame_q[h + 4]);
@@ -110,11 +122,21 @@ module ose_fft (
     end
   end
 
+  // Clock the butterfly results once a block
+  logic butterfly_clk;
+
+  clock_gate u_butterfly_gate (
+    .clk         (clk),
+    .enable      (butterfly_valid),
+    .test_enable (test_enable),
+    .gated_clk   (butterfly_clk)
+  );
+
   // Even DFT E(k)
   logic signed [9:0] even_i [4];
   logic signed [9:0] even_q [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge butterfly_clk) begin
     even_i[0] <= 10'(ac_sum_i[0]) + 10'(bd_sum_i[0]);
     even_q[0] <= 10'(ac_sum_q[0]) + 10'(bd_sum_q[0]);
     even_i[1] <= 10'(ac_diff_i[0]) + 10'(bd_diff_q[0]);
@@ -132,7 +154,7 @@ module ose_fft (
   logic signed [9:0] twiddled2_i;
   logic signed [9:0] twiddled2_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge butterfly_clk) begin
     twiddled0_i <= 10'(ac_sum_i[1]) + 10'(bd_sum_i[1]);
     twiddled0_q <= 10'(ac_sum_q[1]) + 10'(bd_sum_q[1]);
     twiddled2_i <= 10'(ac_sum_q[1]) - 10'(bd_sum_q[1]);
@@ -144,7 +166,7 @@ module ose_fft (
   logic signed [10:0] scale_arg [4];
   logic               odd_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge butterfly_clk) begin
     scale_arg[0] <= 11'(ac_diff_i[1]) + 11'(ac_diff_q[1]) + 11'(bd_diff_q[1]) - 11'(bd_diff_i[1]);
     scale_arg[1] <= 11'(ac_diff_q[1]) - 11'(ac_diff_i[1]) - 11'(bd_diff_i[1]) - 11'(bd_diff_q[1]);
     scale_arg[2] <= 11'(ac_diff_q[1]) - 11'(ac_diff_i[1]) + 11'(bd_diff_i[1]) + 11'(bd_diff_q[1]);
@@ -173,20 +195,26 @@ module ose_fft (
   logic signed [9:0]  hold_even_q [4];
   logic signed [10:0] hold_twiddled_i [4];
   logic signed [10:0] hold_twiddled_q [4];
+  logic               hold_clk;
 
-  always_ff @(posedge clk) begin
-    if (odd_valid) begin
-      hold_even_i <= even_i;
-      hold_even_q <= even_q;
-      hold_twiddled_i[0] <= 11'(twiddled0_i);
-      hold_twiddled_q[0] <= 11'(twiddled0_q);
-      hold_twiddled_i[1] <= scaled[0][18:8];
-      hold_twiddled_q[1] <= scaled[1][18:8];
-      hold_twiddled_i[2] <= 11'(twiddled2_i);
-      hold_twiddled_q[2] <= 11'(twiddled2_q);
-      hold_twiddled_i[3] <= scaled[2][18:8];
-      hold_twiddled_q[3] <= scaled[3][18:8];
-    end
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (odd_valid),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_even_i <= even_i;
+    hold_even_q <= even_q;
+    hold_twiddled_i[0] <= 11'(twiddled0_i);
+    hold_twiddled_q[0] <= 11'(twiddled0_q);
+    hold_twiddled_i[1] <= scaled[0][18:8];
+    hold_twiddled_q[1] <= scaled[1][18:8];
+    hold_twiddled_i[2] <= 11'(twiddled2_i);
+    hold_twiddled_q[2] <= 11'(twiddled2_q);
+    hold_twiddled_i[3] <= scaled[2][18:8];
+    hold_twiddled_q[3] <= scaled[3][18:8];
   end
 
   // Output sequence of four bin pairs
@@ -237,9 +265,22 @@ module ose_fft (
   always_ff @(posedge clk) begin
     bin_pair <= emit_pair;
     bin_data <= {high_i, high_q, low_i, low_q};
-    if (emit && emit_pair == 2'd0) begin
-      bin_index <= block_index;
-    end
+  end
+
+  // Take the block index with the first pair
+  // It loads with the first pair rather than with the hold registers, because
+  // the previous block's last pair reads it in the cycle after odd_valid.
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (emit && emit_pair == 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    bin_index <= block_index;
   end
 
   always_ff @(posedge clk) begin
