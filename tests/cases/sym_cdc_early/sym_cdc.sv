@@ -5,6 +5,7 @@ module sym_cdc (
   input  logic        clk_sym,
   input  logic        rst_smp,
   input  logic        rst_sym,
+  input  logic        test_enable,
 
   // Symbol pair on clk_smp
   input  logic        pair_valid,
@@ -20,12 +21,18 @@ module sym_cdc (
   // Pair registers, held until the next pair
   logic [47:0] held_z;
   logic [15:0] held_index;
+  logic        pair_clk;
 
-  always_ff @(posedge clk_smp) begin
-    if (pair_valid) begin
-      held_z <= pair_z;
-      held_index <= pair_index;
-    end
+  clock_gate u_pair_gate (
+    .clk         (clk_smp),
+    .enable      (pair_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    held_z <= pair_z;
+    held_index <= pair_index;
   end
 
   // Offer window
@@ -52,6 +59,7 @@ module sym_cdc (
   logic [23:0] second_z;
   logic [7:0]  second_index;
   logic        second_pending;
+  logic        offer_clk;
 
   always_ff @(posedge clk_sym) begin
     if (rst_sym) begin
@@ -67,12 +75,22 @@ module sym_cdc (
     if (offer) begin
       sym_z <= held_z[23:0];
       sym_index <= held_index[7:0];
-      second_z <= held_z[47:24];
-      second_index <= held_index[15:8];
     end else if (second_pending) begin
       sym_z <= second_z;
       sym_index <= second_index;
     end
+  end
+
+  clock_gate u_second_gate (
+    .clk         (clk_sym),
+    .enable      (offer),
+    .test_enable (test_enable),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    second_z <= held_z[47:24];
+    second_index <= held_index[15:8];
   end
 
   // Check the multicycle path
