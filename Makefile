@@ -34,6 +34,7 @@ include tools/tools.mk
 -include mk/verification.mk
 -include mk/timing.mk
 -include mk/handoff.mk
+-include mk/power.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
@@ -59,6 +60,8 @@ help:
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
 	@echo "make multicycle-case  run the symbol handover's multicycle checks on the unit and on an early copy"
 	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
+	@echo "make power-carrier STAGE=placed  workload power of a layout stage, by unit (also power-demod)"
+	@echo "make power-case   run the power estimate on another netlist's activity, which it must refuse"
 
 # Synthesis
 synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v

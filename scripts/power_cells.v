@@ -1,0 +1,30 @@
+// Clock gate and bus holder models
+
+// Latch the enable while the clock is low, and pass the clock while the latch is set
+module sg13g2_slgcp_1 (GCLK, GATE, SCE, CLK);
+  output GCLK;
+  input GATE;
+  input SCE;
+  input CLK;
+  reg enable;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+  output GCLK;
+  input GATE;
+  input CLK;
+  reg enable;
+  always @(CLK or GATE)
+    if (!CLK)
+      enable = GATE;
+  assign GCLK = CLK & enable;
+endmodule
+
+// Bus holder, which drives nothing in a two-state run
+module sg13g2_sighold (SH);
+  inout SH;
+endmodule
