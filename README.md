@@ -135,6 +135,11 @@ To rebuild both levels from the committed files and sign off release 2.0,
 run `make signoff` (about 90 minutes with `SIGNOFF_CORES=10`), and then
 `make handoff` to collect the hand-off views with their MANIFEST into
 build/handoff/ (it needs `jq`). The integration notes in doc/ describe them.
+To estimate the power of a layout stage on the testbench's workload before
+sign-off, run `make power-carrier STAGE=placed` (or `route`, `final`) and
+`make power-demod STAGE=route`. Each run takes up to four minutes and writes
+build/LEVEL/power_STAGE/, with the table by unit and register group in
+table.rst (runs/power-estimate.rst).
 `make help` lists the other targets. Generated files go to build/, which you
 may link to a cache folder. The specification, the interface guide, the
 integration notes and the design review are in doc/, and the layout runs with
