@@ -35,6 +35,7 @@ include tools/tools.mk
 -include mk/timing.mk
 -include mk/handoff.mk
 -include mk/side_by_side.mk
+-include mk/power.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
@@ -62,6 +63,8 @@ help:
 	@echo "make side-by-side compare every output port with release 2.0 on every test"
 	@echo "make side-by-side-case  run the comparison on copies with a group loading late, which it must catch"
 	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
+	@echo "make power-carrier STAGE=placed  workload power of a layout stage, by unit (also power-demod)"
+	@echo "make power-case   run the power estimate on another netlist's activity, which it must refuse"
 
 # Synthesis
 synth: $(BUILD)/carrier/synth.v $(BUILD)/demod/synth.v
