@@ -37,6 +37,33 @@ if {[llength $sites] != 5} {
   error "clock: found the sites $sites, expected the west site and four band sites"
 }
 
+# Find the load gates behind each site's cells
+# A clock gate that a site cell drives stops a group of registers that loads seldom. It goes beside the site's
+# cells, at the head of its branch, and is a head of its own when the branches are evened out.
+set gate_heads {}
+foreach site $sites {
+  foreach iterm [dict get $site_pins $site] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[[$load getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_slgcp_1] && [$load getMTerm] ne "NULL"
+            && [[$load getMTerm] getName] eq "CLK"} {
+          dict lappend gate_heads $site [$load getInst]
+        }
+      }
+    }
+  }
+}
+set gate_nets {}
+dict for {site gates} $gate_heads {
+  puts "clock: site $site drives [llength $gates] load gates: [lmap gate $gates {$gate getName}]"
+  foreach gate $gates {
+    dict set gate_nets [$gate getName] [[$gate findITerm CLK] getNet]
+  }
+}
+
 # Place each site's cells at the centre of their loads
 # Band sites sit on the middle line of the logic strip, between the partitions and the SRAMs.
 set partition_top [expr {double([[[lindex [find_copies carrier] 0] getBBox] yMax]) / $dbu}]
@@ -50,6 +77,9 @@ foreach site $sites {
     set y $strip_y
   }
   move_cells $cells $x $y
+  if {[dict exists $gate_heads $site]} {
+    move_cells [dict get $gate_heads $site] $x $y
+  }
   dict set site_location $site [list $x $y]
   puts [format "clock: site %-7s at %7.1f, %5.1f um, %d cells" $site $x $y [llength $cells]]
 }
@@ -127,8 +157,8 @@ set tree_nets [lmap net [dict values $leaf_nets] {$net getName}]
 set heads {}
 foreach site $sites {
   dict set heads clock_leaf_$site $site
-  foreach iterm [dict get $site_pins $site] {
-    set inst [$iterm getInst]
+  set gates [expr {[dict exists $gate_heads $site] ? [dict get $gate_heads $site] : {}}]
+  foreach inst [concat [lmap iterm [dict get $site_pins $site] {$iterm getInst}] $gates] {
     dict set heads [$inst getName] $site
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -139,6 +169,27 @@ foreach site $sites {
 }
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
   -no_tree_balance -no_gate_clones
+
+# Hang each load gate straight on its site cell
+# The tree builder puts a load gate at a leaf of the site cell's tree, where the gate and the tree behind it made
+# its registers the latest of the site by 0.5 ns. At the root they end with the other leaves.
+dict for {name root_net} $gate_nets {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  if {$leaf_net eq $root_net} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $root_net
+  while {[llength [$leaf_net getITerms]] == 1} {
+    set buffer [[lindex [$leaf_net getITerms] 0] getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf_net
+    set leaf_net $input_net
+  }
+  puts "clock: $name on the root net [$root_net getName]"
+}
 global_connect
 detailed_placement
 
@@ -158,7 +209,7 @@ foreach pin {clk_smp clk_sym} {
 # routing, so a pin that is still early gets buffers ahead of it, beyond those of its gate.
 # A site or branch is delayed only by whole buffers that it is early. Rounded up, a buffer overshot the latest, made
 # its site the latest, and the sites chased each other through every round, so that no branch was evened out.
-set balance_rounds 8
+set balance_rounds 12
 for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
   set arrivals [head_register_arrivals $heads {clk_smp clk_sym clk_adp} $budget_corner]
@@ -175,6 +226,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
       dict set means $name [expr {$arrival + [dict get $partition_insertion $pin]}]
       dict set pin_heads $name [feeding_head [$partition findITerm $pin] $heads]
     }
+  }
+  dict for {name root_net} $gate_nets {
+    dict set pin_heads $name [feeding_head [[$block findInst $name] findITerm CLK] $heads]
   }
   dict for {head value} $means {
     set site [dict get $heads [expr {[dict exists $pin_heads $head] ? [dict get $pin_heads $head] : $head}]]
@@ -193,20 +247,28 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     }
   }
   if {$added == 0} {
-    set counts {}
+    set early {}
     dict for {head value} $means {
-      set count [expr {int(floor(($target - $value) / $delay_step))}]
-      if {[dict exists $pin_heads $head] && [dict exists $counts [dict get $pin_heads $head]]} {
-        set count [expr {$count - max(0, [dict get $counts [dict get $pin_heads $head]])}]
+      dict set early $head [expr {int(floor(($target - $value) / $delay_step))}]
+    }
+    # Delay a head that feeds other heads no more than the least early of them, since its buffers delay them too
+    set counts $early
+    dict for {head feeder} $pin_heads {
+      if {[dict exists $counts $feeder] && [dict exists $early $head]} {
+        dict set counts $feeder [expr {min([dict get $counts $feeder], [dict get $early $head])}]
       }
-      dict set counts $head $count
+    }
+    dict for {head feeder} $pin_heads {
+      if {[dict exists $counts $feeder] && [dict exists $early $head]} {
+        dict set counts $head [expr {[dict get $early $head] - max(0, [dict get $counts $feeder])}]
+      }
     }
     dict for {head value} $means {
       set count [dict get $counts $head]
       puts [format "clock: round %d, %-26s mean arrival %.3f ns, %.3f ns early, %d buffers added" \
         $round $head $value [expr {$target - $value}] [expr {max($count, 0)}]]
       if {$count > 0} {
-        if {[dict exists $pin_heads $head]} {
+        if {[dict exists $pin_heads $head] && [string match */clk_* $head]} {
           lassign [split $head /] inst_name pin
           set inst [$block findInst $inst_name]
         } else {
