@@ -10,6 +10,11 @@ set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Take the clk_smp register nearest the mean arrival while only the functional scenes exist
+# With the shift scenes loaded too, the choice ranks registers over both modes and can fall on an engine register,
+# which runs on clk_adp in the functional mode and then gives the input budgets no clock latency at all.
+set smp_reference [at_mean_arrival clk_smp]
+
 # Time the extracted wires at both corners
 extract_wires $build_dir/route.spef
 
@@ -40,7 +45,7 @@ set port_hold_margin 0.08
 set early_inputs [get_ports {smp*_data* smp*_valid scan_in*}]
 foreach mode {func shift} {
   set_mode $mode
-  set_input_delay {*}[at_mean_arrival clk_smp] -min -$port_hold_margin $early_inputs
+  set_input_delay {*}$smp_reference -min -$port_hold_margin $early_inputs
 }
 set_mode func
 report_timing_summary inputs_early
