@@ -5,6 +5,7 @@ module adapt_engine
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // Seed command and seed tables
   input  logic        command_valid,
@@ -419,28 +420,49 @@ module adapt_engine
     end
   end
 
+  // Count the ring offset
   always_ff @(posedge clk) begin
     if (rst) begin
       tap_count <= '0;
-      for (int k = 0; k < CARRIERS; k++) begin
-        for (int p = 0; p < TAPS; p++) begin
-          tap_store_i[k][p] <= '0;
-          tap_store_q[k][p] <= '0;
-        end
-      end
     end else if (update_valid) begin
       tap_count <= tap_count == 4'(TAPS - 1) ? 4'd0 : tap_count + 4'd1;
-      for (int k = 0; k < CARRIERS; k++) begin
-        if (load_carrier == 2'(k)) begin
-          for (int p = 0; p < TAPS - 1; p++) begin
-            tap_store_i[k][p] <= tap_store_i[k][p + 1];
-            tap_store_q[k][p] <= tap_store_q[k][p + 1];
-          end
-          tap_store_i[k][TAPS - 1] <= updated_i;
-          tap_store_q[k][TAPS - 1] <= updated_q;
+    end
+  end
+
+  for (genvar k = 0; k < CARRIERS; k++) begin : g_ring
+    logic               ring_enable;
+    logic               clk_ring;
+    logic signed [23:0] ring_i [TAPS];
+    logic signed [23:0] ring_q [TAPS];
+
+    // Clock the ring only on its own carrier's writes and on reset
+    assign ring_enable = (update_valid && load_carrier == 2'(k)) || rst;
+
+    clock_gate u_tap_gate (
+      .clk         (clk),
+      .enable      (ring_enable),
+      .test_enable (test_enable),
+      .gated_clk   (clk_ring)
+    );
+
+    always_ff @(posedge clk_ring) begin
+      if (rst) begin
+        for (int p = 0; p < TAPS; p++) begin
+          ring_i[p] <= '0;
+          ring_q[p] <= '0;
         end
+      end else begin
+        for (int p = 0; p < TAPS - 1; p++) begin
+          ring_i[p] <= ring_i[p + 1];
+          ring_q[p] <= ring_q[p + 1];
+        end
+        ring_i[TAPS - 1] <= updated_i;
+        ring_q[TAPS - 1] <= updated_q;
       end
     end
+
+    assign tap_store_i[k] = ring_i;
+    assign tap_store_q[k] = ring_q;
   end
 
   // Hold a finished sub-filter for its eight bins
@@ -527,6 +549,34 @@ module adapt_engine
     if (rst) begin
       swap_pending <= '0;
       seeded <= '0;
+    end else begin
+      if (seed_start) begin
+        seeded[seed_carrier] <= 1'b1;
+      end
+      if (swap_now) begin
+        swap_pending[load_carrier] <= 1'b1;
+      end
+      if (report_accept) begin
+        swap_pending[load_carrier] <= 1'b0;
+      end
+    end
+  end
+
+  // Clock the counters only on a seed, a report or a reset
+  logic count_enable;
+  logic clk_count;
+
+  assign count_enable = seed_start || report_accept || rst;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_count)
+  );
+
+  always_ff @(posedge clk_count) begin
+    if (rst) begin
       for (int k = 0; k < CARRIERS; k++) begin
         train_count[k] <= '0;
         updates[k] <= '0;
@@ -534,14 +584,9 @@ module adapt_engine
       end
     end else begin
       if (seed_start) begin
-        seeded[seed_carrier] <= 1'b1;
         train_count[seed_carrier] <= '0;
       end
-      if (swap_now) begin
-        swap_pending[load_carrier] <= 1'b1;
-      end
       if (report_accept) begin
-        swap_pending[load_carrier] <= 1'b0;
         if (report_dropped[load_carrier]) begin
           drops[load_carrier] <= drops[load_carrier] + 16'd1;
         end else begin

@@ -293,6 +293,7 @@ module demod (
   adapt_engine u_engine (
     .clk             (west_clk_adp),
     .rst             (west_rst_engine),
+    .test_enable     (test_enable),
     .command_valid   (command_valid),
     .command_carrier (command_carrier),
     .command_profile (command_profile),

@@ -6,6 +6,7 @@ module site_settings #(
   input  logic        clk_adp,
   input  logic        rst_adp,
   input  logic        clk_sym,
+  input  logic        test_enable,
 
   // Register bus
   input  logic        rbus_write,
@@ -49,6 +50,19 @@ module site_settings #(
   assign write_enable = rbus_write && selected;
   assign offset = rbus_address[3:0];
 
+  // Clock the registers only on a write to the block or a reset
+  logic write_clock_enable;
+  logic clk_write;
+
+  assign write_clock_enable = write_enable | rst_adp;
+
+  clock_gate u_write_gate (
+    .clk         (clk_adp),
+    .enable      (write_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_write)
+  );
+
   // Write the registers
   logic [2:0]  mode;
   logic [15:0] radius12;
@@ -63,7 +77,7 @@ module site_settings #(
   logic [4:0]  leak;
   logic [15:0] train;
 
-  always_ff @(posedge clk_adp) begin
+  always_ff @(posedge clk_write) begin
     if (rst_adp) begin
       mode <= '0;
       radius12 <= '0;
@@ -77,7 +91,7 @@ module site_settings #(
       mu <= '0;
       leak <= '0;
       train <= '0;
-    end else if (write_enable) begin
+    end else begin
       case (offset)
         4'h0: mode <= rbus_data[2:0];
         4'h1: radius12 <= rbus_data;
