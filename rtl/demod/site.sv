@@ -195,6 +195,7 @@ module site #(
     .clk_adp         (clk_adp),
     .rst_adp         (rst_adp_retimed),
     .clk_sym         (partition_clk_sym),
+    .rst_sym         (rst_sym_retimed),
     .test_enable     (test_enable),
     .rbus_write      (rbus_write),
     .rbus_address    (rbus_address),

@@ -6,6 +6,7 @@ module site_settings #(
   input  logic        clk_adp,
   input  logic        rst_adp,
   input  logic        clk_sym,
+  input  logic        rst_sym,
   input  logic        test_enable,
 
   // Register bus
@@ -141,8 +142,35 @@ module site_settings #(
     end
   end
 
+  // Mark the clk_adp period after a write to the block
+  logic written;
+
+  always_ff @(posedge clk_adp) begin
+    if (rst_adp) begin
+      written <= 1'b0;
+    end else begin
+      written <= write_enable;
+    end
+  end
+
+  // Clock the copies after a write and in the carrier's clk_sym reset
+  // The copies load only once the registers hold the written value. The
+  // site's clk_sym stops only inside that reset and restarts inside it, so
+  // the reset also carries a write made while the carrier is disabled.
+  logic copy_clock_enable;
+  logic clk_copy;
+
+  assign copy_clock_enable = written | rst_sym;
+
+  clock_gate u_copy_gate (
+    .clk         (clk_sym),
+    .enable      (copy_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_copy)
+  );
+
   // Re-register the settings on clk_sym for the partition
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_copy) begin
     set_mod <= mode[0];
     set_radius1 <= radius12[7:0];
     set_radius2 <= radius12[15:8];
