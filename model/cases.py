@@ -1127,18 +1127,6 @@ def case_disable():
     return Case("disable", cycles, carriers, events=events)
 
 
-def case_pilot_stop():
-    case = case_disable()
-    case.name = "pilot_stop"
-
-    # Let carrier 0 miss two pilot fields and stay locked, miss three and lock
-    # again, then lose them for good
-    carrier = case.carriers[0]
-    carrier.missing_pilots = (6, 7, 10, 11, 12)
-    carrier.pilots_stop = 20
-    return case
-
-
 def case_reset_load():
     swept = (0, 1)
     helper = 3
@@ -1382,7 +1370,7 @@ def case_regs():
 
 CASE_FUNCTIONS = (
     case_workload, case_apsk16, case_training, case_train4, case_quadrant, case_gaps,
-    case_reset_smp, case_reset_sym, case_reset_engine, case_disable, case_reset_load, case_pilot_stop,
+    case_reset_smp, case_reset_sym, case_reset_engine, case_disable, case_reset_load,
 )
 
 # Cases of the register program alone, where the testbench reads ID once more for revision

@@ -322,7 +322,20 @@ def case_reset_update():
     return case
 
 
-CASE_FUNCTIONS = (case_last_write, case_disabled_write, case_reset_update)
+def case_pilot_stop():
+    """The disabled_write case, in which carrier 0 also misses pilot fields, stays locked or hunts, and loses them."""
+    case = case_disabled_write()
+    case.name = "pilot_stop"
+
+    # Let carrier 0 miss two pilot fields and stay locked, miss three and lock
+    # again, then lose them for good
+    carrier = case.carriers[0]
+    carrier.missing_pilots = (6, 7, 10, 11, 12)
+    carrier.pilots_stop = 20
+    return case
+
+
+CASE_FUNCTIONS = (case_last_write, case_disabled_write, case_reset_update, case_pilot_stop)
 
 
 def main(argv=None):
