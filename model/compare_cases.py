@@ -245,10 +245,9 @@ def case_last_write():
     return DirectedCase("last_write", cycles, carriers, events=events, changes=changes)
 
 
-def case_disabled_write():
+def case_disabled_write(k=3):
     """Ring radii and loop gains written while the carrier is disabled, then its enable."""
     cycles = 16_000
-    k = 3
     latency = NOMINAL
     settings = apsk32_settings(frame=256)
     carriers = frozen_neighbours(cycles, k, 1300)
@@ -323,13 +322,13 @@ def case_reset_update():
 
 
 def case_pilot_stop():
-    """The disabled_write case, in which carrier 0 also misses pilot fields, stays locked or hunts, and loses them."""
-    case = case_disabled_write()
+    """The disabled_write case on carrier 0, in which carrier 3 misses pilot fields, stays locked or hunts, and loses them."""
+    case = case_disabled_write(k=0)
     case.name = "pilot_stop"
 
-    # Let carrier 0 miss two pilot fields and stay locked, miss three and lock
+    # Let carrier 3 miss two pilot fields and stay locked, miss three and lock
     # again, then lose them for good
-    carrier = case.carriers[0]
+    carrier = case.carriers[3]
     carrier.missing_pilots = (6, 7, 10, 11, 12)
     carrier.pilots_stop = 20
     return case
