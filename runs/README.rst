@@ -27,6 +27,8 @@ carrier-9   33,556    GDS          +1.059    0.000     +0.037     0         0   
 ECO 1.1     33,556    metal ECO    +1.059    0.000     +0.037     not run   0         533,203 um2, 59.9%  :doc:`eco-1.1`
 carrier-10  33,775    GDS          +0.720    0.000     +0.060     0 (1)     0         535,362 um2, 60.1%  :doc:`grade-trial`
 carrier-11  33,775    GDS          +0.595    0.000     +0.050     0 (1)     0         534,784 um2, 60.1%  :doc:`release-2.0`
+carrier-12  33,058    GDS          +0.722    0.000     +0.064     0 (3)     0         527,700 um2, 59.3%  :doc:`power-partition-gating`
+carrier-13  33,103    GDS          +0.669    0.000     +0.058     0 (6)     0         525,924 um2, 59.1%  :doc:`release-2.1`
 ==========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
 Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
@@ -59,7 +61,13 @@ figures from the flow's own timing views at the slow and fast corners. Run
 carrier-11 starts each scan chain on the ``clk_smp`` flop nearest its input
 (:doc:`grade-scan-hop`) and is release 2.0 (:doc:`release-2.0`). Its whole
 sign-off run, carrier150, gives SIGNOFF PASS, and its figures are that run's.
-The picture shows it routed.
+
+Runs carrier-12 and carrier-13 recover the grade's power by clock gating
+(:doc:`power-partition-gating`). Run carrier-12 gates the holding registers
+alone, and its figures are the flow's own. Run carrier-13 gates the FFT's
+stages as well and is release 2.1 (:doc:`release-2.1`), built from a clean
+checkout. Its whole sign-off run, carrier150lp, gives SIGNOFF PASS at
+25.112 mW, and its figures are that run's. The picture shows it routed.
 
 .. image:: carrier-routed.png
 
@@ -92,6 +100,9 @@ ECO 1.1         28,887    metal ECO    0.000     0.000     +0.070     not run   
 demod-20        28,796    GDS          -0.928    -8.337    +0.080     0 (282)     0         485,820 um2, 36.7%  :doc:`grade-trial`
 demod-21        27,915    GDS          +0.836    0.000     +0.026     0 (180)     0         471,523 um2, 35.6%  :doc:`grade-scan-hop`
 demod-22        28,158    GDS          +0.824    0.000     +0.074     0 (180)     0         474,052 um2, 35.8%  :doc:`release-2.0`
+demod-23        not kept  clock tree   not run   not run   not run    not run     not run   not kept            :doc:`power-top-gating`
+demod-24        not kept  GDS          -0.036    -0.081    -2.152     not kept    not kept  472,546 um2, 35.7%  :doc:`power-top-gating`
+demod-25        27,067    GDS          +0.378    0.000     +0.064     0 (49)      0         467,702 um2, 35.4%  :doc:`release-2.1`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -148,7 +159,17 @@ run's, but flat timing found one hold miss of 0.016 ns at a scan input
 Run demod-22 holds the top's ``clk_smp`` inputs 0.08 ns early in its ECO stage
 (:doc:`grade-port-hold`) and is release 2.0 (:doc:`release-2.0`), built from
 a clean checkout with carrier-11. Its whole sign-off run, demod150, gives
-SIGNOFF PASS, and flat timing shows no negative slack. The picture shows its
+SIGNOFF PASS, and flat timing shows no negative slack.
+
+Runs demod-23 to demod-25 gate the top's held registers and settings copies,
+with the views of carrier-13 (:doc:`power-top-gating`). Run demod-23 stopped
+in the clock step, whose balancing of the new gated branches did not
+converge. Run demod-24 reached GDS with the flow's figures shown, but its ECO
+stage could not close the input hold that it checks 0.08 ns early (-2.152 ns
+after repair), because its reference register had lost the clock latency.
+Run demod-25 is release 2.1 (:doc:`release-2.1`), built from a clean
+checkout with carrier-13. Its whole sign-off run, demod150lp, gives SIGNOFF
+PASS, and flat timing shows no negative slack. The picture shows its
 placement density, and the overview below its partitions, SRAMs and supply
 grid.
 

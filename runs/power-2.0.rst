@@ -25,20 +25,20 @@ at the typical corner on the bench's workload at 6.666 ns, without glitches.
 Where the plan's classes stand
 ------------------------------
 
-=====================================================================  =====  ======  ============
-Class (2.0 names)                                                      Flops  mW      Clocked
-=====================================================================  =====  ======  ============
-``ose_fft`` ``hold_even_*``, ``hold_twiddled_*``                        168    1.069   every clk_smp
-``sym_cdc`` ``held_z``, ``second_z``                                     72     0.385   every clk_smp
-``ose_ifft`` ``pair_z``                                                 48     0.389   every clk_smp
-Block and bin indices (``block_index`` to ``held_index``)              80     0.463   every clk_smp
-Coefficient relay ``coef_data_q``                                      24     0.145   every clk_smp
-``ose_fft`` stages ``ac_*``, ``bd_*``, ``even_*``, ``twiddled*``, ``scale_arg``  308    2.596   every clk_smp
-Site settings registers, four sites                                    500    0.875   every clk_adp
-Site settings copies ``set_*``, four sites                             396    1.311   every clk_sym
-Engine ``tap_store_*`` and ``tap_count``                               772    1.218   every clk_adp
-Engine counters ``train_count``, ``updates``, ``drops``                192    0.332   every clk_adp
-=====================================================================  =====  ======  ============
+===============================================================================  =====  =====  =============
+Class (2.0 names)                                                                Flops  mW     Clocked
+===============================================================================  =====  =====  =============
+``ose_fft`` ``hold_even_*``, ``hold_twiddled_*``                                 168    1.069  every clk_smp
+``sym_cdc`` ``held_z``, ``second_z``                                             72     0.385  every clk_smp
+``ose_ifft`` ``pair_z``                                                          48     0.389  every clk_smp
+Block and bin indices (``block_index`` to ``held_index``)                        80     0.463  every clk_smp
+Coefficient relay ``coef_data_q``                                                24     0.145  every clk_smp
+``ose_fft`` stages ``ac_*``, ``bd_*``, ``even_*``, ``twiddled*``, ``scale_arg``  308    2.596  every clk_smp
+Site settings registers, four sites                                              500    0.875  every clk_adp
+Site settings copies ``set_*``, four sites                                       396    1.311  every clk_sym
+Engine ``tap_store_*`` and ``tap_count``                                         772    1.218  every clk_adp
+Engine counters ``train_count``, ``updates``, ``drops``                          192    0.332  every clk_adp
+===============================================================================  =====  =====  =============
 
 The partition's five holding classes change their outputs in 2% to 4% of the
 cycles that clock them, and the top's held registers in under 0.01%. The FFT
@@ -113,78 +113,78 @@ total.
 
 Total 29.242 mW over 80908 instances, units at hierarchy depth 2.
 
-================================  =====  =========  =====  ==========  =====  ======  ======
-Unit                              Flops  Registers  Gates  Clock tree  Logic  Macros  Total
-================================  =====  =========  =====  ==========  =====  ======  ======
-(shared tree)                     0      0.000      0.000  5.785       0.000  0.000   5.785
-site_N.u_samples                  436    3.347      0.000  0.990       0.881  0.000   5.218
-site_N.u_settings                 960    2.303      0.000  0.650       0.101  0.000   3.053
-site_N.u_smp_hist                 0      0.000      0.000  0.057       0.025  2.690   2.772
-site_N.u_err_hist                 0      0.000      0.000  0.033       0.000  2.688   2.721
-u_engine                          1297   2.076      0.000  0.476       0.082  0.000   2.634
-site_N.u_relay                    304    1.188      0.000  0.256       0.138  0.000   1.582
-site_N.u_errors                   232    0.815      0.000  0.212       0.197  0.000   1.224
-(ports, no register)              0      0.000      0.000  0.000       0.386  0.000   0.386
-(top)                             51     0.248      0.000  0.138       0.000  0.000   0.386
-site_N.u_adp_gate                 0      0.000      0.027  0.224       0.030  0.000   0.280
-u_rstgen.g_site[1]                24     0.157      0.000  0.053       0.004  0.000   0.214
-u_reg_port                        194    0.159      0.000  0.035       0.002  0.000   0.196
-u_rstgen.g_site[0]                24     0.157      0.000  0.021       0.000  0.000   0.177
-u_rstgen.g_site[3]                24     0.156      0.000  0.016       0.000  0.000   0.172
-u_rstgen.g_site[2]                24     0.160      0.000  0.000       0.000  0.000   0.160
-u_clkgen.g_site[1]                8      0.107      0.000  0.000       0.048  0.000   0.155
-u_clkgen.g_site[2]                8      0.107      0.000  0.000       0.037  0.000   0.145
-u_clkgen.g_site[3]                8      0.110      0.000  0.000       0.021  0.000   0.131
-u_clkgen.g_site[0]                8      0.108      0.000  0.000       0.013  0.000   0.121
-u_register_bridge                 71     0.112      0.000  0.004       0.002  0.000   0.118
-site_N.u_sym_gate                 0      0.000      0.046  0.000       0.060  0.000   0.106
-u_seed_port                       46     0.072      0.000  0.025       0.000  0.000   0.098
-u_clkgen.u_west_enable            8      0.092      0.000  0.000       0.001  0.000   0.093
-u_rstgen.u_west_reset             12     0.080      0.000  0.000       0.000  0.000   0.080
-site_N.u_smp_gate                 0      0.000      0.038  0.027       0.000  0.000   0.065
-u_engine.u_gradient               34     0.056      0.000  0.000       0.002  0.000   0.058
-site_N                            20     0.048      0.000  0.000       0.005  0.000   0.053
-u_rstgen                          12     0.049      0.000  0.000       0.000  0.000   0.049
-u_clkgen                          2      0.024      0.000  0.000       0.002  0.000   0.026
-u_seed1                           0      0.000      0.000  0.001       0.000  0.019   0.020
-u_clkgen.u_sym_gate               0      0.000      0.010  0.000       0.009  0.000   0.020
-u_seed0                           0      0.000      0.000  0.001       0.000  0.012   0.013
-u_clkgen.u_adp_gate               0      0.000      0.006  0.000       0.004  0.000   0.010
-All                               3990   12.634     0.127  9.020       2.051  5.409   29.242
-================================  =====  =========  =====  ==========  =====  ======  ======
+======================  =====  =========  =====  ==========  =====  ======  ======
+Unit                    Flops  Registers  Gates  Clock tree  Logic  Macros  Total
+======================  =====  =========  =====  ==========  =====  ======  ======
+(shared tree)           0      0.000      0.000  5.785       0.000  0.000   5.785
+site_N.u_samples        436    3.347      0.000  0.990       0.881  0.000   5.218
+site_N.u_settings       960    2.303      0.000  0.650       0.101  0.000   3.053
+site_N.u_smp_hist       0      0.000      0.000  0.057       0.025  2.690   2.772
+site_N.u_err_hist       0      0.000      0.000  0.033       0.000  2.688   2.721
+u_engine                1297   2.076      0.000  0.476       0.082  0.000   2.634
+site_N.u_relay          304    1.188      0.000  0.256       0.138  0.000   1.582
+site_N.u_errors         232    0.815      0.000  0.212       0.197  0.000   1.224
+(ports, no register)    0      0.000      0.000  0.000       0.386  0.000   0.386
+(top)                   51     0.248      0.000  0.138       0.000  0.000   0.386
+site_N.u_adp_gate       0      0.000      0.027  0.224       0.030  0.000   0.280
+u_rstgen.g_site[1]      24     0.157      0.000  0.053       0.004  0.000   0.214
+u_reg_port              194    0.159      0.000  0.035       0.002  0.000   0.196
+u_rstgen.g_site[0]      24     0.157      0.000  0.021       0.000  0.000   0.177
+u_rstgen.g_site[3]      24     0.156      0.000  0.016       0.000  0.000   0.172
+u_rstgen.g_site[2]      24     0.160      0.000  0.000       0.000  0.000   0.160
+u_clkgen.g_site[1]      8      0.107      0.000  0.000       0.048  0.000   0.155
+u_clkgen.g_site[2]      8      0.107      0.000  0.000       0.037  0.000   0.145
+u_clkgen.g_site[3]      8      0.110      0.000  0.000       0.021  0.000   0.131
+u_clkgen.g_site[0]      8      0.108      0.000  0.000       0.013  0.000   0.121
+u_register_bridge       71     0.112      0.000  0.004       0.002  0.000   0.118
+site_N.u_sym_gate       0      0.000      0.046  0.000       0.060  0.000   0.106
+u_seed_port             46     0.072      0.000  0.025       0.000  0.000   0.098
+u_clkgen.u_west_enable  8      0.092      0.000  0.000       0.001  0.000   0.093
+u_rstgen.u_west_reset   12     0.080      0.000  0.000       0.000  0.000   0.080
+site_N.u_smp_gate       0      0.000      0.038  0.027       0.000  0.000   0.065
+u_engine.u_gradient     34     0.056      0.000  0.000       0.002  0.000   0.058
+site_N                  20     0.048      0.000  0.000       0.005  0.000   0.053
+u_rstgen                12     0.049      0.000  0.000       0.000  0.000   0.049
+u_clkgen                2      0.024      0.000  0.000       0.002  0.000   0.026
+u_seed1                 0      0.000      0.000  0.001       0.000  0.019   0.020
+u_clkgen.u_sym_gate     0      0.000      0.010  0.000       0.009  0.000   0.020
+u_seed0                 0      0.000      0.000  0.001       0.000  0.012   0.013
+u_clkgen.u_adp_gate     0      0.000      0.006  0.000       0.004  0.000   0.010
+All                     3990   12.634     0.127  9.020       2.051  5.409   29.242
+======================  =====  =========  =====  ==========  =====  ======  ======
 
 Register groups, 30 of 238 by power. 'Clocked' is the share of the root clock's cycles that reach the flops, 'changes' the share of their clocked cycles in which the output changes, both means over the group.
 
-==============================  ===============  =====  =====  =======  =======  =======
-Unit                            Group            Flops  mW     Clocked  Changes  Root
-==============================  ===============  =====  =====  =======  =======  =======
-site_N.u_samples                history_data     128    0.853  0.9968   0.0832   clk_smp
-site_N.u_samples                port_data        64     0.755  0.9968   0.1541   clk_smp
-u_rstgen.g_site.u_site_reset    stage            96     0.629  1.0000   0.0001   clk_smp
-u_engine                        tap_store_i      384    0.607  0.2566   0.0001   clk_smp
-u_engine                        tap_store_q      384    0.604  0.2566   0.0001   clk_smp
-site_N.u_relay                  coef_data        96     0.575  0.9968   0.0001   clk_smp
-site_N.u_samples                smp_data         64     0.543  0.9968   0.1541   clk_smp
-site_N.u_samples                even_sample      64     0.435  0.9968   0.0816   clk_smp
-u_clkgen.g_site.u_site_enable   stage            32     0.433  1.0000   0.3718   clk_smp
-u_rstgen.g_soft                 pulse_count      54     0.349  1.0000   0.0000   clk_smp
-site_N.u_errors                 history_data     64     0.266  0.5028   0.1447   clk_smp
-site_N.u_settings               set_ring_edge2   64     0.215  0.5028   0.0000   clk_smp
-site_N.u_settings               set_ring_edge1   64     0.210  0.5028   0.0000   clk_smp
-site_N.u_samples                word_address     32     0.204  0.9968   0.0426   clk_smp
-site_N.u_samples                smp_index        32     0.197  0.9968   0.0426   clk_smp
-site_N.u_samples                history_address  32     0.194  0.9968   0.0426   clk_smp
-site_N.u_settings               set_frame_len    48     0.157  0.5028   0.0000   clk_smp
-site_N.u_relay                  hold_data        96     0.155  0.2566   0.0004   clk_smp
-site_N.u_settings               set_pd_weight    48     0.155  0.5028   0.0000   clk_smp
-u_rstgen.g_carrier              sequence_count   20     0.129  1.0000   0.0004   clk_smp
-u_engine                        train_count      64     0.121  0.2566   0.0000   clk_smp
-site_N.u_relay                  coef_addr        20     0.120  0.9968   0.0001   clk_smp
-site_N.u_settings               rbus_rdata       64     0.118  0.2566   0.0005   clk_smp
-site_N.u_errors                 history_address  32     0.116  0.5028   0.0845   clk_smp
-site_N.u_settings               ring_edge2       64     0.113  0.2566   0.0000   clk_smp
-site_N.u_settings               train            64     0.111  0.2566   0.0000   clk_smp
-site_N.u_settings               ring_edge1       64     0.110  0.2566   0.0000   clk_smp
-site_N.u_settings               radius12         64     0.109  0.2566   0.0000   clk_smp
-site_N.u_relay                  swapped_stretch  16     0.109  0.9968   0.0001   clk_smp
-==============================  ===============  =====  =====  =======  =======  =======
+=============================  ===============  =====  =====  =======  =======  =======
+Unit                           Group            Flops  mW     Clocked  Changes  Root
+=============================  ===============  =====  =====  =======  =======  =======
+site_N.u_samples               history_data     128    0.853  0.9968   0.0832   clk_smp
+site_N.u_samples               port_data        64     0.755  0.9968   0.1541   clk_smp
+u_rstgen.g_site.u_site_reset   stage            96     0.629  1.0000   0.0001   clk_smp
+u_engine                       tap_store_i      384    0.607  0.2566   0.0001   clk_smp
+u_engine                       tap_store_q      384    0.604  0.2566   0.0001   clk_smp
+site_N.u_relay                 coef_data        96     0.575  0.9968   0.0001   clk_smp
+site_N.u_samples               smp_data         64     0.543  0.9968   0.1541   clk_smp
+site_N.u_samples               even_sample      64     0.435  0.9968   0.0816   clk_smp
+u_clkgen.g_site.u_site_enable  stage            32     0.433  1.0000   0.3718   clk_smp
+u_rstgen.g_soft                pulse_count      54     0.349  1.0000   0.0000   clk_smp
+site_N.u_errors                history_data     64     0.266  0.5028   0.1447   clk_smp
+site_N.u_settings              set_ring_edge2   64     0.215  0.5028   0.0000   clk_smp
+site_N.u_settings              set_ring_edge1   64     0.210  0.5028   0.0000   clk_smp
+site_N.u_samples               word_address     32     0.204  0.9968   0.0426   clk_smp
+site_N.u_samples               smp_index        32     0.197  0.9968   0.0426   clk_smp
+site_N.u_samples               history_address  32     0.194  0.9968   0.0426   clk_smp
+site_N.u_settings              set_frame_len    48     0.157  0.5028   0.0000   clk_smp
+site_N.u_relay                 hold_data        96     0.155  0.2566   0.0004   clk_smp
+site_N.u_settings              set_pd_weight    48     0.155  0.5028   0.0000   clk_smp
+u_rstgen.g_carrier             sequence_count   20     0.129  1.0000   0.0004   clk_smp
+u_engine                       train_count      64     0.121  0.2566   0.0000   clk_smp
+site_N.u_relay                 coef_addr        20     0.120  0.9968   0.0001   clk_smp
+site_N.u_settings              rbus_rdata       64     0.118  0.2566   0.0005   clk_smp
+site_N.u_errors                history_address  32     0.116  0.5028   0.0845   clk_smp
+site_N.u_settings              ring_edge2       64     0.113  0.2566   0.0000   clk_smp
+site_N.u_settings              train            64     0.111  0.2566   0.0000   clk_smp
+site_N.u_settings              ring_edge1       64     0.110  0.2566   0.0000   clk_smp
+site_N.u_settings              radius12         64     0.109  0.2566   0.0000   clk_smp
+site_N.u_relay                 swapped_stretch  16     0.109  0.9968   0.0001   clk_smp
+=============================  ===============  =====  =====  =======  =======  =======
