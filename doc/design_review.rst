@@ -373,6 +373,128 @@ and 30.072 ns. Since a bound on die area does not fix an outline, the grade
 keeps both outlines exactly and compares the partition's LEF with that of
 release 1.1.
 
+Power recovery (release 2.1)
+----------------------------
+
+The power recovery of the 150 MHz grade (release 2.1) was reviewed against
+the requirements, the plan's section on it, the release 2.0 RTL and
+constraints, and release 2.0's sign-off power and activity reports. The
+first rows are the changes made, each with the power table's reason for it
+(run record "Power of release 2.0 by unit and register group"), and then the
+review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PG-1
+     - change
+     - The partition's holding registers (``hold_*``, ``held_z``,
+       ``second_z``, ``pair_z``, the block and bin indices and
+       ``coef_data_q``, 400 flops) took 2.45 mW in release 2.0, clocked
+       every cycle while their outputs changed in 2% to 4% of them.
+     - Nine clock gates, each enabled in the cycle that loaded the group in
+       release 2.0 (specification, section "Clock gating").
+     - Run carrier-12, 30.204 to 28.613 mW; equivalence of the synthesized
+       partition; the bench, coverage and mutants; ``make side-by-side``,
+       no difference on 17 runs.
+   * - PG-2
+     - change
+     - The forward FFT's butterfly, even, twiddle and scale stages (308
+       flops, 2.6 mW) and the adders and multiplier behind them worked every
+       cycle for a result read once a block.
+     - Each stage loads on its own strobe (``block_done``,
+       ``butterfly_valid``).
+     - Run carrier-13, 28.613 to 25.112 mW, and the same checks as PG-1.
+   * - PG-3
+     - change
+     - The top's held registers (site settings, engine tap rings and
+       counters, 1,460 flops) took 2.42 mW, clocked every ``clk_adp`` cycle
+       while they changed in under 0.01% of them.
+     - Gates enabled by the write, tap write or counter strobe, each OR the
+       group's synchronous reset.
+     - Run demod-25, 2.42 to 0.13 mW for these groups; the bench, coverage
+       and mutants; ``make side-by-side``.
+   * - PG-4
+     - change
+     - The 396 settings copies ``set_*`` reloaded every ``clk_sym`` cycle
+       (1.31 mW) for values that change only with a register write.
+     - One gate a site with the enable of PR-1.
+     - Run demod-25, 1.31 to 0.07 mW; the cases of PR-1.
+   * - PR-1
+     - serious
+     - A gate on the ``clk_adp`` write enable opens only before the settings
+       register holds the new value, so a ``LOOP_GAIN`` write reaches the
+       partition only with the next write, and a write while the carrier is
+       disabled never does. Gating ``rbus_rdata`` leaves a stale word on the
+       ORed read bus.
+     - The copies' enable is ``written`` (the write strobe registered once on
+       ``clk_adp``) OR the site's ``clk_sym`` reset, which is asserted
+       whenever the site's ``clk_sym`` stops or restarts. ``rbus_rdata``
+       stays ungated.
+     - Side-by-side cases ``last_write`` (``RADIUS12`` and ``LOOP_GAIN`` each
+       the last write to its block in mid-traffic) and ``disabled_write``,
+       no difference from release 2.0. The bench's ``pilot_stop`` run now
+       writes carrier 0's settings while it is disabled and checks its words
+       exactly after the enable, which catches the mutant that drops the
+       reset term from site 0's copy gate.
+   * - PR-2
+     - serious
+     - The top's held registers have synchronous resets that a gate on the
+       load strobe alone never clocks, so ``FRAME`` reads the old value after
+       ``rst_n``, a tap reads nonzero after the engine reset, and an engine
+       reset in mid-update leaves ``tap_count`` unreset.
+     - Every enable is the load strobe OR the group's reset. ``tap_count``
+       has four flops and stays ungated.
+     - The bench's ``regs`` and ``reset_engine`` runs, which failed with the
+       reset terms removed, and the side-by-side case ``reset_update``,
+       whose engine resets met ``tap_count`` at 1, 2 and 3 (5, 3 and 6
+       times), no difference from release 2.0.
+   * - PR-3
+     - minor
+     - One gate for all of the FFT's stages would load them in the wrong
+       cycles.
+     - Each stage has its own strobe: ``block_done`` for ``ac_*`` and
+       ``bd_*``, ``butterfly_valid`` for ``even_*``, ``twiddled*`` and
+       ``scale_arg``, ``odd_valid`` for ``hold_*``.
+     - ``make side-by-side``, the bench's ``workload``, ``gaps`` and
+       ``reset_smp`` runs.
+   * - PR-4
+     - minor
+     - ``pair_valid`` and ``coef_we_q`` come a cycle after the loads of
+       ``pair_z`` and ``coef_data_q``, so gates on them would load late.
+     - ``pair_z`` is enabled by ``acc_done`` and ``coef_data_q`` by the
+       ``coef_we`` port.
+     - ``make side-by-side`` and the ``reset_load`` run, whose 90 coefficient
+       loads a carrier are checked word by word. ``make side-by-side-case``
+       shows a hold group loading one cycle late caught in every test.
+   * - PR-5
+     - minor
+     - The top tree's saving is credited to the leaves that the new gates
+       stop, not to the gates.
+     - The power table counts a clock buffer to the unit of its sinks.
+     - Run demod-25: clock tree 9.02 to 7.44 mW, of which 0.50 mW in the
+       settings' subtrees and 0.33 mW in the engine's
+       (run record "Clock gating of the top").
+   * - PR-6
+     - minor
+     - A new top gate adds 0.22 to 0.36 ns to branches that are already the
+       latest ``clk_sym`` sinks, against 0.28 ns of headroom in that clock's
+       skew across the hierarchy.
+     - Each load gate sits beside its site's gates on the site gate's own
+       output and is evened out as a head of its own.
+     - ``make clock-figures`` on the release 2.1 run, slow corner:
+       ``clk_sym`` skew across the hierarchy 0.372 ns (0.519 ns in 2.0),
+       its latest sink a settings copy behind its copy gate at 3.783 ns.
+       ``clk_adp`` rose from 0.281 to 0.557 ns, its latest sink a settings
+       register behind its write gate, and insertion to 3.894 ns, all within
+       0.8 and 5.1 ns.
+
 Findings not taken
 ------------------
 

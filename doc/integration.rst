@@ -7,16 +7,17 @@ four frame decoders on its south edge. Its outline is 5,253.60 x 1,111.32 um
 west region at the west end. This guide tells you how to place it in the
 payload's receive chip, what it assumes of its neighbours, and what you
 receive with it. It covers release 1.1, which runs ``clk_smp`` at 133 MHz and
-is the mission's design, and release 2.0, a 150 MHz grade of the same design
-in the same outlines and with the same pins. Figures are those of release
-1.0, runs carrier-9 and demod-19, and of the project's checks on them, unless
-release 1.1 or another run is named beside them. The measured figures of
-release 2.0 are given in its release record.
+is the mission's design, and releases 2.0 and 2.1, the 150 MHz grade of the
+same design in the same outlines and with the same pins, 2.1 with its power
+recovered by clock gating. Figures are those of release 1.0, runs carrier-9
+and demod-19, and of the project's checks on them, unless release 1.1 or
+another run is named beside them. The measured figures of releases 2.0 and
+2.1 are given in their release records.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 2.0 into build/handoff/ after
+``make handoff`` collects the views of release 2.1 into build/handoff/ after
 ``make signoff`` has run, and names the release and its grade in the
 MANIFEST. It copies them as those runs left them and rebuilds nothing. It
 writes nothing if a level's whole sign-off run does not give SIGNOFF PASS, if
@@ -117,12 +118,40 @@ and the interface guide gives the port timing at 150 MHz. Power rises with
 the clock. The release 2.0 record gives the power and IR drop of its sign-off
 run, with the workload's activity at 150 MHz.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its dynamic power recovered by clock gating,
+for the payload's power budget. Its function, register map, ``ID`` (0x5D02),
+cycle latencies, outlines, pins and port budgets are those of 2.0, and every
+output port behaves as in 2.0 in every cycle (specification, section "Clock
+gating"). Both levels are synthesized, placed and routed again, so take
+these views again from a 2.1 hand-off:
+
+=========================  =========================================================
+Taken again from 2.1       Why
+=========================  =========================================================
+partition and top GDS      both levels were placed and routed again
+partition Liberty          the partition's netlist, clock tree and insertion delay
+                           are new, at the slow, typical and fast corners
+netlists of both levels    new clock gates in both levels
+SPEF of both levels        the new wiring, at the three corners
+slack table                flat timing of the 2.1 layouts by clock pair and corner
+=========================  =========================================================
+
+The partition's LEF, the top's outline and pins, the SDC of both levels, the
+keep-outs and the supply grid are those of 2.0. The view step and the top's
+placement step compare the LEF and the pins with release 1.1's as before.
+Power falls by about a sixth (section "Power" below), and the IR drop with
+it.
+
 Rebuilding a release
 --------------------
 
-Main builds release 2.0 only. Releases 1.0 (commit ``305dedc``) and 1.1
-(commit ``e0006a8``) rebuild from their own commits, for example in a
-worktree of their own:
+Main builds release 2.1 only. Release 2.0 (commit ``275d4ab``) rebuilds from
+its own commit with its configurations ``carrier150`` and ``demod150``, and
+releases 1.0 (commit ``305dedc``) and 1.1 (commit ``e0006a8``) from theirs,
+for example in a worktree of their own:
 
 .. code-block:: text
 
@@ -205,10 +234,28 @@ those pins comes on top of it and is yours to budget.
 ==========================  ==========  ===================================  ==============================
 Level                       Share       Measured                             Run
 ==========================  ==========  ===================================  ==============================
-partition                   1.5%        0.094%                               sign-off, carrier-9
-top                         1.5%        0.165%                               sign-off, demod-19
-both levels, each rail      3%          0.259% ``VDD``, 0.243% ``VSS``       ``make ir-drop``, demod-19
+partition                   1.5%        0.092%                               sign-off, carrier-13
+top                         1.5%        0.147%                               sign-off, demod-25
+both levels, each rail      3%          0.240% ``VDD``, 0.221% ``VSS``       ``make ir-drop``, demod-25
 ==========================  ==========  ===================================  ==============================
+
+The drop follows the power, which you budget from the table below. Each
+figure is sign-off's power check at the typical corner on the testbench's
+workload, four 32-APSK carriers with samples on every cycle, at 150 MHz.
+Glitches are not counted, and the SRAMs count at their Liberty power.
+
+==========================  ===============  ===============  ==============================
+Level                       Release 2.0      Release 2.1      Run of 2.1
+==========================  ===============  ===============  ==============================
+partition, each             30.2 mW          25.112 mW        sign-off, carrier-13
+top's own logic             29.2 mW          24.009 mW        sign-off, demod-25
+top with four partitions    150.1 mW         124.457 mW       sign-off, demod-25
+==========================  ===============  ===============  ==============================
+
+Release 2.1's power is the gated design's on this workload. A workload that
+writes the registers or runs the engine more often opens the gates more
+often, and its power then rises towards release 2.0's. Release 1.1 took 28.0 mW
+a partition and 139.9 mW in all at 133 MHz.
 
 Boundary conditions
 -------------------

@@ -36,13 +36,13 @@ Port                   Dir    Clock      Edge        Function
 
 The LLR ports change on the rising edge of ``clk_sym``, which ``llr_clk``
 carries. Sample ports are taken on every rising edge of ``clk_smp``. Release
-1.1 runs ``clk_smp`` at 133 MHz and release 2.0 at 150 MHz. Both have these
+1.1 runs ``clk_smp`` at 133 MHz and releases 2.0 and 2.1 at 150 MHz. All have these
 pins in the same order, on the same places and layers.
 
 Port timing
 -----------
 
-The tables give the budgets of release 2.0, with ``clk_smp`` at 6.666 ns,
+The tables give the budgets of releases 2.0 and 2.1, with ``clk_smp`` at 6.666 ns,
 ``clk_sym`` and ``llr_clk`` at 13.332 ns and ``clk_cfg`` at 50 ns. A budget
 counts from the mean arrival of the port's clock at the block's registers,
 except the LLR budget, which counts from the ``llr_clk`` edge at its pin.

@@ -529,6 +529,76 @@ transform and transfer overlapped 36, swap and relay 4, margin 14 (all in
 limits are counted in cycles, so they are the same in both speed grades. Their
 length in time is given in section "Timing budgets".
 
+Clock gating
+------------
+
+Release 2.1 clocks each register group that loads seldom only in the cycles
+that load it, which took the partition from 30.2 to 25.1 mW and the top's own
+logic from 29.2 to 24.0 mW on the workload (section "Power" of the
+integration notes). Function, register map, latencies and every port are
+those of release 2.0 in every cycle. Each gate is a ``clock_gate`` wrapper
+(``sg13g2_slgcp_1``) whose test enable is ``test_mode or scan_en``, so scan
+shift and capture clock every flop. Where a group has a synchronous reset,
+its gate's enable is the load strobe or that reset, since a gate on the
+strobe alone would never clock the reset.
+
+Partition groups, all without a reset:
+
+====================================================  =====  =============================
+Group                                                 Flops  Enable
+====================================================  =====  =============================
+``ose_fft`` ``ac_*``, ``bd_*``, ``block_index``       160    ``block_done``
+``ose_fft`` ``even_*``, ``twiddled*``, ``scale_arg``  164    ``butterfly_valid``
+``ose_fft`` ``hold_even_*``, ``hold_twiddled_*``      168    ``odd_valid``
+``ose_fft`` ``bin_index``                             16     first bin pair of a block
+``subfilter_bank`` ``filtered_index``                 16     last bin pair of a block
+``ose_ifft`` ``pair_z``                               48     ``acc_done``
+``ose_ifft`` ``pair_index``                           16     last filtered pair of a block
+``sym_cdc`` ``held_z``, ``held_index``                64     ``pair_valid``
+``sym_cdc`` ``second_z``, ``second_index``            32     ``offer`` (``clk_sym``)
+``coef_data_q``                                       24     ``coef_we`` port
+====================================================  =====  =============================
+
+Top groups:
+
+==============================================  =====  ===========================================
+Group                                           Flops  Enable
+==============================================  =====  ===========================================
+Site settings registers (each site)             125    block write or ``rst_adp``
+Site settings copies ``set_*`` (each site)      99     ``written`` or the site's ``clk_sym`` reset
+Engine tap ring of carrier k (each of four)     192    tap write of carrier k or engine reset
+Engine ``train_count``, ``updates``, ``drops``  192    seed start, report taken or engine reset
+==============================================  =====  ===========================================
+
+A gated register may hold an older value than release 2.0's register did
+between loads, so each group is read only where that cannot show:
+
+* A group whose enable is its release 2.0 load condition (the hold
+  registers, the index registers, the site settings, the tap rings and the
+  counters) holds exactly release 2.0's value in every cycle.
+* ``pair_z`` loads on ``acc_done`` and is read by ``held_z`` on
+  ``pair_valid`` one cycle later. ``coef_data_q`` loads on the ``coef_we``
+  port and is read by the shadow bank's write on ``coef_we_q`` one cycle
+  later. Each holds the word that its reader took in release 2.0.
+* The butterfly stages load on ``block_done`` and are read only by the even,
+  twiddle and scale stages on ``butterfly_valid`` one cycle later, which are
+  read only by the hold registers on ``odd_valid`` one cycle after that.
+* ``bin_index`` loads with the first bin pair, not with the hold registers,
+  because the last pair of the previous block reads it in the cycle after
+  ``odd_valid``.
+* ``written`` is the block's write strobe registered once on ``clk_adp``, so
+  the copies load in the ``clk_adp`` period after a write, when the settings
+  register holds the new value, at the ``clk_sym`` edge where release 2.0's
+  copies took it. The site's ``clk_sym`` stops and restarts only while its
+  ``clk_sym`` reset is asserted, so a write made while the carrier is
+  disabled reaches the copies at the first edge after the enable.
+
+``rbus_rdata`` and ``tap_count`` stay ungated. The four sites OR their read
+data onto one bus, so each must follow its address every cycle, and
+``tap_count`` has only four flops. Groups of fewer than about eight flops are
+left ungated throughout, since a gate costs about as much clock power as one
+flop.
+
 Size
 ----
 
@@ -729,6 +799,9 @@ Release 1.1 runs ``clk_smp`` at 133 MHz and is the mission's design. Release
 2.0 is a 150 MHz grade of the same design, with the same function, register
 map and ``ID``, the same outlines and the same pins, so that it can replace
 1.1 in place. Its sign-off configurations are ``carrier150`` and ``demod150``.
+Release 2.1 is the 150 MHz grade with its power recovered (section "Clock
+gating"), on the same budgets, with the configurations ``carrier150lp`` and
+``demod150lp``.
 The clocks of the two grades, and the figures that follow from them, are:
 
 ========================================  ======================  ======================
