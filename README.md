@@ -121,8 +121,8 @@ What stays open or unchecked: sign-off's DRC leaves out the density rules,
 and reads the SRAMs and, at the top, the partitions as black boxes, each
 partition being signed off on its own. The top's control mutants are caught
 at exactly the 70% bar, and the survivors of both levels are listed in their
-sign-off reports. The testbench is locked, so none of them got a better test
-in the bench itself. The side-by-side comparison sees only the stimulus of
+sign-off reports. The testbench is locked, so beyond the `pilot_stop` case
+above no survivor got a better test. The side-by-side comparison sees only the stimulus of
 its runs, and compares at zero delay. A settings copy that loads one
 `clk_sym` cycle late passes the testbench, and of the comparison's runs only
 `last_write` catches it. Sign-off's RTL comparison rests on
