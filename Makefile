@@ -23,11 +23,11 @@ KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# Sign-off of the 150 MHz grade with its power recovered, one configuration a level
+# Sign-off of the eight-tap derivative at 150 MHz, one configuration a level
 SIGNOFF       := signoff
 SIGNOFF_CORES ?= 4
 LEVELS        := carrier demod
-GRADE         := 150lp
+GRADE         := _taps8
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -55,7 +55,7 @@ help:
 	@echo "make bench        run the testbench at both levels through sign-off"
 	@echo "make early        check constraints and taps of both levels before routing"
 	@echo "make ci           the checks that CI runs on every landing"
-	@echo "make signoff      release 2.1: build both levels, sign them off and run the own checks"
+	@echo "make signoff      release 3.0: build both levels, sign them off and run the own checks"
 	@echo "make handoff      collect the hand-off views and their MANIFEST after make signoff"
 	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"

@@ -6,7 +6,7 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_ALLOW_OPEN ?= 0
 
 # Release that the views belong to, with its whole sign-off runs and layouts
-HANDOFF_RELEASE ?= 2.1
+HANDOFF_RELEASE ?= 3.0
 HANDOFF_GRADE   ?= 150 MHz
 HANDOFF_LAYOUTS := $(BUILD)
 HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)$(GRADE)/report.json)

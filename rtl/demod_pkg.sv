@@ -3,7 +3,7 @@
 package demod_pkg;
 
   // Equalizer size
-  localparam int EQ_TAPS = 4;
+  localparam int EQ_TAPS = 8;
   localparam int SUBFILTERS = EQ_TAPS / 4;
 
   // Carriers

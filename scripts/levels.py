@@ -11,9 +11,9 @@ import tomllib
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 PARTITIONS = ["u_carrier0", "u_carrier1", "u_carrier2", "u_carrier3"]
 
-# Configurations of the speed grade, such as signoff/carrier150lp.toml with SIGNOFF_SUFFIX=150lp
+# Configurations of the release, such as signoff/carrier_taps8.toml with SIGNOFF_SUFFIX=_taps8
 # The level's instances, constraints and clocks keep their names in every grade.
-SUFFIX = os.environ.get("SIGNOFF_SUFFIX", "150lp")
+SUFFIX = os.environ.get("SIGNOFF_SUFFIX", "_taps8")
 if not re.fullmatch(r"[A-Za-z0-9_]*", SUFFIX):
     raise SystemExit(f"SIGNOFF_SUFFIX {SUFFIX!r} is no suffix of a configuration name, such as 150")
 

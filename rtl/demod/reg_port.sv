@@ -1,6 +1,8 @@
 // Register port
 
-module reg_port (
+module reg_port
+  import demod_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
 
@@ -34,7 +36,8 @@ module reg_port (
   input  logic [15:0] bus_rdata
 );
 
-  localparam logic [15:0] DESIGN_ID = 16'h5D02;
+  // Carry the sub-filter count in bits 5:4, so that software can tell how many seed words a profile holds
+  localparam logic [15:0] DESIGN_ID = 16'h5D02 | 16'((SUBFILTERS - 1) << 4);
 
   // Register the port inputs
   logic        request;

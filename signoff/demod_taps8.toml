@@ -1,4 +1,4 @@
-include = "signoff/demod150lp.limits.toml"
+include = "signoff/demod_taps8.limits.toml"
 design = "designs/demod.json"
 
 # Views of the carrier partition, from its own layout build
@@ -102,9 +102,3 @@ scheme = "qualified"
 from = ["u_reg_port.bus_address", "u_reg_port.bus_write", "u_reg_port.bus_wdata", "u_register_bridge.bus_rdata",
         "u_reg_port.seed_slot_bank", "u_reg_port.seed_slot_address", "u_reg_port.seed_slot_data"]
 reason = "request words and read data, held by their sender until the synchronized toggle answers"
-
-# Coverage
-[[coverage.exclude]]
-module = "subfilter_bank"
-text = ["assign operand = tap_live[p] ? delayed[p][24 * s +: 24] : '0;"]
-reason = "with EQ_TAPS = 4 the bank has a single sub-filter, whose block is always live, so the zero operand is never selected. It serves sub-filters 1 and 2 after a clk_smp reset when EQ_TAPS is 8 or 12."

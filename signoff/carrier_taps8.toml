@@ -1,4 +1,4 @@
-include = "signoff/carrier150lp.limits.toml"
+include = "signoff/carrier_taps8.limits.toml"
 design = "designs/carrier.json"
 
 # Both clock pins are leaves of clk_smp, cut by gates of equal delay in the top
@@ -42,9 +42,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after placement"
-
-# Coverage
-[[coverage.exclude]]
-module = "subfilter_bank"
-text = ["assign operand = tap_live[p] ? delayed[p][24 * s +: 24] : '0;"]
-reason = "with EQ_TAPS = 4 the bank has a single sub-filter, whose block is always live, so the zero operand is never selected. It serves sub-filters 1 and 2 after a clk_smp reset when EQ_TAPS is 8 or 12."
