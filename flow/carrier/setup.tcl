@@ -13,10 +13,10 @@ source flow/lib/spare.tcl
 
 # Floorplan
 set target_utilization 0.58
-# Keep the core of release 1.0, 2,371 sites by 207 rows, so that every grade has the same outline and pins.
-# It was sized as 1.135 times the synthesized cell area over the target utilization.
-set core_sites 2371
-set core_rows 207
+# Size the core of the eight-tap partition as 1.15 times its synthesized cell area (555,650 um2) over the
+# target utilization, at release 2.1's aspect. Fixed numbers keep the outline and pins from moving between rebuilds.
+set core_sites 2630
+set core_rows 231
 set core_margin_x 4.80
 set core_margin_y 7.56
 
