@@ -80,8 +80,8 @@ $(BUILD)/carrier/carrier.gds: $(BUILD)/carrier/final.gds
 signoff: $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds
 
 # Each corner's timing view is written in a session of its own, so that no corner's delays leak into another's.
-# The LEF must keep the outline and pin shapes of release 1.1, so that either grade drops into the same top.
-LEF_REFERENCE := tests/cases/lef_release_1.1/carrier_shapes.txt
+# The LEF must keep the outline and pin shapes of release 3.0's first abstract, so that a rebuild drops into the same top.
+LEF_REFERENCE := tests/cases/lef_release_3.0/carrier_shapes.txt
 
 $(BUILD)/carrier/carrier.lef: $(BUILD)/carrier/final.def flow/carrier/abstract.tcl
 	$(call layout_step,carrier,abstract_fast,flow/carrier/abstract.tcl,FLOW_CORNER=fast)
@@ -93,8 +93,8 @@ $(BUILD)/carrier/carrier.lef: $(BUILD)/carrier/final.def flow/carrier/abstract.t
 $(BUILD)/demod/scan.odb: $(BUILD)/demod/synth.v constraints/demod_func.sdc $(BUILD)/carrier/carrier.lef flow/demod/floorplan.tcl $(DEMOD_FLOW)
 	$(call layout_step,demod,floorplan,flow/demod/floorplan.tcl)
 
-# The top's die and pins must be those of release 1.1
-PINS_REFERENCE := tests/cases/lef_release_1.1/demod_pins.txt
+# The top's die and pins must be those of release 3.0's first placement
+PINS_REFERENCE := tests/cases/lef_release_3.0/demod_pins.txt
 
 $(BUILD)/demod/placed.def: $(BUILD)/demod/scan.odb flow/demod/place.tcl
 	$(call layout_step,demod,place,flow/demod/place.tcl)
@@ -136,7 +136,7 @@ lef-case: $(BUILD)/carrier/carrier.lef
 .PHONY: pins-case
 pins-case:
 	@mkdir -p $(BUILD)/owncheck/pins-case
-	@{ echo "DIEAREA ( 0 0 ) ( 5253600 1111320 ) ;"; echo "PINS 243 ;"; \
+	@{ grep '^die ' $(PINS_REFERENCE) | sed -E 's/^die /DIEAREA /; s/$$/ ;/'; echo "PINS $$(grep -c '^pin ' $(PINS_REFERENCE)) ;"; \
 	  grep '^pin ' $(PINS_REFERENCE) | sed -E 's/^pin /- /; s/$$/ ;/; /^- cfg_ack /s/FIXED \( ([0-9]+) ([0-9]+) \)/FIXED ( \1 9\2 )/'; \
 	  echo "END PINS"; } > $(BUILD)/owncheck/pins-case/demod.def
 	@if scripts/lef_shapes --def $(BUILD)/owncheck/pins-case/demod.def $(PINS_REFERENCE); then \

@@ -22,11 +22,11 @@ proc judge {name ok detail} {
 # Utilization is held to 58% within one point: a row of the core is 0.4% of its height, and repair moves the cell
 # area by under half a point between runs of one netlist, so a wider miss means that the netlist changed and the
 # flow's growth factor must be measured again.
-# Both grades keep the outlines of release 1.0 exactly, so that either drops into the same place.
+# Rebuilds keep the outlines of release 3.0 exactly, so that the partition drops into the same top.
 set targets {
-  carrier {utilization 58.0 utilization_tolerance 1.0 aspect 1.457 aspect_tolerance 0.15 width 1147.68 height 797.58
+  carrier {utilization 58.0 utilization_tolerance 1.0 aspect 1.432 aspect_tolerance 0.15 width 1272.00 height 888.30
     top_layer Metal5 chains 8}
-  demod {aspect 5.0 aspect_tolerance 0.5 width 5253.60 height 1111.32 top_layer TopMetal1 channel 30.0 sram_halo 10.0
+  demod {aspect 5.0 aspect_tolerance 0.5 width 5750.88 height 1202.04 top_layer TopMetal1 channel 30.0 sram_halo 10.0
     partition_halo 4.8 chains 8 partition_chains 4}
 }
 set target [dict get $targets $level]
