@@ -2,13 +2,16 @@
 
 from dataclasses import dataclass, replace
 
-from .package import EQ_TAPS
+from .package import EQ_TAPS, SUBFILTERS
 
 # Symbols held in the carrier loop's stage registers at the end of a stream
 LOOP_TAIL_SYMBOLS = 3
 
 # Engine wait for a fresh block report beyond half a frame, clk_adp cycles
 REPORT_TIMEOUT_EXTRA = 16
+
+# Sum stage of the sub-filter bank, a clk_smp register that only two or more sub-filters have
+SUM_STAGE = 1 if SUBFILTERS > 1 else 0
 
 
 @dataclass(frozen=True)
@@ -23,7 +26,7 @@ class Latency:
     adp_phase: int = 0
 
     # Partition, last sample of a block on the port to its odd error at the site
-    block_to_error: int = 40
+    block_to_error: int = 40 + SUM_STAGE
 
     # Site, odd error to its block report at the engine
     error_to_report: int = 8
@@ -53,7 +56,7 @@ class Latency:
     pass_over_adp: int = 1
 
     # Partition, last sample of a block on the port to its symbols at the loop input
-    block_to_symbols: int = 20
+    block_to_symbols: int = 20 + SUM_STAGE
 
     # Partition, symbol entering the loop to its LLR word on the port
     symbol_to_llr: int = 12
