@@ -646,6 +646,11 @@ def frozen_files(case, k, signals, profiles, files, checks):
         if new[0] - EXACT_MARGIN < carrier.exact_from:
             raise RuntimeError("%s: carrier %d EXACT starts after its first new word" % (case.name, k))
         checks.append("EXACT %d FROM %s" % (k, cycle_hex(carrier.exact_from)))
+
+    # Compare every word of a loop that runs on through clk_smp resets, since
+    # the first block after each restart must take the blocks before it as zero
+    elif carrier.bits and carrier.smp_resets and len(epochs) == 1:
+        checks.append("EXACT %d FROM %s" % (k, cycle_hex(0)))
     if carrier.bits:
         checks.append("BITS %d FRAME %04X FILE bits%d.hex" % (k, settings.frame, k))
         files["bits%d.hex" % k] = ["%02X" % int(v) for v in frame_bits]
