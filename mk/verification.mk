@@ -30,7 +30,9 @@ verification-report:
 
 # Symbol handover multicycle check, on the real unit and on a copy whose offer
 # window opens one cycle early. The copy's run must fail. The gaps case moves
-# the pairs against clk_sym, so some captures come at the two-cycle minimum.
+# the pairs against clk_sym, so they load on both of its phases. In steady
+# traffic every pair loads on one phase, on a clk_sym edge at eight taps, where
+# the early copy's capture also comes two cycles after the load.
 MULTICYCLE_OUT ?= $(VERIFICATION)/multicycle_case
 MULTICYCLE_TEST ?= gaps
 MULTICYCLE_UNIT ?= rtl/carrier/sym_cdc.sv
