@@ -91,8 +91,8 @@ is one loaded on a ``clk_smp`` edge that ``clk_sym`` shares.
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 68 s
-   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  bench        16 of 16 items passed, 66 s
+   PASS  coverage     3 of 3 items passed, 68 s
    SIGNOFF PARTIAL carrier_taps8 (not signed off): 4 passed; not run: mutants, gatesim, ...
    coverage lines 99.456 % (at least 90), 1645 of 1654 covered; not rtl/demod/site_relay.sv:100, ...
    coverage branches 99.491 % (at least 90), 782 of 786 covered; not rtl/demod/site_relay.sv:100 (if), ...
