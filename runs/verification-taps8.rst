@@ -130,12 +130,12 @@ Open
 The top's coverage lost the drain path of ``site_relay`` (lines 100 to 107),
 where a ``clk_smp`` reset arrives after the swap was passed to the partition
 and before ``coef_swapped`` is back. That window is one ``clk_adp`` edge wide.
-The resets of ``reset_load`` and the start of the helper's turn are both
-register writes on ``clk_cfg`` edges, and a ``clk_cfg`` period is 1.875
+The resets of ``reset_load`` and the start of carrier 3's training turn are
+both register writes on ``clk_cfg`` edges, and a ``clk_cfg`` period is 1.875
 ``clk_adp`` periods, so around carrier 0's swap the resets land two edges
-apart and miss the window at both tap counts. At four taps
-carrier 1, whose load comes one load later, crossed its swap inside the sweep
-and two of its resets hit the window. At eight taps the sweep ends while
+apart and miss the window at both tap counts. At four taps carrier 1, whose
+load comes one load later, crossed its swap inside the sweep and two of its
+resets hit the window. At eight taps the sweep ends while
 carrier 1's bins are still being written, so its last 38 points drop the
 load. The sweep's end follows the model's nominal swap, more than 100 cycles
 later than the RTL's, so the fix is either the engine's
