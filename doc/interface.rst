@@ -36,13 +36,15 @@ Port                   Dir    Clock      Edge        Function
 
 The LLR ports change on the rising edge of ``clk_sym``, which ``llr_clk``
 carries. Sample ports are taken on every rising edge of ``clk_smp``. Release
-1.1 runs ``clk_smp`` at 133 MHz and releases 2.0 and 2.1 at 150 MHz. All have these
-pins in the same order, on the same places and layers.
+1.1 runs ``clk_smp`` at 133 MHz and releases 2.0 to 3.0 at 150 MHz. Releases 1.0
+to 2.1 have these pins in the same order, on the same places and layers. Release
+3.0 keeps their order, edges and layers on its larger die, over its own
+partitions.
 
 Port timing
 -----------
 
-The tables give the budgets of releases 2.0 and 2.1, with ``clk_smp`` at 6.666 ns,
+The tables give the budgets of releases 2.0 to 3.0, with ``clk_smp`` at 6.666 ns,
 ``clk_sym`` and ``llr_clk`` at 13.332 ns and ``clk_cfg`` at 50 ns. A budget
 counts from the mean arrival of the port's clock at the block's registers,
 except the LLR budget, which counts from the ``llr_clk`` edge at its pin.
@@ -204,7 +206,7 @@ Global registers, in the ``clk_cfg`` domain:
 =======  ================  ====  ========  =============================================
 Address  Name              Type  Reset     Function
 =======  ================  ====  ========  =============================================
-0x00     ``ID``            RO    0x5D02    design identifier, 0x5D01 in release 1.0
+0x00     ``ID``            RO    0x5D12    design identifier, [5:4] sub-filter count less one
 0x01     ``CARRIER_EN``    RW    0x0000    [3:0] carrier enables
 0x02     ``SOFT_RESET``    W1    0x0000    [3:0] carrier ``clk_smp``, [7:4] carrier ``clk_sym``, [8] engine; reads 0
 0x03     ``RESET_BUSY``    RO    0x0000    same bits, high while the pulse or an enable sequence runs
@@ -214,9 +216,17 @@ Address  Name              Type  Reset     Function
 0x07     ``SEED_DATA_Q``   W     0x0000    Q half; the write stores ``{I, Q}`` at ``SEED_ADDR``
 =======  ================  ====  ========  =============================================
 
-``ID`` tells the function and register map. It reads 0x5D01 in release 1.0
-and 0x5D02 in releases 1.1 and 2.0, whose function and register map are the
-same, so it does not tell the 133 MHz and 150 MHz grades apart.
+``ID`` tells the function and register map. It reads 0x5D01 in release 1.0,
+0x5D02 in releases 1.1 to 2.1 and 0x5D12 in release 3.0. Bits [5:4] hold the
+sub-filter count less one, so the equalizer has ``4 (ID[5:4] + 1)`` taps: 4
+up to release 2.1 and 8 in release 3.0. It does not tell the 133 MHz and
+150 MHz grades apart.
+
+A seed profile holds one word for each tap. Profile ``p`` of carrier ``k``
+starts at word ``64 k + 16 p`` of a seed bank, so you write 8 words a profile
+in release 3.0 (words ``64 k + 16 p`` to ``64 k + 16 p + 7``), where releases
+1.0 to 2.1 read 4. The words above the last tap are never read. ``TAP_SELECT``
+takes taps 0 to 7 in release 3.0.
 
 Engine registers, in ``clk_adp`` over the register bus:
 

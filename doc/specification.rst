@@ -21,7 +21,8 @@ Design parameter
 ``EQ_TAPS`` in ``demod_pkg`` sets the number of complex equalizer taps at
 half-symbol spacing. It takes 4, 8 or 12. The sub-filter count is
 ``P = EQ_TAPS / 4``. It is never overridden at an instance. Budgets in this
-document are checked at ``EQ_TAPS = 12``.
+document are checked at ``EQ_TAPS = 12``. Releases 1.0 to 2.1 set 4, and
+release 3.0 sets 8.
 
 Number formats
 --------------
@@ -187,9 +188,11 @@ symbol per ``clk_sym`` cycle to the carrier loop. The crossing is timed as a
 synchronous path, since both clocks come from one leaf. The held pair is
 offered for a window of two ``clk_smp`` cycles that opens one cycle after it
 is loaded, so exactly one ``clk_sym`` edge takes it whatever the phase of
-``clk_sym``. The first symbol of a block reaches the loop 16 or 17
-``clk_smp`` cycles after the block's fourth sample is at the partition input
-register, depending on that phase, and the second two cycles later.
+``clk_sym``. At ``P = 1`` the first symbol of a block reaches the loop 16
+or 17 ``clk_smp`` cycles after the block's fourth sample is at the partition
+input register, depending on that phase, and the second two cycles later. At
+``P = 2`` and 3 the bank's sum stage adds one ``clk_smp`` cycle, so a pair
+arriving with gapless samples is loaded on the other phase of ``clk_sym``.
 
 Carrier loop (``carrier_loop``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,7 +528,9 @@ last sample of a block to its update in use             see below    84 clk_adp
 The update latency is met in the RTL with the schedule above: partition to
 error 10, error write and read 2, read and gradient 12, tap update 6,
 transform and transfer overlapped 36, swap and relay 4, margin 14 (all in
-``clk_adp``). The RTL assertion in the engine measures every update. Both
+``clk_adp``). The RTL assertion in the engine measures every update. The
+latency bench measures 34 ``clk_adp`` on every update at ``EQ_TAPS = 4`` and
+42 at 8, where the transform and transfer of 16 bins take 8 cycles more. Both
 limits are counted in cycles, so they are the same in both speed grades. Their
 length in time is given in section "Timing budgets".
 
@@ -602,103 +607,98 @@ flop.
 Size
 ----
 
-The design's size is that of the synthesized netlists of the frozen RTL at
-``EQ_TAPS = 4`` (``build/carrier/synth.v`` and ``build/demod/synth.v``), from
-which runs carrier-8 and demod-18 were built. The plan estimated 18,000 cells
-a partition and 14,000 for the top's own logic. Both came out larger, since
-every unit keeps the rate of its clock without gaps and so has little to
-share between cycles.
+The design's size is that of the synthesized netlists of release 3.0 at
+``EQ_TAPS = 8`` (``build/carrier/synth.v`` and ``build/demod/synth.v``), from
+which runs carrier-14 and demod-26 were built. The first plan estimated 18,000
+cells a partition and 14,000 for the top's own logic at the nearest size, and
+both came out larger, since every unit keeps the rate of its clock without
+gaps and so has little to share between cycles. The table gives release 2.1
+at 4 taps beside 3.0, and the estimate that release 3.0 was planned from.
 
-==========  =============  ===========  =========  ===============
-Level       Plan (cells)   Synthesized  Registers  Cell area (um2)
-==========  =============  ===========  =========  ===============
-partition   18,000         33,556       3,347      453,940
-top         14,000         18,515       3,939      325,833
-design      86,000         152,739      17,327     2,141,592
-==========  =============  ===========  =========  ===============
+==========  ===========  ================  ===========  =========  ===============
+Level       2.1 (cells)  3.0 estimate      3.0 (cells)  Registers  Cell area (um2)
+==========  ===========  ================  ===========  =========  ===============
+partition   33,103       39,800            39,572       4,436      555,487
+top         17,430       19,500            19,554       4,721      368,594
+design      149,842      178,700           177,842      22,465     2,590,542
+==========  ===========  ================  ===========  =========  ===============
 
-Cells are standard cells, buffers and tie cells included. Area is the cells'
-own area from the synthesis cell usage report, before any placement growth.
-The top's figures leave out its four partitions and ten SRAMs, which take
-714,126 um2. These counts come from the 133 MHz synthesis. Release 2.0
-synthesizes the same RTL for its shorter period, and its counts are given in
-its release record.
+Cells are standard cells, buffers and tie cells included, and the top's count
+includes its 14 macro instances as the synthesis counts them. Area is the
+cells' own area from the synthesis cell usage report, before any placement
+growth. The top's figures leave out its four partitions and ten SRAMs. The
+estimate was taken from run carrier-5, an eight-tap synthesis of an early RTL
+(40,282 cells), and carrier-6, its four-tap twin (33,556 cells). The
+partition's synthesized area grows by 1.235 from 2.1 (449,865 um2), against
+the estimate's 1.253 for the placed area, because the clock gating of release
+2.1 and the narrower FFT hold it down a little.
 
 Only registers, clock gates and macros keep their hierarchical names in the
 flat netlists. Every other cell is counted with the unit whose registers, clock
 gates or macros it feeds. Where it feeds several, it goes to the unit that
 drives it, and the few cells left are listed as shared. In the partition
-30,088 of the 30,195 unnamed cells feed a single unit, and in the top 14,197
-of 14,561. ``scripts/unit_cells`` prints both tables, and fails when it cannot
+35,015 of the 35,102 unnamed cells feed a single unit, and in the top 14,424
+of 14,801. ``scripts/unit_cells`` prints both tables, and fails when it cannot
 read a netlist or when its totals differ from the synthesis counts.
 
-Partition by unit:
+Partition by unit, 2.1 and 3.0:
 
-=====================  ======  =========  ==========  ================================================
-Unit                   Cells   Registers  Area (um2)  Rate and parallelism
-=====================  ======  =========  ==========  ================================================
-``u_llr_demap``        11,422  694        136,663     one symbol a ``clk_sym`` cycle, with 14
-                                                      projections onto the unit vectors and 14
-                                                      products with the ring radii (8 points, 6
-                                                      mirrors), side by side in a five-stage pipeline
-``u_carrier_loop``     6,483   391        76,928      one symbol a ``clk_sym`` cycle through six steps
-                                                      that no two symbols can share, with 4 rotation
-                                                      products, 2 squares and 4 constant products in
-                                                      the slicer, 3 products in the phase detector,
-                                                      the 32-bit loop filter and the sine table
-``u_subfilter_bank``   5,591   811        85,600      two bins a ``clk_smp`` cycle, with ``2P``
-                                                      complex multipliers of 3 real products each, and
-                                                      the shadow and active banks of ``8P`` bins
-``u_ose_fft``          3,511   694        61,749      one sample a ``clk_smp`` cycle, with the whole
-                                                      8-point transform once every four samples, its
-                                                      bins held and sent two a cycle
-``u_err_gen``          2,947   179        35,664      one error a ``clk_sym`` cycle, with 2 products
-                                                      for the reference point and 4 for the turn back
-``u_ose_ifft``         1,581   178        22,325      two bins a ``clk_smp`` cycle into the I and Q
-                                                      accumulators of ``A4`` and ``A6``
-``u_frame_sync``       1,157   110        15,169      one symbol a ``clk_sym`` cycle, with four counts
-                                                      over the 32-symbol window
-``u_sym_cdc``          495     133        9,722       the held symbol pair
-``u_settings_gate``    136     0          1,854       compares the 99 setting bits to open the
-                                                      settings clock
-partition's own        230     157        8,241       input and settings registers and their fanout
-shared                 3       0          24
-total                  33,556  3,347      453,940
-=====================  ======  =========  ==========  ================================================
+=====================  ======  ======  =========  ==========  ==========================================
+Unit                   2.1     3.0     Registers  Area (um2)  Rate and parallelism
+=====================  ======  ======  =========  ==========  ==========================================
+``u_subfilter_bank``   5,608   12,167  1,896      192,114     two bins a ``clk_smp`` cycle, with ``2P``
+                                                              complex multipliers of 3 real products
+                                                              each, the block delay line, the sum stage
+                                                              and the shadow and active banks of ``8P``
+                                                              bins
+``u_llr_demap``        11,451  11,442  694        137,012     one symbol a ``clk_sym`` cycle, with 14
+                                                              projections and 14 radius products in a
+                                                              five-stage pipeline
+``u_carrier_loop``     6,525   6,423   391        76,154      one symbol a ``clk_sym`` cycle through six
+                                                              steps that no two symbols can share
+``u_ose_fft``          3,149   3,144   694        58,301      one sample a ``clk_smp`` cycle, the
+                                                              8-point transform every four samples
+``u_err_gen``          2,962   2,932   179        35,607      one error a ``clk_sym`` cycle
+``u_ose_ifft``         1,626   1,694   182        23,237      two bins a ``clk_smp`` cycle into the
+                                                              accumulators, one bit wider at ``P = 2``
+``u_frame_sync``       1,144   1,152   110        15,085      one symbol a ``clk_sym`` cycle
+``u_sym_cdc``          263     258     133        7,837       the held symbol pair
+``u_settings_gate``    137     135     0          1,863       settings clock enable
+``u_coef_gate``        1       1       0          31          coefficient clock gate
+partition's own        233     220     157        8,212       input and settings registers
+shared                 4       4       0          33
+total                  33,103  39,572  4,436      555,487
+=====================  ======  ======  =========  ==========  ==========================================
 
-Top by unit:
+The sub-filter bank takes the whole growth. Its registers grow from 811 to
+1,896: the shadow and active banks double to 16 words of 24 bits (384 bits
+each), and the 192-flop block delay line, the second product per bin and the
+sum stage are new at ``P = 2``.
 
-=====================  ======  =========  ==========  ================================================
-Unit                   Cells   Registers  Area (um2)  Rate and parallelism
-=====================  ======  =========  ==========  ================================================
-``u_engine``           9,908   1,331      145,390     one carrier at a time on ``clk_adp``, with one
-                                                      gradient term a cycle through one complex
-                                                      multiplier, one tap every two cycles through the
-                                                      leaky update, one spectrum bin a cycle, and the
-                                                      taps of all four carriers in registers (768
-                                                      bits), on the schedule under Latencies
-``site_0``             1,408   488        31,840      one sample a ``clk_smp`` cycle and one error a
-                                                      ``clk_sym`` cycle into its two history SRAMs,
-                                                      the carrier's registers and the coefficient
-                                                      relay
-``site_1``             1,418   488        31,922      as ``site_0``
-``site_2``             1,418   488        31,957      as ``site_0``
-``site_3``             1,421   488        31,911      as ``site_0``
-``u_register_bridge``  1,074   73         12,899      register bus on ``clk_adp`` and the engine
-                                                      registers
-``u_rstgen``           826     289        18,940      nine soft reset pulses, four enable sequences
-                                                      and the reset pipelines to five clock sites
-``u_reg_port``         709     200        14,225      register port on ``clk_cfg`` with two posted
-                                                      seed words
-``u_seed_port``        230     52         4,150       seed table writes
-``u_clkgen``           51      42         2,190       phase counter, enable pipelines, west clock
-                                                      gates
-``u_seed0``            21      0          168         one seed table SRAM
-``u_seed1``            20      0          159         one seed table SRAM
-top's own              9       0          67
-shared                 2       0          15
-total                  18,515  3,939      325,833     besides 10 SRAMs and 4 partitions
-=====================  ======  =========  ==========  ================================================
+Top by unit, 2.1 and 3.0:
+
+=====================  ======  ======  =========  ==========  ==========================================
+Unit                   2.1     3.0     Registers  Area (um2)  Rate and parallelism
+=====================  ======  ======  =========  ==========  ==========================================
+``u_engine``           8,794   10,460  2,099      182,636     one carrier at a time on ``clk_adp``, with
+                                                              the taps of all four carriers in registers
+                                                              (1,536 bits at 8 taps, 768 at 4), on the
+                                                              schedule under Latencies
+``u_register_bridge``  1,056   1,515   73         17,653      register bus and the engine registers,
+                                                              with the tap readback over 8 taps
+``site_0`` to          1,423   1,422   489        32,067      one sample a ``clk_smp`` cycle and one
+``site_3``, each       on                         on          error a ``clk_sym`` cycle into the two
+                       average                    average     history SRAMs, the carrier's registers and
+                                                              the coefficient relay
+``u_rstgen``           828     826     289        18,997      soft reset pulses, enable sequences and
+                                                              reset pipelines
+``u_reg_port``         713     715     200        14,257      register port on ``clk_cfg``
+``u_seed_port``        229     232     52         4,170       seed table writes
+``u_clkgen``           51      51      42         2,190       phase counter and west clock gates
+``u_seed0``, ``u_seed1``  41   42      0          342         the seed table SRAMs
+top's own and shared   11      11      0          82
+total                  17,416  19,540  4,711      368,594     besides 10 SRAMs and 4 partitions
+=====================  ======  ======  =========  ==========  ==========================================
 
 Floorplan and clocking
 ----------------------
@@ -719,43 +719,51 @@ sample history (2P 256x32)  703 x 137            kit macro
 error history (2P 256x16)   420 x 137            kit macro
 seed table (1P 256x32)      417 x 119            kit macro
 SRAM pair                   1,128 wide           703 + 4.8 gap + 420
-partition                   1,148 x 798          454,000 um2 synthesized x 1.135 / 0.58
-partition pitch             1,177.44             1,148 + 30 channel, on the 0.48 um grid
-pair over its partition     9.6 in from each     (1,148 - 1,128) / 2, on the grid
+partition core              1,262.40 x 873.18    2,630 sites x 231 rows, from
+                                                 555,650 um2 synthesized x 1.15 / 0.58
+                                                 at release 2.1's aspect
+partition                   1,272.00 x 888.30    core + 4.8 and 7.56 margins
+partition pitch             1,301.76             1,272 + 29.76 channel, on the 0.48 um
+                                                 grid
+pair over its partition     72 in from each      (1,272 - 1,128) / 2, on the grid
                             side
 logic strip                 121 high             sites and band buses; 60 overflowed
 west region                 550 wide             engine, register port, seed tables
-die                         5,254 x 1,111        west region + row + margins, by
+die                         5,750.88 x 1,202.04  west region + row + margins, by
                                                  band + strip + partition + 30 + margins
 ==========================  ===================  ======================================
 
-The plan assumed 18,000 cells a partition and 23 um2 a cell, and came to about
-1,020 x 700 um a partition and 4,790 x 990 um for the die. The partition
-synthesizes to about 32,000 logic cells at ``EQ_TAPS = 4`` (the value nearest
-the plan), so both grew. The outline stays at 4.7:1.
+Releases 1.0 to 2.1 kept a partition of 1,147.68 x 797.58 um (2,371 sites by
+207 rows) and a die of 5,253.60 x 1,111.32 um at 4 taps. At 8 taps that core
+would place at about 72%, so release 3.0 sizes its core from its own
+synthesis. The growth factor of 1.15 from synthesis to the placed design is
+that of release 2.1 (514,352 um2 placed from 450,009 um2), and the first
+eight-tap placement came to 58.0%. Keeping the die height would have made the
+partition about 1,431 um wide and the die 5.75:1, so the partition grows in
+both directions at 2.1's aspect, and the die stays at 4.8:1. The west region,
+the band, the strip and the channel keep their sizes.
 
-At a pitch of 1,177.44 um each 1,128 um pair fits over its own partition with
-49 um between pairs, which stays free of cells, as does the band east of the
+At a pitch of 1,301.76 um each 1,128 um pair fits over its own partition with
+174 um between pairs, which stays free of cells, as does the band east of the
 last pair. The sample history then lies over the partition's sample pins and
 the error history over its error pins, so a site's write and read paths run
 north and south through the strip. The sample ports of carrier K lie on the
 north edge above pair K and reach the strip on TopMetal1 across the SRAMs.
 The shared buses along the band (``hbus``, ``cbus`` and ``rbus``) run from the
-engine in the west region to the farthest site, about 4,700 um, in the strip
-and on Metal5 over the SRAMs. The band over the west region is open to
+engine in the west region to the farthest site, about 5,200 um, in the strip
+and on Metal5 over the SRAMs. Site 3's partition starts at 4,464 um, 373 um
+further east than at 4 taps. The band over the west region is open to
 placement, but the west units are guided only up to the strip, since a guide
 over the whole west region spread the engine and lengthened its wires. The
-record "History pairs over their partitions" compares the two floorplans.
+record "History pairs over their partitions" compares the two floorplans of
+release 1.0.
 
 Utilization is standard-cell area over core area on the placed, scanned and
-repaired partition, and is held at 58%. The first floorplan took 1.3 x
-synthesized cell area / 0.58, and the first placement measured a growth of
-1.135 from synthesis to the placed design, which the floorplan now uses. The
-tree and the repairs after it bring the final partition to 59.2%. Spare cells
-take 0.3% of it. Release 2.0 keeps the core of release 1.1, 2,371 sites by
-207 rows, rather than sizing it from its own synthesis, so that both grades have
-the same outline and pins. Its utilization is held to the same 58% within one
-point.
+repaired partition, and is held at 58% within one point. The tree and the
+repairs after it bring the final partition to about 59.7%. Spare cells take
+0.3% of it. Every floorplan, pin, grid and clock script takes the partition's
+outline from the design, and only the core size, the LEF and pin references
+and the floorplan check's outline targets name it.
 
 Partitions route on Metal1 to Metal5 and offer Metal5 supply straps. The top
 routes up to TopMetal1, with its grid on TopMetal2 (horizontal) over
@@ -779,12 +787,14 @@ total, limit 5.1 ns          5.1 ns
 The partition's trees came to 1.64 ns, 0.14 ns over their share, which the
 margin absorbs.
 
-The trunk meets 3.0 ns only with repeaters about 400 um apart on Metal5, so
-the flow places it by script from the west pin to the band's centre and then
-splits it east and west to the five sites. Every divided clock is cut from the
-same leaf as ``clk_smp`` at its site, so the skew between master and divided
-clock at a crossing register is the mismatch of two gates and their short
-trees, well within the 0.8 ns target.
+The flow places the trunk by script on Metal4 and Metal5, with repeaters
+600 um apart, from the west pin to a split halfway between the west site and
+site 3, and from there east and west to the five sites. Repeaters 400 um apart
+would cost about 0.4 ns a path. Every divided clock is cut from the same leaf
+as ``clk_smp`` at its site, so the skew between master and divided clock at a
+crossing register is the mismatch of two gates and their short trees, well
+within the 0.8 ns target. Release 3.0's longer band moves the split and the
+far end of the trunk east, and its insertion is given in its release record.
 
 The static IR-drop limit of 3% is shared out as 1.5% to the top and 1.5% to
 each partition, since their drops add.
