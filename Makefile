@@ -60,6 +60,7 @@ help:
 	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
 	@echo "make multicycle-case  run the symbol handover's multicycle checks on the unit and on an early copy"
+	@echo "make settings-copy-case  run the settings copy check on the RTL and on a copy whose copies load late"
 	@echo "make side-by-side compare every output port with release 2.0 on every test"
 	@echo "make side-by-side-case  run the comparison on copies with a group loading late, which it must catch"
 	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
@@ -110,7 +111,7 @@ signoff-runs: $(CARRIER_FINAL) $(DEMOD_FINAL)
 
 layout-checks: $(CARRIER_FINAL) $(DEMOD_FINAL)
 	@status=0; \
-	for check in check-floorplan four-state latency multicycle-case scan-shift antenna-strict side-by-side side-by-side-case; do \
+	for check in check-floorplan four-state latency multicycle-case settings-copy-case scan-shift antenna-strict side-by-side side-by-side-case; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

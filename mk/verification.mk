@@ -13,7 +13,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 BENCH_SOURCES := tb/bench_util_pkg.sv tb/llr_checker_pkg.sv tb/register_program_pkg.sv tb/case_checks_pkg.sv tb/sym_cdc_checker.sv \
-  tb/demod_tb.sv
+  tb/settings_copy_checker.sv tb/demod_tb.sv
 
 # Four-state runs of the top from reset, with idle inputs unknown
 FOUR_STATE_TESTS ?= regs gaps reset_smp reset_sym disable
@@ -41,6 +41,18 @@ MULTICYCLE_EARLY ?= tests/cases/sym_cdc_early/sym_cdc.sv
 multicycle-case:
 	@scripts/multicycle_case $(MULTICYCLE_OUT) "$(FOUR_STATE_SIM)" $(MULTICYCLE_TEST) \
 	  $(MULTICYCLE_UNIT) $(MULTICYCLE_EARLY) $(FOUR_STATE_SOURCES)
+
+# Settings copy check, on the real RTL and on a copy whose settings copies
+# load one clk_sym cycle late. The copy's runs must fail. regs writes every
+# register, and last_write and pilot_stop write settings in mid-traffic and
+# while a carrier is disabled.
+SETTINGS_COPY_OUT ?= $(VERIFICATION)/settings_copy_case
+SETTINGS_COPY_TESTS ?= regs last_write pilot_stop
+
+.PHONY: settings-copy-case
+
+settings-copy-case:
+	@scripts/settings_copy_case $(SETTINGS_COPY_OUT) "$(FOUR_STATE_SIM)" "$(SETTINGS_COPY_TESTS)" $(FOUR_STATE_SOURCES)
 
 # Carrier loop and coefficient update latency benches
 LATENCY_OUT ?= $(VERIFICATION)/latency
