@@ -21,7 +21,7 @@ from .latency import LOOP_TAIL_SYMBOLS, NOMINAL, REPORT_TIMEOUT_EXTRA, variants
 from .package import CARRIERS, EQ_TAPS, PILOT_SYMBOLS, ROOT, SUBFILTERS
 from .partition import HUNT, SYNC_MISSES, Settings, SymbolLoop, demap, equalize, hard_bits, llr_words, sat
 from .schedule import UPDATE_LIMIT_ADP, AdaptationRun, PartitionRun
-from .stimulus import Channel, design_equalizer, frame_values, symbol_point
+from .stimulus import Channel, design_equalizer, frame_values, pilot_values, symbol_point
 
 CASES_DIR = ROOT / "tests" / "cases"
 COMMAND = "python3 -m model.cases"
@@ -198,6 +198,7 @@ class Carrier:
     idle: bool = False
     missing_pilots: tuple = ()
     pilots_stop: int = None
+    turned_pilots: tuple = ()
     gain: float = 1.0
     saturates: bool = False
     single_updates: tuple = ()
@@ -232,6 +233,12 @@ def carrier_signal(carrier, samples):
         if not settings.apsk32:
             data &= 0b11110
         values[frame * settings.frame:frame * settings.frame + PILOT_SYMBOLS] = data
+
+    # Turn the pilot fields of some frames by quarter turns, but for one symbol
+    for frame, quarters, kept in carrier.turned_pilots:
+        turned = pilot_values(quarters)
+        turned[kept] = pilot_values()[kept]
+        values[frame * settings.frame:frame * settings.frame + PILOT_SYMBOLS] = turned
     values = values[carrier.start:carrier.start + samples // 2 + 8]
     channel = replace(carrier.channel, level=carrier.channel.level * carrier.gain)
     samples_i, samples_q = channel.quantize(values)
@@ -1027,6 +1034,11 @@ def case_reset_smp():
     # Let carrier 0 detect only an unbroken unique word, carrier 3 miss the
     # three pilot fields after its first lock, and carrier 2 adapt on lone blocks
     carriers[0].settings = replace(carriers[0].settings, sync=PILOT_SYMBOLS)
+
+    # Turn two of carrier 0's pilot fields by a quarter, all but symbol 6
+    # Each counts 31 in that quadrant and must be judged a miss. A count that
+    # took symbol 6 in the neighbouring quadrant would reach 32 and step the loop.
+    carriers[0].turned_pilots = ((8, 1, 6), (12, 1, 6))
     carriers[3].missing_pilots = (3, 4, 5)
     events = []
     lone_block_updates(carriers, 2, events, cycles, (3_000, 10_000))

@@ -32,10 +32,11 @@ def symbol_point(values, apsk32, radii):
     return real + 1j * imaginary
 
 
-def pilot_values():
-    """Symbol values of the pilot field."""
+def pilot_values(quarters=0):
+    """Symbol values of the pilot field, turned by a number of quarter turns."""
     values = []
     for code in PILOT_CODES:
+        code = (code + quarters) % 4
         negative_i = 1 if code in (1, 2) else 0
         negative_q = 1 if code in (2, 3) else 0
         values.append((negative_i << 4) | (negative_q << 3))
