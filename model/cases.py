@@ -1146,15 +1146,21 @@ def case_reset_load():
     # loads begin at a time set by the turn and not by the register port, and
     # the clk_smp reset can come before the first bin. The engine serves
     # carrier 0 first, so one reset of both carriers meets the load of
-    # carrier 1 a whole load later. The sweep starts as if the seed took no
-    # time to read, and ends well after carrier 0's nominal swap. Its step is
-    # half a clk_adp period, since a reset that meets the swap on its way to
-    # the partition and back has a window of only one clk_adp period.
-    port_access = 60
-    turn_end = port_access + 4 * (helper_settings.frame // 2 + REPORT_TIMEOUT_EXTRA)
+    # carrier 1 a whole load later. The step is half a clk_adp period, since
+    # a reset that meets the swap on its way to the partition and back has a
+    # window of only one clk_adp period.
+
+    # Span both carriers' loads with the engine's measured latencies
+    # The helper's turn starts 33 to 49 cycles after its write on the RTL, 44
+    # on average, since the register bus and the engine's scan both add to it.
+    # The first reset comes two clk_adp periods before carrier 0's first bin
+    # at the latest, and the last meets carrier 1's swap request at the
+    # earliest, so that the sweep crosses the swap of both carriers.
+    turn_access = 44
+    turn_end = turn_access + 4 * (helper_settings.frame // 2 + REPORT_TIMEOUT_EXTRA)
     first_bin = turn_end + 4 * latency.seed_lead_adp
-    swapped = first_bin + 4 * 8 * SUBFILTERS + latency.swap_relay + latency.swapped_to_engine
-    offsets = list(range(turn_end - latency.soft_reset_start_max, swapped + 20, 2))
+    last_swap = first_bin + 4 * ((len(swept) - 1) * latency.seed_load_adp + 8 * SUBFILTERS)
+    offsets = list(range(first_bin - latency.soft_reset_start_max - 8, last_swap - latency.soft_reset_start_min + 1, 2))
 
     # Point times: restart, old loads, helper turn, new loads, reset, resume
     lead = 2_000
@@ -1218,8 +1224,8 @@ def case_reset_load():
         sent = sum(1 for carrier_number, _ in loads if carrier_number == k) + 2 * len(offsets)
         checks.append("REPORTS %d %s" % (k, hex_word(sent)))
     case = Case("reset_load", cycles, carriers, seed_loads=loads, events=events, checks=checks)
-    case.figures["reset_offsets"] = "%d to %d in %d steps, nominal first bin at %d" % (
-        offsets[0], offsets[-1], len(offsets), first_bin)
+    case.figures["reset_offsets"] = "%d to %d in %d steps, first bin at %d, last swap request at %d" % (
+        offsets[0], offsets[-1], len(offsets), first_bin, last_swap)
     return case
 
 

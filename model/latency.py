@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, replace
 
-from .package import EQ_TAPS, SUBFILTERS
+from .package import SUBFILTERS
 
 # Symbols held in the carrier loop's stage registers at the end of a stream
 LOOP_TAIL_SYMBOLS = 3
@@ -39,8 +39,13 @@ class Latency:
     update_adp: int = 6
     transform_lead_adp: int = 12
 
-    # Engine, seed command seen to the first bin on the coefficient bus
-    seed_lead_adp: int = EQ_TAPS + 2 + 12
+    # Engine, end of a turn to the first bin at the site of a seed command held behind it, measured on
+    # the RTL at eight taps
+    seed_lead_adp: int = 12
+
+    # Engine, first bin of a seed load to the first bin of the next one held behind it, when the first
+    # swap takes effect, measured on the RTL at eight taps
+    seed_load_adp: int = 31
 
     # Site and partition, swap request on the bus to coef_swap at the partition
     swap_relay: int = 8
