@@ -124,23 +124,71 @@ taps, eight cycles for the eight more bins, as planned. The model's nominal
 schedule, which splits the 84-cycle budget rather than following the RTL,
 gives 70 against 62.
 
+Drain path of the relay
+-----------------------
+
+The drain path of ``site_relay`` (lines 100 to 107) is taken when a
+``clk_smp`` reset reaches the site in the ``clk_adp`` cycle after the swap
+request went to the partition, before ``coef_swapped`` is back. At eight taps
+``reset_load`` no longer reached it. A probe of the engine and both relays in
+the bench run showed why. On the RTL the first bin reaches the site 12
+``clk_adp`` cycles after the helper's turn ends and the next held seed load
+starts 31 cycles after that, against the 22 of the model's nominal seed lead,
+so the sweep ended 29 ``clk_adp`` cycles after carrier 0's swap request and 2
+before carrier 1's. The helper's turn starts 33 to 49 ``clk_smp`` cycles after
+its write, because the engine's scan adds up to three ``clk_adp`` cycles to
+the register bus, so the distance from a reset to a swap varies by about three
+``clk_adp`` cycles from point to point, and around carrier 0's swap it went
+from 0 to 2 without meeting 1.
+
+Both latencies are now in ``model/latency.py`` as measured figures, and the
+sweep runs from the latest reset two ``clk_adp`` cycles before carrier 0's
+first bin to the earliest reset that meets carrier 1's swap request (offsets
+236 to 462 instead of 212 to 438, still 114 points). The first 14 points of
+the old range waited for the register port, so their resets came within two
+``clk_adp`` cycles of each other, and no point of the new range waits. In the
+bench run at 6.666 ns three points now reach the drain. In points 43 (carrier
+0) and 104 (carrier 1) the reset dropped the pending swap in the partition, so
+the drain ran out and reported a drop, and those windows matched the old
+spectra. In point 46 (carrier 0) the partition had made the swap before its
+reset, ``coef_swapped`` arrived in the first drain cycle, and the update was
+reported as swapped with its window on the new spectra. The case checks both
+through its windows and ``REPORTS``, where ``DROPS`` must equal the windows on
+the old spectra.
+
+A copy of ``site_relay`` that reports a drop as soon as a reset meets the
+wait, without the drain, passes the old case (46 drops, 46 windows on the old
+spectra for carrier 0) and fails the new one. A copy that ignores the reset
+while it waits hangs the engine at point 43.
+
+.. code-block:: text
+
+   carrier 0: 188 updates swapped, 42 dropped, 41 windows on the old spectra
+   BENCH FAIL tests/cases/reset_load/checks.txt line 10: carrier 0 reports 42 dropped updates, but 41 windows kept the old spectra
+   BENCH FAIL tests/cases/reset_load/events.txt line 773: read 09 gave 1f81, expected 0300 under mask 0303
+
+Sign-off ran ``--only lock,design,bench,coverage`` on both configurations
+with three jobs, and every bench run applied ``+period_ns=6.666``. Both pass
+with 16 of 16 bench items, and the partition stays at 100% (903 of 903 lines,
+452 of 452 branches).
+
+=================================  =======================  =======================
+Figure                             Before                   After
+=================================  =======================  =======================
+``reset_load`` cycles              216,550                  219,286
+Points reaching the drain          0                        3 (2 dropped, 1 swapped)
+Top lines                          99.46% (1,645 of 1,654)  100% (1,654 of 1,654)
+Top branches                       99.49% (782 of 786)      100% (786 of 786)
+=================================  =======================  =======================
+
 Open
 ----
 
-The top's coverage lost the drain path of ``site_relay`` (lines 100 to 107),
-where a ``clk_smp`` reset arrives after the swap was passed to the partition
-and before ``coef_swapped`` is back. That window is one ``clk_adp`` edge wide.
-The resets of ``reset_load`` and the start of carrier 3's training turn are
-both register writes on ``clk_cfg`` edges, and a ``clk_cfg`` period is 1.875
-``clk_adp`` periods, so around carrier 0's swap the resets land two edges
-apart and miss the window at both tap counts. At four taps carrier 1, whose
-load comes one load later, crossed its swap inside the sweep and two of its
-resets hit the window. At eight taps the sweep ends while
-carrier 1's bins are still being written, so its last 38 points drop the
-load. The sweep's end follows the model's nominal swap, more than 100 cycles
-later than the RTL's, so the fix is either the engine's
-measured seed and load latencies in ``model/latency.py`` or a sweep that
-reaches carrier 1's swap. Coverage passes the 90% bar without it.
+The hits depend on the phase of ``clk_cfg`` against ``clk_smp``. At the
+testbench's default period of 7.518 ns only point 44 of carrier 0 reaches
+the drain, with its swap made, so the drain that runs out is not reached
+there. Sign-off runs at 6.666 ns. The measured seed latencies hold at eight
+taps and were not measured at four or twelve.
 
 Not run here: mutants, gate-level simulation, the side-by-side comparison
 with release 2.0 at eight taps, and the layout checks. The specification's
