@@ -495,6 +495,70 @@ review's findings.
        register behind its write gate, and insertion to 3.894 ns, all within
        0.8 and 5.1 ns.
 
+Eight-tap derivative (release 3.0)
+----------------------------------
+
+The eight-tap derivative (release 3.0) was reviewed against the
+requirements, the plan's section on it and the 2.1 flow, with its size and
+floorplan worked through from run carrier-5. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TD-1
+     - serious
+     - The partition's core was fixed at 2,371 sites by 207 rows, and the
+       LEF and pin references and the floorplan check's outline and aspect
+       targets were release 1.1's. At 8 taps the partition would place at
+       about 72%, and a wider core would fail the LEF comparison, which
+       deletes the abstract, and the top's pin comparison.
+     - The core is sized from the derivative's own synthesis (2,630 sites
+       by 231 rows). New references were written from the first 3.0
+       abstract and placed top by ``scripts/lef_shapes --write``, and the
+       check's targets moved to the new outlines.
+     - Runs carrier-14 and demod-26 (run record "Eight-tap layout"):
+       placed at 58.0%, floorplan checks 17 of 17 and 27 of 27. The release
+       3.0 run: LEF and pin comparisons against the 3.0 references, and
+       both floorplan checks.
+   * - TD-2
+     - minor
+     - The first estimate left out the sum stage and the wider inverse-FFT
+       accumulators (1.20 times 2.1's area instead of 1.253 from run
+       carrier-5). With the die height kept, the partition would be about
+       1,431 um wide and the die 5.75:1.
+     - The estimate is taken from carrier-5, and the partition grows at
+       2.1's aspect, so the die stays about 5:1.
+     - Run carrier-14: 39,572 cells and 555,487 um2 synthesized (1.235
+       times 2.1), 639,101 um2 placed (1.243 times 2.1), a partition of
+       1,272.00 x 888.30 um and a die of 5,750.88 x 1,202.04 um (4.78:1),
+       within the floorplan check's 5.0 +-10%.
+   * - TD-3
+     - minor
+     - The power estimate did not agree with its own basis. Doubling the
+       bank, opening the delay line's gate on every ``bin_valid`` and
+       adding the sum stage give about 35 mW a partition and 163 mW for the
+       top.
+     - Corrected to about 35 and 163 mW. There is no power goal.
+     - Run carrier-14: 35.102 mW a partition on the workload (25.112 mW in
+       2.1). The release 3.0 record gives both levels against 2.1.
+   * - TD-4
+     - minor
+     - The plan described a trunk with repeaters about 400 um apart split at
+       the band's centre. The flow spaces them 600 um apart and splits
+       halfway between the west site and site 3, and the 400 um trunk would
+       have cost 0.4 ns of the 1.2 ns left under 5.1 ns.
+     - The plan states the 600 um spacing and the split, and insertion is
+       checked again on the longer die.
+     - ``make clock-figures`` on run demod-26: insertion 4.443 ns at the
+       slow corner (3.894 ns in 2.1), split at 2,482 um, within 5.1 ns.
+       The release 3.0 record gives the release figure.
+
 Findings not taken
 ------------------
 

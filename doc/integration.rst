@@ -2,22 +2,24 @@ Integration notes
 =================
 
 Spikenard-DEMOD sits between the digital front end on its north edge and the
-four frame decoders on its south edge. Its outline is 5,253.60 x 1,111.32 um
-(4.73:1), with the four carrier partitions in a row along the length and the
-west region at the west end. This guide tells you how to place it in the
-payload's receive chip, what it assumes of its neighbours, and what you
-receive with it. It covers release 1.1, which runs ``clk_smp`` at 133 MHz and
-is the mission's design, and releases 2.0 and 2.1, the 150 MHz grade of the
-same design in the same outlines and with the same pins, 2.1 with its power
-recovered by clock gating. Figures are those of release 1.0, runs carrier-9
-and demod-19, and of the project's checks on them, unless release 1.1 or
-another run is named beside them. The measured figures of releases 2.0 and
-2.1 are given in their release records.
+four frame decoders on its south edge. Release 3.0, the eight-tap equalizer,
+has an outline of 5,750.88 x 1,202.04 um (4.78:1), and releases 1.0 to 2.1
+one of 5,253.60 x 1,111.32 um (4.73:1), each with the four carrier partitions
+in a row along the length and the west region at the west end. This guide
+tells you how to place it in the payload's receive chip, what it assumes of
+its neighbours, and what you receive with it. It covers release 1.1, which
+runs ``clk_smp`` at 133 MHz and is the mission's design, releases 2.0 and
+2.1, the 150 MHz grade of the same design in the same outlines and with the
+same pins, 2.1 with its power recovered by clock gating, and release 3.0,
+which is 2.1 with eight equalizer taps in larger outlines. Figures are those
+of release 1.0, runs carrier-9 and demod-19, and of the project's checks on
+them, unless another release or run is named beside them. The measured
+figures of releases 2.0 to 3.0 are given in their release records.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 2.1 into build/handoff/ after
+``make handoff`` collects the views of release 3.0 into build/handoff/ after
 ``make signoff`` has run, and names the release and its grade in the
 MANIFEST. It copies them as those runs left them and rebuilds nothing. It
 writes nothing if a level's whole sign-off run does not give SIGNOFF PASS, if
@@ -145,13 +147,46 @@ placement step compare the LEF and the pins with release 1.1's as before.
 Power falls by about a sixth (section "Power" below), and the IR drop with
 it.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 with the equalizer at ``EQ_TAPS = 8`` (two
+sub-filters), for carriers with a longer channel response. Its clocks,
+modes, port budgets, clock gating, cycle latencies and register map are
+those of 2.1, with two changes that software sees. ``ID`` reads 0x5D12, and
+a seed profile holds 8 words (Spikenard-DEMOD interface, section
+"Registers"). The coefficient update takes 42 ``clk_adp`` cycles instead of
+34, within its limit of 84. The partition is larger, so both outlines and
+every pin position change, and you take every view again:
+
+=========================  =========================================================
+Taken again from 3.0       Why
+=========================  =========================================================
+partition LEF and GDS      1,272.00 x 888.30 um, up from 1,147.68 x 797.58 um, with
+                           its pins spread over the longer edges
+top outline and pins       5,750.88 x 1,202.04 um, up from 5,253.60 x 1,111.32 um.
+                           Each carrier's pins stay on their edge over their
+                           partition, whose pitch is 1,301.76 um
+partition Liberty          the larger netlist, tree and insertion delay
+netlists, SPEF, slack      both levels were synthesized, placed and routed again
+table
+=========================  =========================================================
+
+The pin order, edges and layers, the keep-outs, the channels (29.76 um), the
+supply grid's layers, widths and pitch and the SDC of both levels are those
+of 2.1. The view step and the top's placement step compare the LEF and the
+pins with release 3.0's first layout (tests/cases/lef_release_3.0). Power
+rises by about two fifths (section "Power" below), and the insertion delay
+by about 0.55 ns (section "Clocks and insertion delay").
+
 Rebuilding a release
 --------------------
 
-Main builds release 2.1 only. Release 2.0 (commit ``275d4ab``) rebuilds from
-its own commit with its configurations ``carrier150`` and ``demod150``, and
-releases 1.0 (commit ``305dedc``) and 1.1 (commit ``e0006a8``) from theirs,
-for example in a worktree of their own:
+Main builds release 3.0 only. Release 2.1 (commit ``192111b``) rebuilds
+from its own commit with its configurations ``carrier150lp`` and
+``demod150lp``, release 2.0 (commit ``275d4ab``) with ``carrier150`` and
+``demod150``, and releases 1.0 (commit ``305dedc``) and 1.1 (commit
+``e0006a8``) from theirs, for example in a worktree of their own:
 
 .. code-block:: text
 
