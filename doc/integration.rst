@@ -155,7 +155,7 @@ sub-filters), for carriers with a longer channel response. Its clocks,
 modes, port budgets, clock gating, cycle latencies and register map are
 those of 2.1, with two changes that software sees. ``ID`` reads 0x5D12, and
 a seed profile holds 8 words (Spikenard-DEMOD interface, section
-"Registers"). The coefficient update takes 42 ``clk_adp`` cycles instead of
+"Register map"). The coefficient update takes 42 ``clk_adp`` cycles instead of
 34, within its limit of 84. The partition is larger, so both outlines and
 every pin position change, and you take every view again:
 
