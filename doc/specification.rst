@@ -362,7 +362,9 @@ Clocks
 and 6.666 ns in release 2.0 (section "Timing budgets"). ``clkgen`` runs a
 2-bit phase counter on the ungated ``clk_smp``. ``sym_phase`` is high in the
 cycle before each ``clk_sym`` rising edge and ``adp_phase`` in the cycle
-before each ``clk_adp`` rising edge. Both enables reach the five clock sites
+before each ``clk_adp`` rising edge. The reset from ``rst_n`` clears the
+counter, so the divided clocks, and with them ``llr_clk``, start in the same
+phase to the end of every ``rst_n``. Both enables reach the five clock sites
 through register pipelines of equal depth. At each site, clock-gate wrappers
 cut the local ``clk_smp`` leaf:
 
