@@ -202,6 +202,7 @@ class Carrier:
     gain: float = 1.0
     saturates: bool = False
     single_updates: tuple = ()
+    lock_update: int = None
 
 
 @dataclass
@@ -582,12 +583,20 @@ def updated_spectra(case, k, signals, profiles):
     bank_q = np.repeat(spectra_q[None], blocks, axis=0)
     samples_i = signals[k][1][index[cycles]]
     samples_q = signals[k][2][index[cycles]]
-    for point in carrier.single_updates:
+    points = sorted(carrier.single_updates + ((carrier.lock_update,) if carrier.lock_update is not None else ()))
+    for point in points:
         single = int(np.searchsorted(cycles, point)) // 4
         if cycles[4 * single] != point or cycles[4 * single + 4] - cycles[4 * single + 3] < 200:
             raise RuntimeError("%s: carrier %d update point %d is not a lone block" % (case.name, k, point))
         trace = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], bank_i, bank_q)[0]
         n0 = 2 * (single - 2)
+
+        # Take no update from the block in which the carrier locks
+        if point == carrier.lock_update:
+            if trace["lock"][n0] or not trace["lock"][n0 + 1]:
+                raise RuntimeError("%s: carrier %d does not lock between the errors of its block at %d"
+                                   % (case.name, k, point))
+            continue
         if not (trace["lock"][n0] and trace["lock"][n0 + 1]):
             raise RuntimeError("%s: carrier %d is not locked at its update point %d" % (case.name, k, point))
         g_i, g_q = engine.gradient(trace["err_i"], trace["err_q"], samples_i, samples_q, n0)
@@ -934,17 +943,29 @@ def phase_for(target, frequency, symbol):
     return target - 360.0 * frequency * symbol
 
 
-def lone_block_updates(carriers, k, events, cycles, pauses):
+def lone_block_updates(carriers, k, events, cycles, pauses, lock_pause=None):
     """Let a frozen carrier take one decision update from a lone block after each pause.
 
     The second and later blocks end one clk_smp cycle off the first ones
     against clk_sym, so that both phases of the handover are used. The callers
     choose the pauses so that one update reads sample words whose address has
-    bit 6 set and the other reads words without it.
+    bit 6 set and the other reads words without it. A lone block after the
+    lock pause reports the block in which the carrier locks, whose even error
+    is unlocked and whose odd error is locked, and it must give no update.
     """
     carrier = carriers[k]
     decision = int(carrier.settings.apsk32) | (2 << 1)
     delivery = Delivery()
+    if lock_pause is not None:
+        if lock_pause % 4:
+            raise RuntimeError("carrier %d lock pause %d is not at a block boundary" % (k, lock_pause))
+        point = delivery.send(lock_pause).cycle + 300
+        delivery.pause_until(point).send(4).pause_until(point + 700)
+        carrier.lock_update = point
+        events += [
+            (lock_pause + 100, write_line(carrier_register(k, MODE), decision), "Carrier %d adapts on decisions" % k),
+            (lock_pause + 800, write_line(carrier_register(k, MODE), decision & 1), "Carrier %d stops adapting" % k),
+        ]
     points = []
     for number, pause in enumerate(pauses):
         pause = delivery.send((pause - delivery.cycle) // 4 * 4).cycle
@@ -1098,7 +1119,11 @@ def case_reset_sym():
 
     # Let carriers 0 and 3 take decision updates from lone blocks, and carrier 1
     # detect only an unbroken unique word and miss pilot fields
-    lone_block_updates(carriers, 0, events, cycles, (3_000, 9_000))
+    # Carrier 0 first locks at symbol 505 from frame position 41, so the block
+    # of symbols 504 and 505 ends at sample 1011 and is reported alone after a
+    # pause at 1016.
+    carriers[0].start = 41
+    lone_block_updates(carriers, 0, events, cycles, (3_000, 9_000), lock_pause=1_016)
     lone_block_updates(carriers, 3, events, cycles, (4_200, 10_200))
     carriers[1].settings = replace(carriers[1].settings, sync=PILOT_SYMBOLS)
     carriers[1].missing_pilots = (6, 7, 8, 14, 15, 16, 17)
