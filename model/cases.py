@@ -203,6 +203,7 @@ class Carrier:
     saturates: bool = False
     single_updates: tuple = ()
     lock_update: int = None
+    reseed: tuple = None
 
 
 @dataclass
@@ -607,6 +608,19 @@ def updated_spectra(case, k, signals, profiles):
     return bank_i, bank_q, taps_i, taps_q
 
 
+def reseeded_spectra(carrier, valid, seeds):
+    """Spectra of every block of a carrier seeded again in mid-traffic, the new ones from the swap on."""
+    swap, profile = carrier.reseed
+    cycles = np.nonzero(valid)[0]
+    blocks = len(cycles) // 4
+    old_i, old_q = engine.spectra(*engine.seed_taps(*seeds[carrier.profile]))
+    new_i, new_q = engine.spectra(*engine.seed_taps(*seeds[profile]))
+    after = cycles[3:4 * blocks:4] > swap
+    bank_i = np.where(after[:, None, None], new_i[None], old_i[None])
+    bank_q = np.where(after[:, None, None], new_q[None], old_q[None])
+    return bank_i, bank_q
+
+
 def frozen_files(case, k, signals, profiles, files, checks):
     """Expected words and checks of a carrier whose spectra stay as seeded."""
     carrier = case.carriers[k]
@@ -617,6 +631,8 @@ def frozen_files(case, k, signals, profiles, files, checks):
     valid, index = carrier.delivery.arrays(case.cycles)
     seeds_i, seeds_q = profiles[k][0][carrier.profile]
     spectra_i, spectra_q = engine.spectra(*engine.seed_taps(seeds_i, seeds_q))
+    if carrier.reseed is not None:
+        spectra_i, spectra_q = reseeded_spectra(carrier, valid, profiles[k][0])
     if carrier.single_updates:
         spectra_i, spectra_q, taps_i, taps_q = updated_spectra(case, k, signals, profiles)
         for j, (tap_i, tap_q) in enumerate(zip(engine.readback(taps_i), engine.readback(taps_q))):
@@ -1301,10 +1317,29 @@ def case_reset_engine():
         (reset + 3 * spacing, read_line(TAP_I, 0x0000), None),
         (reset + 4 * spacing, read_line(TAP_Q, 0x0000), None),
     ]
+    # Seed carrier 3 with its pulse-only profile while it runs, with a burst
+    # of its samples while the bins are written and a pause over the swap
+    # Measured on the RTL at clk_smp periods of 6.666 to 7.518 ns, the first bin
+    # reaches site 3 76 to 82 cycles after the command's event, the last bin 136
+    # to 142 and the swap 140 to 146. A block reaches the multipliers 8 cycles
+    # after its last sample, so the burst's blocks meet partly written bins,
+    # which only a swap passed early would put into use.
+    reseed = reset + 8 * spacing
+    burst_start = reseed + 88
+    burst_end = reseed + 120
+    resume = reseed + 200
+    if burst_start < reseed + 82 or burst_end + 8 > reseed + 136 or resume < reseed + 146 + 8:
+        raise RuntimeError("reset_engine burst of carrier 3 leaves the bin writes")
+    carriers[3].delivery = continuous(reseed + 64).pause_until(burst_start).send(burst_end - burst_start) \
+        .pause_until(resume).send_until(cycles)
+    carriers[3].reseed = (resume - 40, 0)
     cycle = reset + 5 * spacing
     for k in range(CARRIERS):
-        events.append((cycle, write_line(ENGINE_CMD, seed_command(k, 1)), "Seed carrier %d again" % k))
+        profile = 0 if k == 3 else 1
+        events.append((cycle, write_line(ENGINE_CMD, seed_command(k, profile)), "Seed carrier %d again" % k))
         cycle += spacing
+    if cycle - spacing != reseed:
+        raise RuntimeError("reset_engine seeds carrier 3 at %d, not %d" % (cycle - spacing, reseed))
     events += [
         (cycle, read_line(ENGINE_STATUS, 0x0F00, 0x1F0F), "Every carrier seeded again"),
         (cycle + spacing, read_line(TAP_I, taps_i[probe[1]]), "Taps read the seed"),
@@ -1312,7 +1347,8 @@ def case_reset_engine():
     ]
     if cycle + 3 * spacing > cycles:
         raise RuntimeError("reset_engine events do not fit the run")
-    return Case("reset_engine", cycles, carriers, events=events)
+    loads = [(0, 1), (1, 1), (2, 1), (3, 0), (3, 1)]
+    return Case("reset_engine", cycles, carriers, seed_loads=loads, events=events)
 
 
 def training_carrier(settings, phase, seed, start, delivery):
