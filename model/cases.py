@@ -1245,6 +1245,32 @@ def case_reset_load():
         ]
         points.append((restart, reset, reset + 500))
         pause = reset + 500 + window
+
+    # Reset carrier 1 alone as its swap leaves the site
+    # A lone seed load of an idle engine is not moved by the engine's scan, so
+    # these points step the reset across the swap request two cycles at a
+    # time. A reset that reaches the partition within three clk_smp cycles
+    # after the site passed the swap clears it there, and the site must wait
+    # for coef_swapped and report the update as dropped. Where a point lands
+    # still depends on the phase of clk_cfg, so the steps are denser than the
+    # window.
+    held = list(range(96, 127, 2))
+    held_points = []
+    for number, offset in enumerate(held, start=len(offsets) + 1):
+        restart = pause + 100
+        reload = restart + 150
+        command = reload + 300
+        reset = command + offset
+        events += [
+            (restart, write_line(SOFT_RESET, sym_reset_bit(1)), "Point %d: restart the loop of carrier 1" % number),
+            (reload, write_line(ENGINE_CMD, seed_command(1, old_profile)), "Load the old profile of carrier 1"),
+            (command, write_line(ENGINE_CMD, seed_command(1, new_profile)), "Load the new profile of carrier 1"),
+            (reset, write_line(SOFT_RESET, smp_reset_bit(1)),
+             "Reset the clk_smp domain of carrier 1 %d cycles after the load" % offset),
+            (reset + 350, read_line(ENGINE_STATUS, 0x0200, 0x0202), "Seeded, no swap pending"),
+        ]
+        held_points.append((restart, reset, reset + 500))
+        pause = reset + 500 + window
     cycles = pause + 2 * window
 
     # Carriers under test stop before each restart and resume at a fixed frame
@@ -1254,7 +1280,7 @@ def case_reset_load():
         carrier = Carrier(settings, make_channel(settings, 2.0 + 93 * k, 0.0, seed=80 + k), None, identical=True,
                           start=25 + 17 * k, data_seed=810 + k)
         delivery = continuous(lead)
-        for restart, reset, resume in points:
+        for restart, reset, resume in points + (held_points if k == 1 else []):
             carrier.sym_resets.append(restart)
             carrier.smp_resets.append(reset)
             delivery.pause_until(resume)
@@ -1274,11 +1300,12 @@ def case_reset_load():
     for k in swept:
         taps_i, taps_q = seed_profiles(carriers[k])[0][new_profile]
         checks += ["TAP %d %X %s %s 0000" % (k, j, hex_word(taps_i[j]), hex_word(taps_q[j])) for j in range(EQ_TAPS)]
-        sent = sum(1 for carrier_number, _ in loads if carrier_number == k) + 2 * len(offsets)
+        sent = sum(1 for carrier_number, _ in loads if carrier_number == k) + 2 * len(offsets) + 2 * len(held) * k
         checks.append("REPORTS %d %s" % (k, hex_word(sent)))
     case = Case("reset_load", cycles, carriers, seed_loads=loads, events=events, checks=checks)
     case.figures["reset_offsets"] = "%d to %d in %d steps, first bin at %d, last swap request at %d" % (
         offsets[0], offsets[-1], len(offsets), first_bin, last_swap)
+    case.figures["held_offsets"] = "%d to %d after carrier 1's lone load in %d steps" % (held[0], held[-1], len(held))
     return case
 
 
