@@ -1120,18 +1120,39 @@ def case_reset_sym():
     pause = 6_000
     reset = pause + 8
     resume = reset + latency.soft_reset_start_max + latency.sym_pulse + 50
-    delivery = continuous(pause).pause_until(resume).send_until(cycles)
+    delivery = continuous(pause).pause_until(resume)
+
+    # Reset the clk_smp domain later, with samples in the last cycles of its pulse
+    # Measured on the RTL at clk_smp periods of 6.666 to 7.518 ns, the site drops
+    # the samples of lines 26 to 33 after the write's event up to 16 lines
+    # later. Lines 33 to 41 fall in every such pulse, and a pulse of 8 cycles
+    # takes at least their last one into the block fill.
+    smp_pause = resume + (12_000 - resume) // 4 * 4
+    smp_reset = smp_pause + DRAIN - latency.soft_reset_start_min
+    delivery.send_until(smp_pause)
+    first = delivery.sample
+    delivery.pause_until(smp_reset + 33)
+    covered_start = delivery.cycle
+    delivery.send(9)
+    covered_stop = delivery.cycle
+    delivery.skip(first + 2 * settings.frame - delivery.sample)
+    delivery.pause_until(smp_reset + 60).send_until(cycles)
     frequency = 5e-6
     phase = phase_for(182.0, frequency, pause // 2)
     carrier = Carrier(settings, make_channel(settings, phase, frequency, seed=60 + k), delivery, identical=True,
                       start=place_start(settings.frame, pause, 150), data_seed=610)
     carrier.sym_resets = [reset]
+    carrier.smp_resets = [smp_reset]
+    carrier.drops = [(covered_start, covered_stop)]
     carrier.exact_from = reset + 90
     carrier.bits = True
     carrier.quiet = [(reset + latency.soft_reset_start_max + 8, resume + 10)]
     carrier.relock_after = reset
     carriers[k] = carrier
-    events = [(reset, write_line(SOFT_RESET, sym_reset_bit(k)), "Reset the clk_sym domain of carrier %d" % k)]
+    events = [
+        (reset, write_line(SOFT_RESET, sym_reset_bit(k)), "Reset the clk_sym domain of carrier %d" % k),
+        (smp_reset, write_line(SOFT_RESET, smp_reset_bit(k)), "Reset the clk_smp domain of carrier %d" % k),
+    ]
 
     # Let carriers 0 and 3 take decision updates from lone blocks, and carrier 1
     # detect only an unbroken unique word and miss pilot fields
