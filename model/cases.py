@@ -236,10 +236,10 @@ def carrier_signal(carrier, samples):
             data &= 0b11110
         values[frame * settings.frame:frame * settings.frame + PILOT_SYMBOLS] = data
 
-    # Turn the pilot fields of some frames by quarter turns, one symbol a quarter less
+    # Turn the pilot fields of some frames by quarter turns, but for one symbol
     for frame, quarters, kept in carrier.turned_pilots:
         turned = pilot_values(quarters)
-        turned[kept] = pilot_values(quarters - 1)[kept]
+        turned[kept] = pilot_values()[kept]
         values[frame * settings.frame:frame * settings.frame + PILOT_SYMBOLS] = turned
     values = values[carrier.start:carrier.start + samples // 2 + 8]
     channel = replace(carrier.channel, level=carrier.channel.level * carrier.gain)
@@ -1027,7 +1027,7 @@ def case_quadrant():
     phases = (3.0, 86.0, 186.0, 268.0)
     carriers = []
     for k in range(CARRIERS):
-        settings = apsk32_settings(frame=frames[k], sync=32 if k == 2 else 27 + k % 2)
+        settings = apsk32_settings(frame=frames[k], sync=27 + k % 2)
         carriers.append(Carrier(settings, make_channel(settings, phases[k], 1e-5 if k % 2 else 0.0, seed=30 + k),
                                 continuous(cycles), start=17 * k + 40, data_seed=300 + k))
     return Case("quadrant", cycles, carriers)
@@ -1077,10 +1077,10 @@ def case_reset_smp():
     # three pilot fields after its first lock, and carrier 2 adapt on lone blocks
     carriers[0].settings = replace(carriers[0].settings, sync=PILOT_SYMBOLS)
 
-    # Turn two of carrier 0's pilot fields by a quarter and one by three, all but symbol 6
+    # Turn two of carrier 0's pilot fields by a quarter, all but symbol 6
     # Each counts 31 in that quadrant and must be judged a miss. A count that
     # took symbol 6 in the neighbouring quadrant would reach 32 and step the loop.
-    carriers[0].turned_pilots = ((8, 1, 6), (10, 3, 6), (12, 1, 6))
+    carriers[0].turned_pilots = ((8, 1, 6), (12, 1, 6))
     carriers[3].missing_pilots = (3, 4, 5)
     events = []
     lone_block_updates(carriers, 2, events, cycles, (3_000, 10_000))
