@@ -27,18 +27,35 @@ Below, c and d before a number name the partition's and the top's draw.
 Scores
 ------
 
-=========  =======  ==================  ==================  ==================  =====
-Level      Draw     2.1 release run     3.0 draw            3.0 after the case  Bar
-=========  =======  ==================  ==================  ==================  =====
-carrier    all      30 of 30 (100%)     29 of 30 (96.7%)    30 of 30 (100%)     85%
-carrier    control  18 of 20 (90%)      17 of 20 (85%)      17 of 20 (85%)      70%
-demod      all      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      85%
-demod      control  14 of 20 (70%)      14 of 20 (70%)      14 of 20 (70%)      70%
-=========  =======  ==================  ==================  ==================  =====
+=========  =======  ==================  ==================  ==================  ==================  =====
+Level      Draw     2.1 release run     3.0 draw            3.0 after the case  3.0 with new tests  Bar
+=========  =======  ==================  ==================  ==================  ==================  =====
+carrier    all      30 of 30 (100%)     29 of 30 (96.7%)    30 of 30 (100%)     29 of 30 (96.7%)    85%
+carrier    control  18 of 20 (90%)      17 of 20 (85%)      17 of 20 (85%)      17 of 20 (85%)      70%
+demod      all      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      85%
+demod      control  14 of 20 (70%)      14 of 20 (70%)      14 of 20 (70%)      19 of 20 (95%)      70%
+=========  =======  ==================  ==================  ==================  ==================  =====
 
-The column after the case counts mutant 29 as caught by the hand-made copy
-below. The carrier draw was not run again after the change of
-``reset_smp``.
+The column after the case counted mutant 29 as caught by the hand-made copy
+below, which did not match the draw. The last column comes from both draws
+run again on the final tests, with
+
+.. code-block:: text
+
+   signoff run signoff/carrier_taps8.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/carrier-mutants
+   signoff run signoff/demod_taps8.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/demod-mutants
+
+.. code-block:: text
+
+   carrier  PASS  bench     16 of 16 items passed, 73 s
+            PASS  coverage  lines 100% (903 of 903), branches 100% (452 of 452)
+            PASS  mutants   2 of 2 items passed, 266 s
+            survivors 29 (all) and 100, 106, 107 (control)
+   demod    PASS  bench     16 of 16 items passed, 47 s
+            PASS  coverage  lines 100% (1654 of 1654), branches 100% (786 of 786)
+            PASS  mutants   2 of 2 items passed, 543 s
+            survivors 2, 5, 7 (all) and 104 (control), 107 set aside by rule
+            93 caught by reset_engine, 96 and 97 by reset_sym, 98 by revision, 102 by reset_load
 
 The new test
 ------------
@@ -59,6 +76,15 @@ hand fails at once, and the RTL passes:
             expected 048aae4 (sof 0, L4..L0 4 -15 10 -9 4)
    RTL      llr0: 6997 words compared exactly from cycle 0
             BENCH PASS
+
+The carrier draw run again on that case still lists 29 as a survivor, so
+the copy above was not the drawn mutant. The draw's ``term[6]`` names bit 6
+of the flattened ``term`` vector, which is bit 0 of ``term[3]``, window
+symbol 3 and not symbol 6. The quadrant of the comparator is not named
+either. Fields turned three quarters with symbol 6 at two, and a carrier in
+quadrant 2 that locks only on a count of 32, caught copies at symbol 6 for
+quadrants 2 and 3 but not the draw, and they were taken back. Mutant 29
+stays open (see "Open").
 
 Survivors shown equivalent
 --------------------------
@@ -113,33 +139,98 @@ reset mode on mutant 100, the mutated frame synchronizer synthesized against
 the RTL. It gave no answer within its 300 s budget, because the two
 register sets relate by 1 and 3 rather than by name.
 
+Tests for the open survivors
+----------------------------
+
+Five top-level survivors changed the outputs and no case reached them. Each
+now has a test. Every kill was shown first with a copy of the RTL under the
+build folder, with the mutation made by hand at the drawn instance, built
+with the simulator and options of the sign-off bench and run from both the
+zero and the all-ones start at 6.666 ns. The RTL passes every changed run at
+6.666 ns and at the bench's default of 7.518 ns.
+
+=======  ===========================================  ==============  ===============================================
+Mutant   Test                                         Added cycles    Copy of the RTL, first failure at 6.666 ns
+=======  ===========================================  ==============  ===============================================
+d 98     ``revision`` pulses ``rst_n`` twice on       254 before the  ``llr_clk starts on odd clk_smp edges after
+         ``clk_smp``, 127 cycles between the ends,    stream          one rst_n and on even edges after the next``
+         and ``llr_clk`` must rise on the same
+         parity of edges after both
+d 96     ``reset_sym`` puts carrier 0 in decision     none            ``llr0 word 577 at cycle 2189: got 0f8d2f8,
+         mode over the lone block in which it locks,                  expected 0f8d2f7``
+         which must give no update
+d 93     ``reset_engine`` seeds carrier 3 with its    none            ``llr3 word 3532 at cycle 7128: got 1b8aae5,
+         pulse-only profile and sends eight blocks                    expected 1b8aac5``
+         while the bins are written
+d 97     ``reset_sym`` resets carrier 2's             none            ``llr2 word 2936 at cycle 12149: got 1a2bcc6,
+         ``clk_smp`` domain with nine samples in                      expected 19dbcc6``
+         lines 33 to 41 after the event
+d 102    ``reset_load`` ends with 16 resets of        24,976          ``carrier 1 reports 48 dropped updates, but 53
+         carrier 1 alone, 96 to 126 cycles after a                    windows kept the old spectra``
+         lone seed load
+=======  ===========================================  ==============  ===============================================
+
+Mutant 98 leaves the phase counter running through ``rst_n``. It moves the
+divided clocks only, by the count that the counter held when the reset
+ended. The bench's first reset ended on an even count, so ``llr_clk`` kept
+its phase. Two pulses of ``rst_n`` whose ends lie an odd number of
+``clk_smp`` cycles apart leave the mutant's counter on opposite parities,
+while the RTL starts ``llr_clk`` on edge 66 after both. The specification's
+section "Clocks" now says that the reset clears the counter.
+
+Mutant 96 never loads ``even_lock`` at site 0, so a block report carries the
+odd error's lock flag alone, or no lock at all from a start of zeros. Carrier
+0 of ``reset_sym`` now starts at frame position 41, where it locks at symbol
+505, and a lone block after a pause at sample 1,016 reports the block of
+symbols 504 and 505 in decision mode. The RTL takes no update from it. The
+mutant updates the taps, and from the zero start it takes neither of the two
+later updates. The two later updates still read sample words with and
+without address bit 6 set.
+
+Mutant 93 passes a swap to carrier 3 in nearly every ``clk_adp`` period, so
+the partition copies its shadow bank while a load is written. After the
+engine reset of ``reset_engine`` carrier 3 is now seeded with its pulse-only
+profile. On the RTL the first bin reaches site 3 76 to 82 cycles after the
+command's event and the swap 140 to 146, at periods from 6.666 to 7.518 ns.
+Carrier 3 stops at a block boundary 64 cycles after the event, sends eight
+blocks from cycle 88 to 120 and resumes at 200. Its words are exact, with the
+old spectra up to the burst and the new ones after it.
+
+Mutant 97 makes carrier 2's ``clk_smp`` pulse 8 cycles long. The register
+path places the pulse at the site 26 to 33 lines after the write's event,
+measured at ten periods from 6.666 to 7.518 ns, so lines 33 to 41 fall in
+every 16-cycle pulse. ``reset_sym`` now resets carrier 2's ``clk_smp`` domain
+at cycle 12,052 and sends nine samples on those lines, which the model drops.
+An 8-cycle pulse ends by line 40 at the latest, so the block fill takes at
+least one of them and every later word moves.
+
+Mutant 102 reports every swap at site 1 as made as soon as it is passed.
+It differs only when a reset clears a swap that the site has already passed,
+in the three ``clk_smp`` cycles before the partition applies it. The swept
+points of ``reset_load`` met that window by chance, once on the RTL and not
+at all in the mutant, whose early reports move the engine's timing. A lone seed load of an idle
+engine is not moved by the engine's scan, so 16 more points reset carrier 1
+alone 96 to 126 cycles after such a load, in steps of two. At 6.666 ns five
+of them clear a swap already passed. The RTL reports each as dropped, and the
+mutant as swapped. The hits still depend on the phase of ``clk_cfg``, and
+the copy fails at 6.666, 6.8, 7.0 and 7.518 ns.
+
 Open
 ----
 
-These survivors change the outputs, and no case yet reaches them:
+None of the five stays open. The survivors left at the top are 2, 5, 7 and
+104, shown equivalent above. In the partition, 29 stays open: it adds to or
+takes from one quadrant's unique-word count when window symbol 3 lies in a
+given quadrant, and no case has a pilot field one symbol short of its
+threshold at that symbol. The next test should turn a field with symbol 3
+spared and be checked against the draw itself, whose run log
+(``mutants/runs/29.log.cmd``) repeats it, rather than a copy. The kills of 93 and 97 rest on latencies
+measured on the RTL (the seed load's bins at site 3, and the register path of
+a ``clk_smp`` reset to the site), which the generator keeps as constants, and
+the kill of 102 rests on the phase of ``clk_cfg``. A change of the register
+path or of the engine's seed timing should be followed by the copies of the
+RTL above, since a case that no longer bites still passes.
 
-* d 93 (``swap_mine && ready`` inverted at site 3): the relay passes a swap
-  in every ``clk_adp`` period, so carrier 3 takes its shadow bank into use
-  while a load is still being written. Only a load of other spectra in
-  mid-traffic with exact words shows it, and ``reset_load`` does that for
-  carriers 0 and 1 alone.
-* d 96 (``even_lock`` never loaded at site 0): the block report differs only
-  for a block whose even error is unlocked and whose odd error is locked,
-  taken by the engine in decision mode. That needs a lone-block update on
-  the block where the carrier locks.
-* d 97 (carrier 2's ``clk_smp`` soft reset 8 cycles long instead of 16): it
-  shows only in which samples a reset drops, and every case stops the
-  samples around a ``clk_smp`` reset because the register path sets its
-  cycle.
-* d 98 (the phase counter not cleared by ``rst_n``): it moves only the phase
-  of ``clk_sym`` and ``clk_adp`` after ``rst_n``. At the bench's reset the
-  count is even, so ``llr_clk`` keeps its phase and only ``clk_adp`` moves.
-  ``make four-state`` caught it in 2.1 as an unknown ``cfg_rdata``, which
-  was not run again here.
-* d 102 (``swapped_seen`` inverted at site 1): the relay reports every swap
-  at once, so an update dropped by a ``clk_smp`` reset while its swap is on
-  its way counts as swapped. None of the 114 points of ``reset_load`` puts a
-  reset of carrier 1 in that window.
-
-The bars of both levels are met with these open, the top's control draw
-exactly at 70%.
+Not run here: gate-level simulation, the side-by-side comparison with
+release 2.0 on the changed cases, and the layout checks. ``make four-state``
+passed on ``reset_sym`` and ``revision``.
