@@ -51,9 +51,9 @@ run again on the final tests, with
             PASS  coverage  lines 100% (903 of 903), branches 100% (452 of 452)
             PASS  mutants   2 of 2 items passed, 266 s
             survivors 29 (all) and 100, 106, 107 (control)
-   demod    PASS  bench     16 of 16 items passed, 47 s
+   demod    PASS  bench     16 of 16 items passed, 51 s
             PASS  coverage  lines 100% (1654 of 1654), branches 100% (786 of 786)
-            PASS  mutants   2 of 2 items passed, 543 s
+            PASS  mutants   2 of 2 items passed, 538 s
             survivors 2, 5, 7 (all) and 104 (control), 107 set aside by rule
             93 caught by reset_engine, 96 and 97 by reset_sym, 98 by revision, 102 by reset_load
 
