@@ -202,6 +202,8 @@ class Carrier:
     gain: float = 1.0
     saturates: bool = False
     single_updates: tuple = ()
+    lock_update: int = None
+    reseed: tuple = None
 
 
 @dataclass
@@ -582,12 +584,20 @@ def updated_spectra(case, k, signals, profiles):
     bank_q = np.repeat(spectra_q[None], blocks, axis=0)
     samples_i = signals[k][1][index[cycles]]
     samples_q = signals[k][2][index[cycles]]
-    for point in carrier.single_updates:
+    points = sorted(carrier.single_updates + ((carrier.lock_update,) if carrier.lock_update is not None else ()))
+    for point in points:
         single = int(np.searchsorted(cycles, point)) // 4
         if cycles[4 * single] != point or cycles[4 * single + 4] - cycles[4 * single + 3] < 200:
             raise RuntimeError("%s: carrier %d update point %d is not a lone block" % (case.name, k, point))
         trace = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], bank_i, bank_q)[0]
         n0 = 2 * (single - 2)
+
+        # Take no update from the block in which the carrier locks
+        if point == carrier.lock_update:
+            if trace["lock"][n0] or not trace["lock"][n0 + 1]:
+                raise RuntimeError("%s: carrier %d does not lock between the errors of its block at %d"
+                                   % (case.name, k, point))
+            continue
         if not (trace["lock"][n0] and trace["lock"][n0 + 1]):
             raise RuntimeError("%s: carrier %d is not locked at its update point %d" % (case.name, k, point))
         g_i, g_q = engine.gradient(trace["err_i"], trace["err_q"], samples_i, samples_q, n0)
@@ -596,6 +606,19 @@ def updated_spectra(case, k, signals, profiles):
         bank_i[single + 1:] = spectra_i
         bank_q[single + 1:] = spectra_q
     return bank_i, bank_q, taps_i, taps_q
+
+
+def reseeded_spectra(carrier, valid, seeds):
+    """Spectra of every block of a carrier seeded again in mid-traffic, the new ones from the swap on."""
+    swap, profile = carrier.reseed
+    cycles = np.nonzero(valid)[0]
+    blocks = len(cycles) // 4
+    old_i, old_q = engine.spectra(*engine.seed_taps(*seeds[carrier.profile]))
+    new_i, new_q = engine.spectra(*engine.seed_taps(*seeds[profile]))
+    after = cycles[3:4 * blocks:4] > swap
+    bank_i = np.where(after[:, None, None], new_i[None], old_i[None])
+    bank_q = np.where(after[:, None, None], new_q[None], old_q[None])
+    return bank_i, bank_q
 
 
 def frozen_files(case, k, signals, profiles, files, checks):
@@ -608,6 +631,8 @@ def frozen_files(case, k, signals, profiles, files, checks):
     valid, index = carrier.delivery.arrays(case.cycles)
     seeds_i, seeds_q = profiles[k][0][carrier.profile]
     spectra_i, spectra_q = engine.spectra(*engine.seed_taps(seeds_i, seeds_q))
+    if carrier.reseed is not None:
+        spectra_i, spectra_q = reseeded_spectra(carrier, valid, profiles[k][0])
     if carrier.single_updates:
         spectra_i, spectra_q, taps_i, taps_q = updated_spectra(case, k, signals, profiles)
         for j, (tap_i, tap_q) in enumerate(zip(engine.readback(taps_i), engine.readback(taps_q))):
@@ -934,17 +959,29 @@ def phase_for(target, frequency, symbol):
     return target - 360.0 * frequency * symbol
 
 
-def lone_block_updates(carriers, k, events, cycles, pauses):
+def lone_block_updates(carriers, k, events, cycles, pauses, lock_pause=None):
     """Let a frozen carrier take one decision update from a lone block after each pause.
 
     The second and later blocks end one clk_smp cycle off the first ones
     against clk_sym, so that both phases of the handover are used. The callers
     choose the pauses so that one update reads sample words whose address has
-    bit 6 set and the other reads words without it.
+    bit 6 set and the other reads words without it. A lone block after the
+    lock pause reports the block in which the carrier locks, whose even error
+    is unlocked and whose odd error is locked, and it must give no update.
     """
     carrier = carriers[k]
     decision = int(carrier.settings.apsk32) | (2 << 1)
     delivery = Delivery()
+    if lock_pause is not None:
+        if lock_pause % 4:
+            raise RuntimeError("carrier %d lock pause %d is not at a block boundary" % (k, lock_pause))
+        point = delivery.send(lock_pause).cycle + 300
+        delivery.pause_until(point).send(4).pause_until(point + 700)
+        carrier.lock_update = point
+        events += [
+            (lock_pause + 100, write_line(carrier_register(k, MODE), decision), "Carrier %d adapts on decisions" % k),
+            (lock_pause + 800, write_line(carrier_register(k, MODE), decision & 1), "Carrier %d stops adapting" % k),
+        ]
     points = []
     for number, pause in enumerate(pauses):
         pause = delivery.send((pause - delivery.cycle) // 4 * 4).cycle
@@ -1083,22 +1120,47 @@ def case_reset_sym():
     pause = 6_000
     reset = pause + 8
     resume = reset + latency.soft_reset_start_max + latency.sym_pulse + 50
-    delivery = continuous(pause).pause_until(resume).send_until(cycles)
+    delivery = continuous(pause).pause_until(resume)
+
+    # Reset the clk_smp domain later, with samples in the last cycles of its pulse
+    # Measured on the RTL at clk_smp periods of 6.666 to 7.518 ns, the site drops
+    # the samples of lines 26 to 33 after the write's event up to 16 lines
+    # later. Lines 33 to 41 fall in every such pulse, and a pulse of 8 cycles
+    # takes at least their last one into the block fill.
+    smp_pause = resume + (12_000 - resume) // 4 * 4
+    smp_reset = smp_pause + DRAIN - latency.soft_reset_start_min
+    delivery.send_until(smp_pause)
+    first = delivery.sample
+    delivery.pause_until(smp_reset + 33)
+    covered_start = delivery.cycle
+    delivery.send(9)
+    covered_stop = delivery.cycle
+    delivery.skip(first + 2 * settings.frame - delivery.sample)
+    delivery.pause_until(smp_reset + 60).send_until(cycles)
     frequency = 5e-6
     phase = phase_for(182.0, frequency, pause // 2)
     carrier = Carrier(settings, make_channel(settings, phase, frequency, seed=60 + k), delivery, identical=True,
                       start=place_start(settings.frame, pause, 150), data_seed=610)
     carrier.sym_resets = [reset]
+    carrier.smp_resets = [smp_reset]
+    carrier.drops = [(covered_start, covered_stop)]
     carrier.exact_from = reset + 90
     carrier.bits = True
     carrier.quiet = [(reset + latency.soft_reset_start_max + 8, resume + 10)]
     carrier.relock_after = reset
     carriers[k] = carrier
-    events = [(reset, write_line(SOFT_RESET, sym_reset_bit(k)), "Reset the clk_sym domain of carrier %d" % k)]
+    events = [
+        (reset, write_line(SOFT_RESET, sym_reset_bit(k)), "Reset the clk_sym domain of carrier %d" % k),
+        (smp_reset, write_line(SOFT_RESET, smp_reset_bit(k)), "Reset the clk_smp domain of carrier %d" % k),
+    ]
 
     # Let carriers 0 and 3 take decision updates from lone blocks, and carrier 1
     # detect only an unbroken unique word and miss pilot fields
-    lone_block_updates(carriers, 0, events, cycles, (3_000, 9_000))
+    # Carrier 0 first locks at symbol 505 from frame position 41, so the block
+    # of symbols 504 and 505 ends at sample 1011 and is reported alone after a
+    # pause at 1016.
+    carriers[0].start = 41
+    lone_block_updates(carriers, 0, events, cycles, (3_000, 9_000), lock_pause=1_016)
     lone_block_updates(carriers, 3, events, cycles, (4_200, 10_200))
     carriers[1].settings = replace(carriers[1].settings, sync=PILOT_SYMBOLS)
     carriers[1].missing_pilots = (6, 7, 8, 14, 15, 16, 17)
@@ -1204,6 +1266,32 @@ def case_reset_load():
         ]
         points.append((restart, reset, reset + 500))
         pause = reset + 500 + window
+
+    # Reset carrier 1 alone as its swap leaves the site
+    # A lone seed load of an idle engine is not moved by the engine's scan, so
+    # these points step the reset across the swap request two cycles at a
+    # time. A reset that reaches the partition within three clk_smp cycles
+    # after the site passed the swap clears it there, and the site must wait
+    # for coef_swapped and report the update as dropped. Where a point lands
+    # still depends on the phase of clk_cfg, so the steps are denser than the
+    # window.
+    held = list(range(96, 127, 2))
+    held_points = []
+    for number, offset in enumerate(held, start=len(offsets) + 1):
+        restart = pause + 100
+        reload = restart + 150
+        command = reload + 300
+        reset = command + offset
+        events += [
+            (restart, write_line(SOFT_RESET, sym_reset_bit(1)), "Point %d: restart the loop of carrier 1" % number),
+            (reload, write_line(ENGINE_CMD, seed_command(1, old_profile)), "Load the old profile of carrier 1"),
+            (command, write_line(ENGINE_CMD, seed_command(1, new_profile)), "Load the new profile of carrier 1"),
+            (reset, write_line(SOFT_RESET, smp_reset_bit(1)),
+             "Reset the clk_smp domain of carrier 1 %d cycles after the load" % offset),
+            (reset + 350, read_line(ENGINE_STATUS, 0x0200, 0x0202), "Seeded, no swap pending"),
+        ]
+        held_points.append((restart, reset, reset + 500))
+        pause = reset + 500 + window
     cycles = pause + 2 * window
 
     # Carriers under test stop before each restart and resume at a fixed frame
@@ -1213,7 +1301,7 @@ def case_reset_load():
         carrier = Carrier(settings, make_channel(settings, 2.0 + 93 * k, 0.0, seed=80 + k), None, identical=True,
                           start=25 + 17 * k, data_seed=810 + k)
         delivery = continuous(lead)
-        for restart, reset, resume in points:
+        for restart, reset, resume in points + (held_points if k == 1 else []):
             carrier.sym_resets.append(restart)
             carrier.smp_resets.append(reset)
             delivery.pause_until(resume)
@@ -1233,11 +1321,12 @@ def case_reset_load():
     for k in swept:
         taps_i, taps_q = seed_profiles(carriers[k])[0][new_profile]
         checks += ["TAP %d %X %s %s 0000" % (k, j, hex_word(taps_i[j]), hex_word(taps_q[j])) for j in range(EQ_TAPS)]
-        sent = sum(1 for carrier_number, _ in loads if carrier_number == k) + 2 * len(offsets)
+        sent = sum(1 for carrier_number, _ in loads if carrier_number == k) + 2 * len(offsets) + 2 * len(held) * k
         checks.append("REPORTS %d %s" % (k, hex_word(sent)))
     case = Case("reset_load", cycles, carriers, seed_loads=loads, events=events, checks=checks)
     case.figures["reset_offsets"] = "%d to %d in %d steps, first bin at %d, last swap request at %d" % (
         offsets[0], offsets[-1], len(offsets), first_bin, last_swap)
+    case.figures["held_offsets"] = "%d to %d after carrier 1's lone load in %d steps" % (held[0], held[-1], len(held))
     return case
 
 
@@ -1276,10 +1365,29 @@ def case_reset_engine():
         (reset + 3 * spacing, read_line(TAP_I, 0x0000), None),
         (reset + 4 * spacing, read_line(TAP_Q, 0x0000), None),
     ]
+    # Seed carrier 3 with its pulse-only profile while it runs, with a burst
+    # of its samples while the bins are written and a pause over the swap
+    # Measured on the RTL at clk_smp periods of 6.666 to 7.518 ns, the first bin
+    # reaches site 3 76 to 82 cycles after the command's event, the last bin 136
+    # to 142 and the swap 140 to 146. A block reaches the multipliers 8 cycles
+    # after its last sample, so the burst's blocks meet partly written bins,
+    # which only a swap passed early would put into use.
+    reseed = reset + 8 * spacing
+    burst_start = reseed + 88
+    burst_end = reseed + 120
+    resume = reseed + 200
+    if burst_start < reseed + 82 or burst_end + 8 > reseed + 136 or resume < reseed + 146 + 8:
+        raise RuntimeError("reset_engine burst of carrier 3 leaves the bin writes")
+    carriers[3].delivery = continuous(reseed + 64).pause_until(burst_start).send(burst_end - burst_start) \
+        .pause_until(resume).send_until(cycles)
+    carriers[3].reseed = (resume - 40, 0)
     cycle = reset + 5 * spacing
     for k in range(CARRIERS):
-        events.append((cycle, write_line(ENGINE_CMD, seed_command(k, 1)), "Seed carrier %d again" % k))
+        profile = 0 if k == 3 else 1
+        events.append((cycle, write_line(ENGINE_CMD, seed_command(k, profile)), "Seed carrier %d again" % k))
         cycle += spacing
+    if cycle - spacing != reseed:
+        raise RuntimeError("reset_engine seeds carrier 3 at %d, not %d" % (cycle - spacing, reseed))
     events += [
         (cycle, read_line(ENGINE_STATUS, 0x0F00, 0x1F0F), "Every carrier seeded again"),
         (cycle + spacing, read_line(TAP_I, taps_i[probe[1]]), "Taps read the seed"),
@@ -1287,7 +1395,8 @@ def case_reset_engine():
     ]
     if cycle + 3 * spacing > cycles:
         raise RuntimeError("reset_engine events do not fit the run")
-    return Case("reset_engine", cycles, carriers, events=events)
+    loads = [(0, 1), (1, 1), (2, 1), (3, 0), (3, 1)]
+    return Case("reset_engine", cycles, carriers, seed_loads=loads, events=events)
 
 
 def training_carrier(settings, phase, seed, start, delivery):
