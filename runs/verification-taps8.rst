@@ -132,10 +132,10 @@ The drain path of ``site_relay`` (lines 100 to 107) is taken when a
 request went to the partition, before ``coef_swapped`` is back. At eight taps
 ``reset_load`` no longer reached it. A probe of the engine and both relays in
 the bench run showed why. On the RTL the first bin reaches the site 12
-``clk_adp`` cycles after the helper's turn ends and the next held seed load
+``clk_adp`` cycles after carrier 3's training turn ends and the next held seed load
 starts 31 cycles after that, against the 22 of the model's nominal seed lead,
 so the sweep ended 29 ``clk_adp`` cycles after carrier 0's swap request and 2
-before carrier 1's. The helper's turn starts 33 to 49 ``clk_smp`` cycles after
+before carrier 1's. Carrier 3's training turn starts 33 to 49 ``clk_smp`` cycles after
 its write, because the engine's scan adds up to three ``clk_adp`` cycles to
 the register bus, so the distance from a reset to a swap varies by about three
 ``clk_adp`` cycles from point to point, and around carrier 0's swap it went
