@@ -20,7 +20,7 @@ TIMING_JOBS ?= 4
 TIMING_ENV = TIMING_LEVEL=$(TIMING_LEVEL) TIMING_CARRIER_RUN=$(CARRIER_RUN) TIMING_DEMOD_RUN=$(DEMOD_RUN) \
   TIMING_RUN="$(PNR_RUN)"
 
-.PHONY: flat-timing flat-timing-case clock-figures ir-drop timing-checks
+.PHONY: flat-timing flat-timing-case clock-figures unit-slack ir-drop timing-checks
 
 flat-timing: PNR_THREADS = 1
 flat-timing:
@@ -35,6 +35,11 @@ clock-figures: PNR_THREADS = 1
 clock-figures:
 	@$(TIMING_ENV) TIMING_JOBS=$(TIMING_JOBS) CLOCK_LIMITS="$(CLOCK_LIMITS)" scripts/clock_figures \
 	  $(OWNCHECK)/clocks-$(TIMING_LEVEL)
+
+# Worst setup and hold slack by unit, on the sessions of the last flat-timing
+unit-slack: PNR_THREADS = 1
+unit-slack:
+	@TIMING_RUN="$(PNR_RUN)" scripts/unit_slack $(OWNCHECK)/flat-$(TIMING_LEVEL) $(OWNCHECK)/units-$(TIMING_LEVEL)
 
 ir-drop:
 	@IR_LEVELS="$(IR_LEVELS)" IR_LIMITS="$(IR_LIMITS)" scripts/ir_drop
