@@ -28,18 +28,20 @@ set check [expr {$corner eq "fast" ? "hold" : "setup"}]
 set worst {}
 set count {}
 foreach path_end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
-  set unit [unit_of [get_full_name [$path_end pin]]]
+  set endpoint [get_full_name [$path_end pin]]
+  set unit [unit_of $endpoint]
   set slack [expr {[$path_end slack] * 1e9}]
   dict incr count $unit
-  if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
-    dict set worst $unit $slack
+  if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+    dict set worst $unit [list $slack $endpoint]
   }
 }
 
 # Write the table
 set table [open $out_dir/units.tsv w]
 foreach unit [lsort [dict keys $worst]] {
-  puts $table [format "%s\t%s\t%s\t%s\t%.3f\t%d" $mode $corner $check $unit [dict get $worst $unit] [dict get $count $unit]]
+  lassign [dict get $worst $unit] slack endpoint
+  puts $table [format "%s\t%s\t%s\t%s\t%.3f\t%d\t%s" $mode $corner $check $unit $slack [dict get $count $unit] $endpoint]
 }
 close $table
 puts "units: [dict size $worst] units in $out_dir/units.tsv"
