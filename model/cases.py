@@ -1077,10 +1077,10 @@ def case_reset_smp():
     # three pilot fields after its first lock, and carrier 2 adapt on lone blocks
     carriers[0].settings = replace(carriers[0].settings, sync=PILOT_SYMBOLS)
 
-    # Turn two of carrier 0's pilot fields by a quarter, all but symbol 6
+    # Turn two of carrier 0's pilot fields by a quarter, all but symbol 3
     # Each counts 31 in that quadrant and must be judged a miss. A count that
-    # took symbol 6 in the neighbouring quadrant would reach 32 and step the loop.
-    carriers[0].turned_pilots = ((8, 1, 6), (12, 1, 6))
+    # took the unturned symbol 3 in quadrant 1 as well would reach 32 and step the loop.
+    carriers[0].turned_pilots = ((8, 1, 3), (12, 1, 3))
     carriers[3].missing_pilots = (3, 4, 5)
     events = []
     lone_block_updates(carriers, 2, events, cycles, (3_000, 10_000))
