@@ -27,18 +27,18 @@ Below, c and d before a number name the partition's and the top's draw.
 Scores
 ------
 
-=========  =======  ==================  ==================  ==================  ==================  =====
-Level      Draw     2.1 release run     3.0 draw            3.0 after the case  3.0 with new tests  Bar
-=========  =======  ==================  ==================  ==================  ==================  =====
-carrier    all      30 of 30 (100%)     29 of 30 (96.7%)    30 of 30 (100%)     29 of 30 (96.7%)    85%
-carrier    control  18 of 20 (90%)      17 of 20 (85%)      17 of 20 (85%)      17 of 20 (85%)      70%
-demod      all      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      85%
-demod      control  14 of 20 (70%)      14 of 20 (70%)      14 of 20 (70%)      19 of 20 (95%)      70%
-=========  =======  ==================  ==================  ==================  ==================  =====
+=========  =======  ==================  ==================  ==================  ==================  ==================  =====
+Level      Draw     2.1 release run     3.0 draw            3.0 after the case  3.0 with new tests  3.0 with symbol 3   Bar
+=========  =======  ==================  ==================  ==================  ==================  ==================  =====
+carrier    all      30 of 30 (100%)     29 of 30 (96.7%)    30 of 30 (100%)     29 of 30 (96.7%)    30 of 30 (100%)     85%
+carrier    control  18 of 20 (90%)      17 of 20 (85%)      17 of 20 (85%)      17 of 20 (85%)      17 of 20 (85%)      70%
+demod      all      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      not run again       85%
+demod      control  14 of 20 (70%)      14 of 20 (70%)      14 of 20 (70%)      19 of 20 (95%)      not run again       70%
+=========  =======  ==================  ==================  ==================  ==================  ==================  =====
 
 The column after the case counted mutant 29 as caught by the hand-made copy
-below, which did not match the draw. The last column comes from both draws
-run again on the final tests, with
+below, which did not match the draw. The column with new tests comes from
+both draws run again on the tests of the top, with
 
 .. code-block:: text
 
@@ -57,34 +57,75 @@ run again on the final tests, with
             survivors 2, 5, 7 (all) and 104 (control), 107 set aside by rule
             93 caught by reset_engine, 96 and 97 by reset_sym, 98 by revision, 102 by reset_load
 
-The new test
-------------
-
-Mutant 29 adds one to the unique-word count of quadrant 1 whenever symbol 6
-of the window lies in quadrant 0. No case had a pilot field that came within
-one symbol of the threshold in a quadrant other than its own, so the extra
-count never decided anything. In ``reset_smp`` carrier 0, whose threshold is
-32, now has the pilot fields of frames 8 and 12 turned a quarter turn, all
-but symbol 6. The real frame synchronizer counts 31 in that quadrant, judges
-a miss and stays locked. The mutant counts 32, steps the loop a quarter turn
-and loses every following word. A copy of the RTL with the mutation made by
-hand fails at once, and the RTL passes:
+The last column is the carrier draw run again after the pilot fields of
+``reset_smp`` spared symbol 3 (see "The new test"), with
 
 .. code-block:: text
 
-   mutant   BENCH FAIL llr0 word 2048 at cycle 4135: got 11d2c97 (sof 0, L4..L0 -15 -6 11 4 -9)
-            expected 048aae4 (sof 0, L4..L0 4 -15 10 -9 4)
-   RTL      llr0: 6997 words compared exactly from cycle 0
-            BENCH PASS
+   signoff run signoff/carrier_taps8.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/carrier-mutants
 
-The carrier draw run again on that case still lists 29 as a survivor, so
-the copy above was not the drawn mutant. The draw's ``term[6]`` names bit 6
-of the flattened ``term`` vector, which is bit 0 of ``term[3]``, window
-symbol 3 and not symbol 6. The quadrant of the comparator is not named
-either. Fields turned three quarters with symbol 6 at two, and a carrier in
-quadrant 2 that locks only on a count of 32, caught copies at symbol 6 for
-quadrants 2 and 3 but not the draw, and they were taken back. Mutant 29
-stays open (see "Open").
+.. code-block:: text
+
+   carrier  PASS  bench     16 of 16 items passed, 112 s
+            PASS  coverage  3 of 3 items passed, 105 s
+            PASS  mutants   2 of 2 items passed, 372 s
+            all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+            control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+            survivors 100, 106, 107 (control), 29 caught by reset_smp
+
+Every other mutant keeps its verdict. Six that ``reset_smp`` caught before
+(6, 26, 90, 94, 105, 108) are now listed as caught by ``training``, which
+the run happened to finish first. The top's draw was not run again on
+the changed case, so its column stays empty.
+
+The new test
+------------
+
+The draw's mutated netlist shows what mutant 29 does. Its switch ORs into
+bit 0 of ``term[3]`` at the input of one comparator only, the one that
+feeds the count of quadrant 1:
+
+.. code-block:: text
+
+   assign _1435_ = _0120_ - 2'h2;                        term[3], window[3] less code 2 of pilot symbol 3
+   assign _0586_ = _1435_[0] | _0720_[29];               bit 0 forced by mutant 29
+   assign _1468_ = { _1435_[1], _0586_ } == 1'h1;        match[1][3]
+   assign _0836_ = _0834_ + _1468_;                      into window_count[1]
+
+The comparators of quadrants 0, 2 and 3 at that symbol take the true
+``term[3]``. The mutant therefore adds one to the count of quadrant 1
+whenever window symbol 3 lies in its own quadrant (``term[3]`` of 0), and
+changes nothing else. In a field that matches the unique word it makes
+the count of quadrant 1 one instead of zero, which decides nothing. No case
+had a field counting 31 in quadrant 1 with symbol 3 unturned.
+
+Carrier 0 of ``reset_smp`` has a threshold of 32, and its pilot fields of
+frames 8 and 12 were already turned a quarter turn with one symbol spared.
+That symbol is now symbol 3 instead of 6, with no added cycles and no other
+generated file changed (``python3 -m model.cases`` and ``python3 -m
+model.compare_cases`` rewrote only ``reset_smp/samples.hex`` and
+``reset_smp/llr0.hex``). The RTL counts 31 in quadrant 1, judges a miss and
+stays locked. The mutant counts 32, steps the loop a quarter turn and loses
+every later word. The draw's own simulation, run on the new case with the
+command of ``mutants/runs/29.log.cmd`` and ``+test=reset_smp``, fails from
+the draw's random start of the registers and from the default start, and
+passes with no mutant selected:
+
+.. code-block:: text
+
+   mutant 29   BENCH FAIL llr0 word 2048 at cycle 4135: got 11d2c97 (sof 0, L4..L0 -15 -6 11 4 -9)
+               expected 048aae4 (sof 0, L4..L0 4 -15 10 -9 4)
+   no mutant   llr0: 6997 words compared exactly from cycle 0
+               BENCH PASS
+   RTL bench   reset_smp: llr0: 6997 words compared exactly from cycle 0, BENCH PASS
+
+The failure is the same as that of the earlier hand-made copy at symbol 6,
+because both step the loop at the field of frame 8. That copy was not the
+drawn mutant, since ``term[6]`` names bit 6 of the flattened ``term``
+vector, which is bit 0 of ``term[3]``. The fields turned three quarters and
+the full-count lock in ``quadrant`` that were tried for the other
+quadrants' comparators are not needed, because the draw names one
+comparator only.
 
 Survivors shown equivalent
 --------------------------
@@ -219,12 +260,11 @@ Open
 ----
 
 None of the five stays open. The survivors left at the top are 2, 5, 7 and
-104, shown equivalent above. In the partition, 29 stays open: it adds to or
-takes from one quadrant's unique-word count when window symbol 3 lies in a
-given quadrant, and no case has a pilot field one symbol short of its
-threshold at that symbol. The next test should turn a field with symbol 3
-spared and be checked against the draw itself, whose run log
-(``mutants/runs/29.log.cmd``) repeats it, rather than a copy. The kills of 93 and 97 rest on latencies
+104, and in the partition 100, 106 and 107, all shown equivalent above.
+Mutant 29 of the partition is caught by ``reset_smp``. The kill of 29
+rests on carrier 0 staying locked at quadrant 0 into frame 8, and a
+change of that case's carrier 0 should be followed by the draw's mutant run
+on it again. The kills of 93 and 97 rest on latencies
 measured on the RTL (the seed load's bins at site 3, and the register path of
 a ``clk_smp`` reset to the site), which the generator keeps as constants, and
 the kill of 102 rests on the phase of ``clk_cfg``. A change of the register
