@@ -139,7 +139,7 @@ the runs, is the proof, since the runs only cover what their tests drive.
 Mutant   Change                         Why no output can change                      Runs, all with 0 mismatches
 =======  =============================  ============================================  ==================================
 c 100    bit 1 of ``misses + 1``        ``misses`` steps 0, 3, 2 instead of 0, 1, 2   reset_smp, reset_sym, pilot_stop,
-         inverted                       and is only compared with 2, so sync is      disable, quadrant
+         inverted                       and is only compared with 2, so sync is       disable, quadrant
                                         still dropped at the third miss in a row
 c 106    ``coef_we`` inverted for       The partition loads ``coef_addr_q`` every     reset_load, reset_engine,
          shadow word 0 of sub-filter 0  cycle but its address changes only with a     reset_update, training
