@@ -32,8 +32,8 @@ Level      Draw     2.1 release run     3.0 draw            3.0 after the case  
 =========  =======  ==================  ==================  ==================  ==================  ==================  =====
 carrier    all      30 of 30 (100%)     29 of 30 (96.7%)    30 of 30 (100%)     29 of 30 (96.7%)    30 of 30 (100%)     85%
 carrier    control  18 of 20 (90%)      17 of 20 (85%)      17 of 20 (85%)      17 of 20 (85%)      17 of 20 (85%)      70%
-demod      all      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      not run again       85%
-demod      control  14 of 20 (70%)      14 of 20 (70%)      14 of 20 (70%)      19 of 20 (95%)      not run again       70%
+demod      all      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      27 of 30 (90%)      85%
+demod      control  14 of 20 (70%)      14 of 20 (70%)      14 of 20 (70%)      19 of 20 (95%)      19 of 20 (95%)      70%
 =========  =======  ==================  ==================  ==================  ==================  ==================  =====
 
 The column after the case counted mutant 29 as caught by the hand-made copy
@@ -57,12 +57,13 @@ both draws run again on the tests of the top, with
             survivors 2, 5, 7 (all) and 104 (control), 107 set aside by rule
             93 caught by reset_engine, 96 and 97 by reset_sym, 98 by revision, 102 by reset_load
 
-The last column is the carrier draw run again after the pilot fields of
+The last column comes from both draws run again after the pilot fields of
 ``reset_smp`` spared symbol 3 (see "The new test"), with
 
 .. code-block:: text
 
    signoff run signoff/carrier_taps8.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/carrier-mutants
+   signoff run signoff/demod_taps8.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/demod-mutants
 
 .. code-block:: text
 
@@ -72,11 +73,16 @@ The last column is the carrier draw run again after the pilot fields of
             all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
             control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
             survivors 100, 106, 107 (control), 29 caught by reset_smp
+   demod    PASS  bench     16 of 16 items passed, 120 s
+            PASS  mutants   2 of 2 items passed, 746 s
+            all      90 % (at least 85), 27 of 30 caught
+            control  95 % (at least 70), 19 of 20 caught, 1 set aside
+            survivors 2, 5, 7 (all) and 104 (control), 107 set aside by rule
 
 Every other mutant keeps its verdict. Six that ``reset_smp`` caught before
 (6, 26, 90, 94, 105, 108) are now listed as caught by ``training``, which
-the run happened to finish first. The top's draw was not run again on
-the changed case, so its column stays empty.
+the run happened to finish first. The top's draw keeps the same survivors
+as before.
 
 The new test
 ------------
