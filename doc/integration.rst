@@ -267,11 +267,11 @@ block, from its own supply pins to the cells. The drop of your grid up to
 those pins comes on top of it and is yours to budget.
 
 ==========================  ==========  ===================================  ==============================
-Level                       Share       Measured                             Run
+Level                       Share       Measured in release 3.0              Run
 ==========================  ==========  ===================================  ==============================
-partition                   1.5%        0.092%                               sign-off, carrier-13
-top                         1.5%        0.147%                               sign-off, demod-25
-both levels, each rail      3%          0.240% ``VDD``, 0.221% ``VSS``       ``make ir-drop``, demod-25
+partition                   1.5%        @@IR_CARRIER@@                               sign-off, carrier-14
+top                         1.5%        @@IR_TOP@@                               sign-off, demod-26
+both levels, each rail      3%          @@IR_SUM_RST@@       ``make ir-drop``, demod-26
 ==========================  ==========  ===================================  ==============================
 
 The drop follows the power, which you budget from the table below. Each
@@ -279,18 +279,20 @@ figure is sign-off's power check at the typical corner on the testbench's
 workload, four 32-APSK carriers with samples on every cycle, at 150 MHz.
 Glitches are not counted, and the SRAMs count at their Liberty power.
 
-==========================  ===============  ===============  ==============================
-Level                       Release 2.0      Release 2.1      Run of 2.1
-==========================  ===============  ===============  ==============================
-partition, each             30.2 mW          25.112 mW        sign-off, carrier-13
-top's own logic             29.2 mW          24.009 mW        sign-off, demod-25
-top with four partitions    150.1 mW         124.457 mW       sign-off, demod-25
-==========================  ===============  ===============  ==============================
+==========================  ===========  ===========  ===========  ==============================
+Level                       Release 2.0  Release 2.1  Release 3.0  Run of 3.0
+==========================  ===========  ===========  ===========  ==============================
+partition, each             30.2 mW      25.112 mW    @@CARRIER_POWER@@ mW    sign-off, carrier-14
+top's own logic             29.2 mW      24.009 mW    @@TOP_OWN_POWER@@ mW    sign-off, demod-26
+top with four partitions    150.1 mW     124.457 mW   @@TOP_POWER@@ mW   sign-off, demod-26
+==========================  ===========  ===========  ===========  ==============================
 
-Release 2.1's power is the gated design's on this workload. A workload that
-writes the registers or runs the engine more often opens the gates more
-often, and its power then rises towards release 2.0's. Release 1.1 took 28.0 mW
-a partition and 139.9 mW in all at 133 MHz.
+The power of releases 2.1 and 3.0 is the gated design's on this workload. A
+workload that writes the registers or runs the engine more often opens the
+gates more often, and its power then rises. In release 3.0 the sub-filter
+bank takes 16.2 mW of a partition, against 7.0 mW in 2.1, since it holds two
+sub-filters and a block delay line. Release 1.1 took 28.0 mW a partition and
+139.9 mW in all at 133 MHz.
 
 Boundary conditions
 -------------------
@@ -399,9 +401,11 @@ corner, and the slow corner binds each of them. The latest sink is
 The largest skew of one clock across the hierarchy is 0.413 ns (``clk_smp``)
 against 0.8 ns, and the largest skew between ``clk_smp`` and a divided clock
 at crossing registers is 0.420 ns (``clk_sym``) against 0.8 ns. Within a
-partition the skew is at most 0.071 ns against 0.6 ns. Release 2.0 keeps
-these limits, and its release record gives its own figures from the same
-command.
+partition the skew is at most 0.071 ns against 0.6 ns. Releases 2.0 to 3.0
+keep these limits, and their release records give their own figures from the
+same command. In release 3.0 the larger partition's tree and the longer
+trunk bring the latest sink to @@INSERTION@@ ns at the slow corner, so balance
+your ``clk_smp`` tree to its own figures.
 
 Reset
 -----

@@ -631,9 +631,9 @@ cells' own area from the synthesis cell usage report, before any placement
 growth. The top's figures leave out its four partitions and ten SRAMs. The
 estimate was taken from run carrier-5, an eight-tap synthesis of an early RTL
 (40,282 cells), and carrier-6, its four-tap twin (33,556 cells). The
-partition's synthesized area grows by 1.235 from 2.1 (449,865 um2), against
-the estimate's 1.253 for the placed area, because the clock gating of release
-2.1 and the narrower FFT hold it down a little.
+partition's synthesized area grows by 1.235 from 2.1 (449,865 um2), and its
+placed area by 1.243 (639,101 um2 against 514,352 um2), close to the
+estimate's 1.253.
 
 Only registers, clock gates and macros keep their hierarchical names in the
 flat netlists. Every other cell is counted with the unit whose registers, clock
@@ -689,15 +689,15 @@ Unit                   2.1     3.0     Registers  Area (um2)  Rate and paralleli
 ``u_register_bridge``  1,056   1,515   73         17,653      register bus and the engine registers,
                                                               with the tap readback over 8 taps
 ``site_0`` to          1,423   1,422   489        32,067      one sample a ``clk_smp`` cycle and one
-``site_3``, each       on                         on          error a ``clk_sym`` cycle into the two
-                       average                    average     history SRAMs, the carrier's registers and
+``site_3``, mean of                                           error a ``clk_sym`` cycle into the two
+the four                                                      history SRAMs, the carrier's registers and
                                                               the coefficient relay
 ``u_rstgen``           828     826     289        18,997      soft reset pulses, enable sequences and
                                                               reset pipelines
 ``u_reg_port``         713     715     200        14,257      register port on ``clk_cfg``
 ``u_seed_port``        229     232     52         4,170       seed table writes
 ``u_clkgen``           51      51      42         2,190       phase counter and west clock gates
-``u_seed0``, ``u_seed1``  41   42      0          342         the seed table SRAMs
+seed tables            41      42      0          342         ``u_seed0`` and ``u_seed1``, one SRAM each
 top's own and shared   11      11      0          82
 total                  17,416  19,540  4,711      368,594     besides 10 SRAMs and 4 partitions
 =====================  ======  ======  =========  ==========  ==========================================
@@ -813,12 +813,16 @@ map and ``ID``, the same outlines and the same pins, so that it can replace
 1.1 in place. Its sign-off configurations are ``carrier150`` and ``demod150``.
 Release 2.1 is the 150 MHz grade with its power recovered (section "Clock
 gating"), on the same budgets, with the configurations ``carrier150lp`` and
-``demod150lp``.
+``demod150lp``. Release 3.0 is release 2.1 at ``EQ_TAPS = 8``, on the same
+clocks and budgets in larger outlines, with the configurations
+``carrier_taps8`` and ``demod_taps8``. Its update is in use 42 ``clk_adp``
+cycles (1.12 us) after the last sample of its block.
+
 The clocks of the two grades, and the figures that follow from them, are:
 
-========================================  ======================  ======================
-Figure                                    133 MHz, release 1.1    150 MHz, release 2.0
-========================================  ======================  ======================
+========================================  ======================  ============================
+Figure                                    133 MHz, release 1.1    150 MHz, releases 2.0 to 3.0
+========================================  ======================  ============================
 ``clk_smp`` period                        7.518 ns                6.666 ns
 ``clk_sym`` period, 2 ``clk_smp``         15.036 ns               13.332 ns
 ``clk_adp`` period, 4 ``clk_smp``         30.072 ns               26.664 ns
@@ -827,7 +831,7 @@ symbol rate per carrier                   66.5 Msymbol/s          75 Msymbol/s
 LLR bits, four carriers at 32-APSK        1,330 Mb/s              1,500 Mb/s
 carrier loop, 6 ``clk_sym``               90.2 ns                 80.0 ns
 update in use, at most 84 ``clk_adp``     2.53 us                 2.24 us
-========================================  ======================  ======================
+========================================  ======================  ============================
 
 Hold uncertainty is 50 ps on all clocks. ``clk_cfg`` runs at 50 ns with
 1.5 ns of setup uncertainty, and the scan shift clock at 40 ns with 1.2 ns,
