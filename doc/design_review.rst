@@ -524,8 +524,8 @@ floorplan worked through from run carrier-5. Its findings:
        check's targets moved to the new outlines.
      - Runs carrier-14 and demod-26 (run record "Eight-tap layout"):
        placed at 58.0%, floorplan checks 17 of 17 and 27 of 27. The release
-       3.0 run: LEF and pin comparisons against the 3.0 references, and
-       both floorplan checks.
+       3.0 run: LEF and pin comparisons against the 3.0 references passed,
+       and both floorplan checks again.
    * - TD-2
      - minor
      - The first estimate left out the sum stage and the wider inverse-FFT
@@ -545,8 +545,10 @@ floorplan worked through from run carrier-5. Its findings:
        adding the sum stage give about 35 mW a partition and 163 mW for the
        top.
      - Corrected to about 35 and 163 mW. There is no power goal.
-     - Run carrier-14: 35.102 mW a partition on the workload (25.112 mW in
-       2.1). The release 3.0 record gives both levels against 2.1.
+     - Release 3.0 run (carrier-14, demod-26): 35.102 mW a partition and
+       165.693 mW for the top with its partitions on the workload, against
+       25.112 and 124.457 mW in 2.1. The block delay line takes 1.327 mW
+       (run record "Release 3.0").
    * - TD-4
      - minor
      - The plan described a trunk with repeaters about 400 um apart split at
@@ -555,9 +557,9 @@ floorplan worked through from run carrier-5. Its findings:
        have cost 0.4 ns of the 1.2 ns left under 5.1 ns.
      - The plan states the 600 um spacing and the split, and insertion is
        checked again on the longer die.
-     - ``make clock-figures`` on run demod-26: insertion 4.443 ns at the
-       slow corner (3.894 ns in 2.1), split at 2,482 um, within 5.1 ns.
-       The release 3.0 record gives the release figure.
+     - ``make clock-figures`` on the first extraction of demod-26 and on the
+       release 3.0 run: insertion 4.443 ns at the slow corner (3.894 ns in
+       2.1), split at 2,482 um, within 5.1 ns.
 
 Findings not taken
 ------------------

@@ -176,7 +176,7 @@ The pin order, edges and layers, the keep-outs, the channels (29.76 um), the
 supply grid's layers, widths and pitch and the SDC of both levels are those
 of 2.1. The view step and the top's placement step compare the LEF and the
 pins with release 3.0's first layout (tests/cases/lef_release_3.0). Power
-rises by about two fifths (section "Power" below), and the insertion delay
+rises by a third (section "Power" below), and the insertion delay
 by about 0.55 ns (section "Clocks and insertion delay").
 
 Rebuilding a release
@@ -269,10 +269,12 @@ those pins comes on top of it and is yours to budget.
 ==========================  ==========  ===================================  ==============================
 Level                       Share       Measured in release 3.0              Run
 ==========================  ==========  ===================================  ==============================
-partition                   1.5%        @@IR_CARRIER@@                               sign-off, carrier-14
-top                         1.5%        @@IR_TOP@@                               sign-off, demod-26
-both levels, each rail      3%          @@IR_SUM_RST@@       ``make ir-drop``, demod-26
+partition                   1.5%        0.106%                               sign-off, carrier-14
+top                         1.5%        0.218%                               sign-off, demod-26
+both levels, each rail      3%          0.324% ``VDD``, 0.293% ``VSS``       ``make ir-drop``, demod-26
 ==========================  ==========  ===================================  ==============================
+
+Release 2.1 measured 0.092% and 0.147%, and 0.240% summed.
 
 The drop follows the power, which you budget from the table below. Each
 figure is sign-off's power check at the typical corner on the testbench's
@@ -282,9 +284,9 @@ Glitches are not counted, and the SRAMs count at their Liberty power.
 ==========================  ===========  ===========  ===========  ==============================
 Level                       Release 2.0  Release 2.1  Release 3.0  Run of 3.0
 ==========================  ===========  ===========  ===========  ==============================
-partition, each             30.2 mW      25.112 mW    @@CARRIER_POWER@@ mW    sign-off, carrier-14
-top's own logic             29.2 mW      24.009 mW    @@TOP_OWN_POWER@@ mW    sign-off, demod-26
-top with four partitions    150.1 mW     124.457 mW   @@TOP_POWER@@ mW   sign-off, demod-26
+partition, each             30.2 mW      25.112 mW    35.102 mW    sign-off, carrier-14
+top's own logic             29.2 mW      24.009 mW    25.285 mW    sign-off, demod-26
+top with four partitions    150.1 mW     124.457 mW   165.693 mW   sign-off, demod-26
 ==========================  ===========  ===========  ===========  ==============================
 
 The power of releases 2.1 and 3.0 is the gated design's on this workload. A
@@ -404,7 +406,7 @@ at crossing registers is 0.420 ns (``clk_sym``) against 0.8 ns. Within a
 partition the skew is at most 0.071 ns against 0.6 ns. Releases 2.0 to 3.0
 keep these limits, and their release records give their own figures from the
 same command. In release 3.0 the larger partition's tree and the longer
-trunk bring the latest sink to @@INSERTION@@ ns at the slow corner, so balance
+trunk bring the latest sink to 4.443 ns at the slow corner, so balance
 your ``clk_smp`` tree to its own figures.
 
 Reset

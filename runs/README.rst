@@ -29,6 +29,7 @@ carrier-10  33,775    GDS          +0.720    0.000     +0.060     0 (1)     0   
 carrier-11  33,775    GDS          +0.595    0.000     +0.050     0 (1)     0         534,784 um2, 60.1%  :doc:`release-2.0`
 carrier-12  33,058    GDS          +0.722    0.000     +0.064     0 (3)     0         527,700 um2, 59.3%  :doc:`power-partition-gating`
 carrier-13  33,103    GDS          +0.669    0.000     +0.058     0 (6)     0         525,924 um2, 59.1%  :doc:`release-2.1`
+carrier-14  39,572    GDS          +0.634    0.000     +0.041     0 (1)     0         657,887 um2, 59.7%  :doc:`release-3.0`
 ==========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
 Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
@@ -67,7 +68,14 @@ Runs carrier-12 and carrier-13 recover the grade's power by clock gating
 alone, and its figures are the flow's own. Run carrier-13 gates the FFT's
 stages as well and is release 2.1 (:doc:`release-2.1`), built from a clean
 checkout. Its whole sign-off run, carrier150lp, gives SIGNOFF PASS at
-25.112 mW, and its figures are that run's. The picture shows it routed.
+25.112 mW, and its figures are that run's.
+
+Run carrier-14 is release 3.0 (:doc:`release-3.0`), the partition at
+``EQ_TAPS = 8`` on a core sized from its own synthesis, 2,630 sites by 231
+rows, for a partition of 1,272.00 x 888.30 um (:doc:`taps8-layout`). It was
+built from a clean checkout, and its whole sign-off run, carrier_taps8, gives
+SIGNOFF PASS at 35.102 mW. Its figures are that run's. The picture shows it
+routed.
 
 .. image:: carrier-routed.png
 
@@ -103,6 +111,7 @@ demod-22        28,158    GDS          +0.824    0.000     +0.074     0 (180)   
 demod-23        not kept  clock tree   not run   not run   not run    not run     not run   not kept            :doc:`power-top-gating`
 demod-24        not kept  GDS          -0.036    -0.081    -2.152     not kept    not kept  472,546 um2, 35.7%  :doc:`power-top-gating`
 demod-25        27,067    GDS          +0.378    0.000     +0.064     0 (49)      0         467,702 um2, 35.4%  :doc:`release-2.1`
+demod-26        30,555    GDS          +0.417    0.000     +0.079     0 (212)     0         552,227 um2, 36.2%  :doc:`release-3.0`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -169,9 +178,14 @@ stage could not close the input hold that it checks 0.08 ns early (-2.152 ns
 after repair), because its reference register had lost the clock latency.
 Run demod-25 is release 2.1 (:doc:`release-2.1`), built from a clean
 checkout with carrier-13. Its whole sign-off run, demod150lp, gives SIGNOFF
-PASS, and flat timing shows no negative slack. The picture shows its
-placement density, and the overview below its partitions, SRAMs and supply
-grid.
+PASS, and flat timing shows no negative slack.
+
+Run demod-26 is release 3.0 (:doc:`release-3.0`), built from a clean
+checkout with carrier-14 on a die of 5,750.88 x 1,202.04 um (4.78:1) that
+follows from the larger partition (:doc:`taps8-layout`). Its whole sign-off
+run, demod_taps8, gives SIGNOFF PASS, and flat timing shows no negative
+slack. The picture shows its placement density, and the overview below its
+partitions, SRAMs and supply grid.
 
 .. image:: demod-routed.png
 

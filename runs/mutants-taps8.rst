@@ -79,6 +79,13 @@ The last column comes from both draws run again after the pilot fields of
             control  95 % (at least 70), 19 of 20 caught, 1 set aside
             survivors 2, 5, 7 (all) and 104 (control), 107 set aside by rule
 
+The release run of commit ``d94ec26`` (:doc:`release-3.0`) drew the same
+mutants on the tests with the new top cases but before symbol 3 was spared,
+and its verdicts equal the column with new tests: partition 29 of 30 and 17
+of 20 with survivors 29, 100, 106 and 107, top 27 of 30 and 19 of 20 with
+survivors 2, 5, 7 and 104. The change of ``reset_smp`` that catches 29 came
+after that commit.
+
 Every other mutant keeps its verdict. Six that ``reset_smp`` caught before
 (6, 26, 90, 94, 105, 108) are now listed as caught by ``training``, which
 the run happened to finish first. The top's draw keeps the same survivors

@@ -39,7 +39,17 @@ levels, ran the whole sign-off of the partition (carrier_taps8) and of the
 top (demod_taps8) with `--record`, and ran every own check
 (runs/release-3.0.rst):
 
-@@SIGNOFF_LINES@@
+    SIGNOFF PASS carrier_taps8: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS demod_taps8: 30 passed; not applicable: frozen, rebuilt, faults, record
+    lef: PASS at both levels, outline and pins equal to release 3.0's references
+    check: carrier floorplan 17 passed, demod floorplan 27 passed
+    four_state PASS, latency 6 and 42, multicycle_case PASS, settings_copy_case PASS, scan_shift PASS
+    antenna: PASS, no marker in any layout
+    side-by-side: 17 passed, 0 failed
+    side-by-side: bad input caught by 3 of 3 runs, as it must be
+    side-by-side: bad input caught by 1 of 3 runs, as it must be
+    flat: PASS, no negative slack in 6 sessions of 2 modes
+    clocks: PASS, ir: PASS
 
 Nothing is pending. The figures of both runs are recorded in
 runs/signoff.csv.
@@ -53,10 +63,10 @@ corner on the workload at 6.666 ns (runs/release-3.0.rst):
 |---|---|---|
 | Partition cells, synthesized | 33,103 | 39,572 |
 | Partition cell area, placed | 514,352 um2 | 639,101 um2 |
-| Top's own cells | 17,430 | 19,554 |
-| Partition power | 25.112 mW | @@CARRIER_POWER@@ mW |
-| Top's own power | 24.009 mW | @@TOP_OWN_POWER@@ mW |
-| Top with four partitions | 124.457 mW | @@TOP_POWER@@ mW |
+| Top's own cells, synthesized | 17,416 | 19,540 |
+| Partition power | 25.112 mW | 35.102 mW |
+| Top's own power | 24.009 mW | 25.285 mW |
+| Top with four partitions | 124.457 mW | 165.693 mW |
 
 The sub-filter bank takes the whole growth of the partition, from 5,608 to
 12,167 cells and from 6.99 to 16.2 mW, of which 1.3 mW is the block delay
@@ -72,18 +82,18 @@ release with 2.1 by unit.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
-| Sample clock, slow corner, 5% OCV, partition | 6.666 ns | met, setup slack @@CARRIER_SETUP@@ ns | sign-off, carrier_taps8 |
-| Sample clock, slow corner, 5% OCV, top | 6.666 ns | met in both modes at every corner, setup slack @@TOP_SETUP@@ ns | sign-off, demod_taps8 |
-| Hold, fast corner | 0 ns or more | partition @@CARRIER_HOLD@@ ns, top @@TOP_HOLD@@ ns over both modes | sign-off, carrier_taps8 and demod_taps8 |
-| Sample clock and hold, top and partitions flat | 0 ns or more | @@FLAT@@ | `make flat-timing` |
+| Sample clock, slow corner, 5% OCV, partition | 6.666 ns | met, setup slack +0.634 ns | sign-off, carrier_taps8 |
+| Sample clock, slow corner, 5% OCV, top | 6.666 ns | met in both modes at every corner, setup slack +0.417 ns | sign-off, demod_taps8 |
+| Hold, fast corner | 0 ns or more | partition +0.041 ns, top +0.079 ns over both modes | sign-off, carrier_taps8 and demod_taps8 |
+| Sample clock and hold, top and partitions flat | 0 ns or more | setup +0.248 ns, hold +0.013 ns, shift hold +0.029 ns | `make flat-timing` |
 | Clock-pair slack table, both modes, three corners | no negative slack | none negative | `make flat-timing` |
-| LLR throughput, four carriers at 32-APSK | 1,500 Mb/s | @@MBPS@@ Mb/s at `+period_ns=6.666` | sign-off bench, workload run |
-| Clock skew within a partition | 0.6 ns | @@SKEW_IN@@ | `make clock-figures`, slow corner binds |
-| Clock skew per clock across the hierarchy | 0.8 ns | @@SKEW_ACROSS@@ | `make clock-figures`, slow corner binds |
-| Clock skew, clk_smp to a divided clock at crossings | 0.8 ns | @@SKEW_CROSS@@ | `make clock-figures`, slow corner binds |
-| Clock insertion, pin to sink | 5.1 ns | @@INSERTION@@ ns at most | `make clock-figures`, slow corner binds |
-| Static IR drop, each level | 1.5% | @@IR_LEVELS@@ | sign-off, carrier_taps8 and demod_taps8 |
-| Static IR drop, levels together | 3% | @@IR_SUM@@ | `make ir-drop` |
+| LLR throughput, four carriers at 32-APSK | 1,500 Mb/s | 1,500.2 Mb/s at `+period_ns=6.666` | sign-off bench, workload run |
+| Clock skew within a partition | 0.6 ns | 0.117 ns clk_smp, 0.097 ns clk_sym | `make clock-figures`, slow corner binds |
+| Clock skew per clock across the hierarchy | 0.8 ns | 0.471 clk_smp, 0.508 clk_sym, 0.582 clk_adp | `make clock-figures`, slow corner binds |
+| Clock skew, clk_smp to a divided clock at crossings | 0.8 ns | 0.260 clk_sym, 0.537 clk_adp | `make clock-figures`, slow corner binds |
+| Clock insertion, pin to sink | 5.1 ns | 4.443 ns at most | `make clock-figures`, slow corner binds |
+| Static IR drop, each level | 1.5% | partition 0.106%, top 0.218% | sign-off, carrier_taps8 and demod_taps8 |
+| Static IR drop, levels together | 3% | 0.324% VDD, 0.293% VSS | `make ir-drop` |
 | Partition utilization | 58% within one point | 58.0% placed, 59.7% final | `make check-floorplan` |
 | Channels between partitions | 30 um at most | 29.76 um | `make check-floorplan` |
 | Outline | about 5:1 | 5,750.88 x 1,202.04 um, 4.78:1 | `make check-floorplan` |
@@ -92,8 +102,8 @@ release with 2.1 by unit.
 | Carrier loop latency | 6 clk_sym | 6 | `make latency` |
 | Coefficient update latency | 84 clk_adp | 42 at most | `make latency` |
 | Line and branch coverage | 90% | 100% and 100% at both levels | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | partition @@MUT_CARRIER@@; top @@MUT_TOP@@ | sign-off mutants |
-| Cells | 78,000 and 39,000 (1.5 times in sign-off) | 39,572 a partition, 19,554 the top's own | sign-off size |
+| Mutants caught, all and control | 85%, 70% | partition 96.7%, 85% (all 100% with the later `reset_smp` test); top 90%, 95% | sign-off mutants |
+| Cells | 78,000 and 39,000 (1.5 times in sign-off) | 39,572 a partition, 19,540 the top's own | sign-off size |
 
 The verification moved to eight taps with the design. Every case was
 written again by the model, and the coverage exclusion that called the bank's
@@ -149,7 +159,7 @@ The checks that run on every change are started with:
     make ci
 
 To rebuild both levels from the committed files and sign off release 3.0,
-run `make signoff` (about @@MINUTES@@ minutes with `SIGNOFF_CORES=12`), and then
+run `make signoff` (about 130 minutes with `SIGNOFF_CORES=12`), and then
 `make handoff` to collect the hand-off views with their MANIFEST into
 build/handoff/ (it needs `jq`). The integration notes in doc/ describe them.
 To estimate the power of a layout stage on the testbench's workload before
