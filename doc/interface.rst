@@ -206,7 +206,7 @@ Global registers, in the ``clk_cfg`` domain:
 =======  ================  ====  ========  =============================================
 Address  Name              Type  Reset     Function
 =======  ================  ====  ========  =============================================
-0x00     ``ID``            RO    0x5D12    design identifier, [5:4] sub-filter count less one
+0x00     ``ID``            RO    0x5D13    design identifier, [5:4] sub-filter count less one
 0x01     ``CARRIER_EN``    RW    0x0000    [3:0] carrier enables
 0x02     ``SOFT_RESET``    W1    0x0000    [3:0] carrier ``clk_smp``, [7:4] carrier ``clk_sym``, [8] engine; reads 0
 0x03     ``RESET_BUSY``    RO    0x0000    same bits, high while the pulse or an enable sequence runs
@@ -217,9 +217,10 @@ Address  Name              Type  Reset     Function
 =======  ================  ====  ========  =============================================
 
 ``ID`` tells the function and register map. It reads 0x5D01 in release 1.0,
-0x5D02 in releases 1.1 to 2.1 and 0x5D12 in release 3.0. Bits [5:4] hold the
+0x5D02 in releases 1.1 to 2.1, 0x5D12 in release 3.0 and 0x5D13 in release
+3.1. Bits [3:0] hold the revision and bits [5:4] the
 sub-filter count less one, so the equalizer has ``4 (ID[5:4] + 1)`` taps: 4
-up to release 2.1 and 8 in release 3.0. It does not tell the 133 MHz and
+up to release 2.1 and 8 in releases 3.0 and 3.1. It does not tell the 133 MHz and
 150 MHz grades apart.
 
 A seed profile holds one word for each tap. Profile ``p`` of carrier ``k``
@@ -260,10 +261,20 @@ Offset  Name              Type  Reset     Function
 0x9     ``LMS``           RW    0x0000    [2:0] ``MU``, [8:4] ``LEAK``
 0xA     ``TRAIN``         RW    0x0000    training updates before decision mode
 0xB     ``STATUS``        RO    0x0000    [0] ``stat_lock``, [1] ``stat_sync``
+0xC     ``ERROR_POWER``   RO    0x0000    mean error power of the last window, release 3.1
 ======  ================  ====  ========  =============================================
 
 Settings reach the partition on ``clk_sym`` two ``clk_adp`` cycles after the
 write is acknowledged.
+
+``ERROR_POWER`` (release 3.1) reads the mean of ``err_I^2 + err_Q^2`` over the
+last whole window of 256 error words, with two fraction bits: a read of
+``v`` means a mean power of ``v / 4`` in error units squared, and 0x8000 is
+the largest value. Each window's result replaces the last one at once, about
+every 256 symbols while the carrier runs. It reads 0 while the carrier is
+disabled or its ``clk_sym`` domain is in reset, and until the first whole
+window after either ends, since ``rst_n``, a ``clk_sym`` soft reset and a
+disable clear the window and the result. In release 3.0 the offset reads 0.
 
 Write-only registers (``SOFT_RESET``, ``SEED_DATA_Q``, ``ENGINE_CMD``) read
 0. Every address from 0x08 up, unmapped ones too, goes over the register bus.
@@ -312,7 +323,12 @@ follows.
    * - Register access to the engine while its reset pulse runs
      - Waits until the pulse ends, at most 48 ``clk_cfg`` cycles in all.
    * - Carrier register access while that carrier is disabled or in reset
-     - Answered at once. Settings are kept. ``STATUS`` reads 0.
+     - Answered at once. Settings are kept. ``STATUS`` and ``ERROR_POWER``
+       read 0.
+   * - ``ERROR_POWER`` read while a window ends
+     - The read returns the old or the new window's result, whole. Which one
+       depends on the ``clk_sym`` edge that closes the window against the
+       ``clk_adp`` edge that takes the read.
    * - Samples while the carrier's ``clk_smp`` domain is in reset or disabled
      - Dropped, and not written to the sample history.
    * - Coefficient bins while the carrier's ``clk_smp`` domain is in reset

@@ -454,6 +454,46 @@ settings, the coefficient relay and the partition's clock gates.
   not passed on and the update is reported as dropped. Otherwise the swap goes
   to the partition, and the site reports swapped once ``coef_swapped`` has
   come back. The report is held until the engine takes it.
+* Error power (release 3.1): a monitor in ``clk_sym`` measures the mean
+  error power of the carrier over windows of 256 error words and gives it to
+  the register ``ERROR_POWER`` (section "Error power monitor").
+
+Error power monitor (``site_error_power``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 adds one monitor to each site. It takes every error word that the
+site writes to its error history, which is every word that the partition
+reports with ``err_valid`` while the carrier's ``clk_sym`` domain is out of
+reset. For each word it forms the error power
+``p = err_I^2 + err_Q^2`` (0 to 8,192, with ``err_I`` and ``err_Q`` 7 bits
+signed) and adds it to a 22-bit sum. An 8-bit count closes a window at every
+256th word. The word that closes a window is added, the result register takes
+``(S + p) >> 6``, where ``S`` is the sum of the other 255 words, and the sum
+and count start again from zero. The result is therefore the window's mean
+power with two fraction bits, 0 to 32,768 (0x8000, when every error is -64 in
+I and Q), rounded down.
+
+=======================  =========  =====================================
+Register                 Width      Cleared by
+=======================  =========  =====================================
+sum ``S``                22         the carrier's ``clk_sym`` reset
+count                    8          the carrier's ``clk_sym`` reset
+result (``ERROR_POWER``) 16         the carrier's ``clk_sym`` reset
+=======================  =========  =====================================
+
+The carrier's ``clk_sym`` reset is asserted by ``rst_n``, by a ``clk_sym``
+soft reset of the carrier and while the carrier is disabled, so the result
+reads 0 from any of these until the first whole window after it ends. A
+window never spans a reset.
+
+Timing. The word that the partition gives with ``err_valid`` on a ``clk_sym``
+edge is written to the history on the next edge, and the result register takes
+a closed window on the edge after that. All 16 bits change together on one
+``clk_sym`` edge. ``ERROR_POWER`` is read through the site's ``clk_adp`` read
+multiplexer like ``STATUS``, so a read that meets a window's end returns
+either the old or the new result, never a mix of both. With steady traffic, a
+symbol every ``clk_sym`` cycle and a window every 256 cycles, the result is
+renewed every 3.41 us at 150 MHz.
 
 Adaptation engine (``adapt_engine``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
