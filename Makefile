@@ -36,6 +36,7 @@ include tools/tools.mk
 -include mk/handoff.mk
 -include mk/side_by_side.mk
 -include mk/power.mk
+-include mk/eco.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v

@@ -1,0 +1,29 @@
+{
+  "top": "demod",
+  "files": ["build/eco/src/rtl/demod_pkg.sv", "build/eco/src/rtl/lib/*.sv", "build/eco/src/rtl/carrier/*.sv", "build/eco/src/rtl/demod/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_smp", "period_ns": 6.666, "target_ns": 6.666},
+    {"port": "clk_cfg", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "demod_tb",
+    "files": ["build/eco/src/tb/bench_util_pkg.sv", "build/eco/src/tb/llr_checker_pkg.sv", "build/eco/src/tb/register_program_pkg.sv", "build/eco/src/tb/case_checks_pkg.sv", "build/eco/src/tb/demod_tb.sv"],
+    "inc": [],
+    "data": ["build/eco/src/tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload +cases=build/eco/src/tests/cases", "+test=apsk16 +cases=build/eco/src/tests/cases", "+test=training +cases=build/eco/src/tests/cases",
+                 "+test=train4 +cases=build/eco/src/tests/cases", "+test=quadrant +cases=build/eco/src/tests/cases", "+test=gaps +cases=build/eco/src/tests/cases",
+                 "+test=reset_smp +cases=build/eco/src/tests/cases", "+test=reset_sym +cases=build/eco/src/tests/cases", "+test=reset_engine +cases=build/eco/src/tests/cases",
+                 "+test=pilot_stop +cases=build/eco/src/tests/cases", "+test=reset_load +cases=build/eco/src/tests/cases", "+test=revision +cases=build/eco/src/tests/cases"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "carrier"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/demod_func.sdc"]},
+  "goal": {"figure": "bench_llr_mbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
