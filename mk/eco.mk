@@ -29,3 +29,45 @@ $(ECO)/demod/synth.stamp: $(ECO)/source.done
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/demod/synth.v
+
+# Change netlist: the patched top's new registers and their fan-in, against release 3.0's synthesis
+ECO_UNITS := ^site_[0-3]\.u_power\.
+
+$(ECO)/demod/change.tcl: $(ECO)/demod/synth.v $(BUILD)/demod/synth.v scripts/eco_change
+	@mkdir -p $(ECO)/demod/logs
+	@echo "eco: change netlist, log in $(ECO)/demod/logs/change.log"
+	@scripts/eco_change $(ECO)/demod/synth.v $(BUILD)/demod/synth.v $(SLOW_LIB) $@ --units '$(ECO_UNITS)' \
+	  > $(ECO)/demod/logs/change.log 2>&1 || { tail -n 20 $(ECO)/demod/logs/change.log; exit 1; }
+	@grep -E '^eco-change: (site|change)' $(ECO)/demod/logs/change.log
+
+# ECO stages on the routed top of release 3.0, each saving its database
+ECO_FLOW := flow/eco/steps.tcl $(DEMOD_FLOW)
+
+$(ECO)/demod/placed.odb: $(BUILD)/demod/final.odb $(ECO)/demod/change.tcl flow/eco/place.tcl $(ECO_FLOW)
+	$(call layout_step,eco/demod,place,flow/eco/place.tcl)
+
+$(ECO)/demod/route.odb: $(ECO)/demod/placed.odb flow/eco/route.tcl $(ECO_FLOW)
+	$(call layout_step,eco/demod,route,flow/eco/route.tcl)
+
+.PHONY: eco-change eco-place eco-route
+eco-change: $(ECO)/demod/change.tcl
+eco-place: $(ECO)/demod/placed.odb
+eco-route: $(ECO)/demod/route.odb
+
+$(ECO)/demod/repair.odb: $(ECO)/demod/route.odb flow/eco/repair.tcl $(ECO_FLOW)
+	$(call layout_step,eco/demod,repair,flow/eco/repair.tcl)
+
+# The final stage fills the metals, extracts the wires and writes the final database, its DEF and netlist
+$(ECO)/demod/final.def: $(ECO)/demod/repair.odb flow/eco/final.tcl $(ECO_FLOW)
+	$(call layout_step,eco/demod,final,flow/eco/final.tcl)
+
+$(ECO)/demod/final.odb $(ECO)/demod/final.v: $(ECO)/demod/final.def
+
+# Stream the ECO top with the SRAMs' and the released partition's layouts
+$(ECO)/demod/final.gds: $(ECO)/demod/final.def $(BUILD)/carrier/carrier.gds $(BUILD)/carrier/carrier.lef flow/lib/gds.py
+	$(call stream_gds,eco/demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,$(SRAM_GDS) $(BUILD)/carrier/carrier.gds)
+
+.PHONY: eco-repair eco-final eco-demod
+eco-repair: $(ECO)/demod/repair.odb
+eco-final: $(ECO)/demod/final.def
+eco-demod: $(ECO)/demod/final.gds $(ECO)/demod/final.v $(ECO)/demod/synth.v
