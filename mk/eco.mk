@@ -67,7 +67,17 @@ $(ECO)/demod/final.odb $(ECO)/demod/final.v: $(ECO)/demod/final.def
 $(ECO)/demod/final.gds: $(ECO)/demod/final.def $(BUILD)/carrier/carrier.gds $(BUILD)/carrier/carrier.lef flow/lib/gds.py
 	$(call stream_gds,eco/demod,$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef,$(SRAM_GDS) $(BUILD)/carrier/carrier.gds)
 
-.PHONY: eco-repair eco-final eco-demod
+.PHONY: eco-repair eco-final eco-top
 eco-repair: $(ECO)/demod/repair.odb
 eco-final: $(ECO)/demod/final.def
-eco-demod: $(ECO)/demod/final.gds $(ECO)/demod/final.v $(ECO)/demod/synth.v
+eco-top: $(ECO)/demod/final.gds $(ECO)/demod/final.v $(ECO)/demod/synth.v
+
+# Picture of the cells that the ECO added, over the macros of the top
+.PHONY: eco-pictures
+eco-pictures: $(ECO)/demod/final.def
+	@mkdir -p $(ECO)/demod/pictures
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/demod/final.def PICTURE_START=$(ECO)/demod/start_cells.txt \
+	  PICTURE_LEFS="$(SRAM_LEFS) $(BUILD)/carrier/carrier.lef" PICTURE_AREA="0 700 5750.88 1202.04" \
+	  PICTURE_PNG=$(ECO)/demod/pictures/eco_cells.png openroad -no_init -exit flow/eco/cells_picture.tcl \
+	  > $(ECO)/demod/logs/picture.log 2>&1 || { tail -n 20 $(ECO)/demod/logs/picture.log; exit 1; }
+	@grep '^picture:' $(ECO)/demod/logs/picture.log

@@ -110,8 +110,7 @@ reason = "request words and read data, held by their sender until the synchroniz
 [frozen]
 start = "build/demod/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "a late functional change, the error power monitors, placed in the free sites of the released top; the filler cells that gave up their sites are removed and the rest filled again"
+reason = "a late functional change, the error power monitors, placed in the free sites of the released top"
 
 # No start cell moved or removed
 [[goal]]
@@ -124,7 +123,7 @@ max = 0
 
 # Cells added, at most 1.5 times the change's synthesized size
 # The patched top synthesizes to 21,580 cells against 19,554 for release 3.0, 2,026 more (make eco-synth), so the
-# bound is 3,039. It holds the copied monitor cones, the read terms, clock and hold buffers and new fill.
+# bound is 3,039. It holds the copied monitor cones, the read terms, and the clock, scan enable and repair buffers.
 [[goal]]
 figure = "cells_added"
 max = 3039

@@ -37,7 +37,7 @@ puts "eco: change of [llength $change_cells] cells and [llength $change_boundary
 set nets {}
 foreach entry $change_boundary {
   lassign $entry net_name register pin
-  dict set nets $net_name [net_of $register $pin]
+  dict set nets $net_name [net_of [escaped $register] $pin]
 }
 
 # Make the change's own nets
@@ -45,7 +45,7 @@ foreach entry $change_boundary {
 foreach entry $change_pins {
   set net_name [lindex $entry 2]
   if {![dict exists $nets $net_name]} {
-    set name [expr {[string match _* $net_name] || [$block findNet $net_name] ne "NULL" ? "error_power_net$net_name" : $net_name}]
+    set name [expr {[string match _* $net_name] || [$block findNet [escaped $net_name]] ne "NULL" ? "error_power_net$net_name" : [escaped $net_name]}]
     dict set nets $net_name [add_net $name]
   }
 }
@@ -98,7 +98,7 @@ set strip_bottom [expr {[tcl::mathfunc::max {*}[lmap inst [find_copies carrier] 
 set strip_top [expr {[tcl::mathfunc::min {*}[lmap inst [find_copies RM_IHPSG13_2P_*] {expr {[[$inst getBBox] yMin]}}]] / double($dbu) - $sram_halo}]
 set site_centre {}
 dict for {site area} $site_area {
-  set seeds [lmap bit {0 7 13} {$block findInst "$site.u_errors.history_data\[$bit\]\$_DFF_P_"}]
+  set seeds [lmap bit {0 7 13} {$block findInst [escaped "$site.u_errors.history_data\[$bit\]\$_DFF_P_"]}]
   lassign [cells_centre $seeds] seed_x seed_y
   set best ""
   dict for {bin room} $free {
@@ -143,7 +143,7 @@ foreach entry $change_cells {
   lassign $entry name master_name site
   lassign [dict get $site_centre $site] x y
   if {[regexp {^sg13g2_(df\w+)$} $master_name -> flop]} {
-    set inst [add_cell $name sg13g2_s$flop $x $y]
+    set inst [add_cell [escaped $name] sg13g2_s$flop $x $y]
     dict lappend site_registers $site $inst
   } else {
     set inst [add_cell error_power_cell$name $master_name $x $y]
@@ -209,7 +209,7 @@ foreach site [lsort [dict keys $site_registers]] {
   set address [expr {((2 + $index) << 4) | 0xC}]
   set data_registers {}
   for {set bit 0} {$bit < 16} {incr bit} {
-    set register [$block findInst "$site.u_settings.rbus_rdata\[$bit\]\$_DFF_P_"]
+    set register [$block findInst [escaped "$site.u_settings.rbus_rdata\[$bit\]\$_DFF_P_"]]
     if {$register eq "NULL"} {
       error "eco: no read data register $site.u_settings.rbus_rdata\[$bit\]"
     }
@@ -228,7 +228,7 @@ foreach site [lsort [dict keys $site_registers]] {
   }
   set select [and_of_literals ${site}_error_power_read $ones $zeros $x $y]
   for {set bit 0} {$bit < 16} {incr bit} {
-    set result [net_of "$site.u_power.power\[$bit\]\$_DFFE_PP_" Q]
+    set result [net_of [escaped "$site.u_power.power\[$bit\]\$_DFFE_PP_"] Q]
     or_into_data [lindex $data_registers $bit] $select $result ${site}_error_power_read_bit$bit
   }
   puts [format "eco: %s reads its result at 0x%02X, beside its read data registers at %.1f, %.1f um" $site $address $x $y]
@@ -238,7 +238,7 @@ foreach site [lsort [dict keys $site_registers]] {
 # Bit 0 is 0 in the released ID, so the term take_global && address[2:0] == 0 && !rst is ORed into its input. The
 # released input is an a21oi whose B1 is the port's reset and whose A2 comes from an a22oi, and that gate's B2 is
 # take_global, the select of the global read data.
-set id_register [$block findInst "u_reg_port.cfg_rdata\[0\]\$_SDFFE_PP0P_"]
+set id_register [$block findInst [escaped "u_reg_port.cfg_rdata\[0\]\$_SDFFE_PP0P_"]]
 if {$id_register eq "NULL"} {
   error "eco: no register u_reg_port.cfg_rdata\[0\]"
 }
@@ -255,7 +255,7 @@ set port_reset [[$input_gate findITerm B1] getNet]
 puts "eco: take_global is [$take_global getName] from [[driver_of $take_global] getName], the reset [$port_reset getName]"
 set zeros [list $port_reset]
 for {set bit 0} {$bit < 3} {incr bit} {
-  lappend zeros [net_of "u_reg_port.address\[$bit\]\$_DFF_P_" Q]
+  lappend zeros [net_of [escaped "u_reg_port.address\[$bit\]\$_DFF_P_"] Q]
 }
 lassign [cells_centre [list $id_register]] x y
 set id_select [and_of_literals id_read {} $zeros $x $y]

@@ -126,6 +126,12 @@ proc check_start_cells {start_cells} {
   puts "eco: every one of [dict size $start_cells] start cells in its place"
 }
 
+# Escape the brackets of a synthesized name, as the database holds them
+# Unescaped brackets read as bus bits, and a netlist written from the DEF then names the cell otherwise than the SPEF.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # Return the net on a cell's pin, or stop
 proc net_of {inst_name pin} {
   set inst [[ord::get_db_block] findInst $inst_name]
