@@ -213,43 +213,71 @@ if {$level eq "carrier"} {
   judge channels [expr {$widest <= [dict get $target channel] && [tcl::mathfunc::min {*}$channels] > 0}] \
     [format "channels %s um, at most %.0f" [join [lmap c $channels {format %.2f $c}] ", "] [dict get $target channel]]
 
-  # Check that every SRAM's pins face the cells that they connect to
-  # The kit's SRAMs have their signal pins on the bottom edge, which orientation turns.
-  set facing_faults {}
-  foreach sram $srams {
-    set box [$sram getBBox]
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$sram getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || $net eq "NULL"} {
-        continue
+  # Check the macros of an ECO layout against its start
+  # Once the tree is built and repaired, an SRAM's pins reach buffers beside them rather than their logic, so the
+  # facing test holds for a placed layout only. The start's own check judges the orientation that an ECO keeps.
+  if {[info exists ::env(CHECK_START)] && $::env(CHECK_START) ne ""} {
+    set file [open $::env(CHECK_START)]
+    set text [read $file]
+    close $file
+    set masters [join [lsort -unique [lmap macro $macros {[$macro getMaster] getName}]] |]
+    set start {}
+    foreach {-> name master x y orient} [regexp -all -inline -line \
+      "^\\s*-\\s+(\\S+)\\s+($masters)\\s.*?\\+\\s+(?:FIXED|PLACED)\\s+\\(\\s*(-?\\d+)\\s+(-?\\d+)\\s*\\)\\s+(\\S+)" $text] {
+      set orient [dict get {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90} $orient]
+      dict set start [string map {\\ {}} $name] [list $master $x $y $orient]
+    }
+    set moved {}
+    foreach macro $macros {
+      lassign [$macro getLocation] x y
+      set here [list [[$macro getMaster] getName] $x $y [$macro getOrient]]
+      if {![dict exists $start [$macro getName]]} {
+        lappend moved "[$macro getName] is not in the start"
+      } elseif {[dict get $start [$macro getName]] ne $here} {
+        lappend moved "[$macro getName] at $here, [dict get $start [$macro getName]] in the start"
       }
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {$inst ne $sram && ![[$inst getMaster] isBlock]} {
-          set cell_box [$inst getBBox]
-          set sum_x [expr {$sum_x + 0.5 * ([$cell_box xMin] + [$cell_box xMax])}]
-          set sum_y [expr {$sum_y + 0.5 * ([$cell_box yMin] + [$cell_box yMax])}]
-          incr count
+    }
+    judge "macro placement" [expr {[dict size $start] == [llength $macros] && [llength $moved] == 0}] \
+      "[llength $macros] macros, [dict size $start] in $::env(CHECK_START), [llength $moved] moved [lrange $moved 0 1]"
+  } else {
+    # Check that every SRAM's pins face the cells that they connect to
+    # The kit's SRAMs have their signal pins on the bottom edge, which orientation turns.
+    set facing_faults {}
+    foreach sram $srams {
+      set box [$sram getBBox]
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {$inst ne $sram && ![[$inst getMaster] isBlock]} {
+            set cell_box [$inst getBBox]
+            set sum_x [expr {$sum_x + 0.5 * ([$cell_box xMin] + [$cell_box xMax])}]
+            set sum_y [expr {$sum_y + 0.5 * ([$cell_box yMin] + [$cell_box yMax])}]
+            incr count
+          }
         }
       }
+      set facing [dict get {R0 south MY south MX north R180 north R90 east MXR90 east R270 west MYR90 west} [$sram getOrient]]
+      if {$count == 0} {
+        lappend facing_faults "[$sram getName] connects to no cell"
+        continue
+      }
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+      set toward [dict get [list south [expr {$y < [$box yMin]}] north [expr {$y > [$box yMax]}] \
+        east [expr {$x > [$box xMax]}] west [expr {$x < [$box xMin]}]] $facing]
+      if {!$toward} {
+        lappend facing_faults "[$sram getName] faces $facing, its logic lies at [format %.0f,%.0f [um $x] [um $y]]"
+      }
     }
-    set facing [dict get {R0 south MY south MX north R180 north R90 east MXR90 east R270 west MYR90 west} [$sram getOrient]]
-    if {$count == 0} {
-      lappend facing_faults "[$sram getName] connects to no cell"
-      continue
-    }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    set toward [dict get [list south [expr {$y < [$box yMin]}] north [expr {$y > [$box yMax]}] \
-      east [expr {$x > [$box xMax]}] west [expr {$x < [$box xMin]}]] $facing]
-    if {!$toward} {
-      lappend facing_faults "[$sram getName] faces $facing, its logic lies at [format %.0f,%.0f [um $x] [um $y]]"
-    }
+    judge "sram orientation" [expr {[llength $facing_faults] == 0}] "[llength $srams] SRAMs with pins toward their logic [lrange $facing_faults 0 1]"
   }
-  judge "sram orientation" [expr {[llength $facing_faults] == 0}] "[llength $srams] SRAMs with pins toward their logic [lrange $facing_faults 0 1]"
 
   # Check keep-outs
   check_keepout $srams [dict get $target sram_halo] srams
@@ -289,6 +317,7 @@ judge "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0 && 
   "[llength $scan_flops] scan flops, [llength $plain] plain flops, $open_enable enables open"
 
 # Return the flops and latches whose scan input a net reaches through buffers, and the output ports it reaches
+# A routed layout also holds hold-fix delay cells and inverter pairs on the chains, which are followed like buffers.
 proc scan_loads {net} {
   set cells {}
   set ports {}
@@ -302,8 +331,10 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^sg13g2_buf} $master]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         lappend queue [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> bit]} {
         lappend cells [list $inst "scan_out$bit"]
       } elseif {($pin eq "SCD" && [regexp {^sg13g2_sdf} $master]) || ($pin eq "D" && [regexp {^sg13g2_dllr} $master])} {
