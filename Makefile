@@ -29,6 +29,29 @@ SIGNOFF_CORES ?= 4
 LEVELS        := carrier demod
 GRADE         := _taps8
 
+# Release to sign off
+# Release 3.1 is the all-layer ECO of release 3.0's routed top, beside 3.0's partition, and is checked on the patched
+# copy of the sources. make signoff RELEASE=3.0 signs off release 3.0 as it was released.
+RELEASE ?= 3.1
+ifeq ($(RELEASE),3.1)
+CONFIG_demod := demod_eco31
+LAYOUT_demod := $(BUILD)/eco/demod
+SOURCE_ROOT  := $(BUILD)/eco/src
+RELEASE_OUT  := $(BUILD)/eco
+else ifeq ($(RELEASE),3.0)
+CONFIG_demod := demod$(GRADE)
+LAYOUT_demod := $(BUILD)/demod
+SOURCE_ROOT  :=
+RELEASE_OUT  := $(BUILD)
+else
+$(error RELEASE $(RELEASE) is neither 3.1 nor 3.0)
+endif
+CONFIG_carrier := carrier$(GRADE)
+LAYOUT_carrier := $(BUILD)/carrier
+
+# The timing scripts find each level's runs and layouts through its configuration
+export SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(level)=$(CONFIG_$(level)))
+
 include tools/tools.mk
 -include flow/flow.mk
 -include mk/verification.mk
@@ -56,8 +79,9 @@ help:
 	@echo "make bench        run the testbench at both levels through sign-off"
 	@echo "make early        check constraints and taps of both levels before routing"
 	@echo "make ci           the checks that CI runs on every landing"
-	@echo "make signoff      release 3.0: build both levels, sign them off and run the own checks"
-	@echo "make handoff      collect the hand-off views and their MANIFEST after make signoff"
+	@echo "make signoff      release 3.1: build both levels of 3.0, the ECO of its top, sign off and run the own checks"
+	@echo "make signoff RELEASE=3.0  release 3.0 as released: both levels, their sign-off and the own checks"
+	@echo "make handoff      collect the hand-off views and their MANIFEST after make signoff (RELEASE=3.0 for 3.0)"
 	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
 	@echo "make multicycle-case  run the symbol handover's multicycle checks on the unit and on an early copy"
@@ -65,6 +89,7 @@ help:
 	@echo "make side-by-side compare every output port with release 2.0 on every test"
 	@echo "make side-by-side-case  run the comparison on copies with a group loading late, which it must catch"
 	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
+	@echo "make release-floorplan, release-pins, release-antenna, scan-shift  the own layout checks of the release"
 	@echo "make power-carrier STAGE=placed  workload power of a layout stage, by unit (also power-demod)"
 	@echo "make power-case   run the power estimate on another netlist's activity, which it must refuse"
 
@@ -96,26 +121,39 @@ early-carrier: $(CARRIER_EARLY_INPUT)
 early-demod: $(DEMOD_EARLY_INPUT) $(BUILD)/carrier/carrier.lef
 	$(SIGNOFF) run signoff/demod$(GRADE).toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/demod-early
 
-# Release 2.0 sign-off on the routed layouts of the layout flow, partition first
-# The whole runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the
-# timing checks, which read sign-off's extraction, after them.
+# Sign-off of the release, partition first
+# Both levels of release 3.0 are built first. Release 3.1 then takes the ECO of the routed top, which make eco-demod
+# writes to $(BUILD)/eco/demod, and signs it off with demod_eco31 beside the partition's carrier_taps8. The whole
+# runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the timing
+# checks, which read sign-off's extraction, after them.
 CARRIER_FINAL ?= $(BUILD)/carrier/final.def
 DEMOD_FINAL   ?= $(BUILD)/demod/final.def
+TOP_FINAL     := $(LAYOUT_demod)/final.def
 
 signoff: $(CARRIER_FINAL) $(DEMOD_FINAL) $(BUILD)/carrier/final.gds $(BUILD)/carrier/carrier.gds $(BUILD)/demod/final.gds
 	@$(MAKE) --no-print-directory -j2 signoff-runs layout-checks
 	@$(MAKE) --no-print-directory timing-checks
 
-signoff-runs: $(CARRIER_FINAL) $(DEMOD_FINAL)
-	$(SIGNOFF) run signoff/carrier$(GRADE).toml -j $(SIGNOFF_CORES) --record
-	$(SIGNOFF) run signoff/demod$(GRADE).toml -j $(SIGNOFF_CORES) --record
+ifeq ($(RELEASE),3.1)
+signoff: eco-demod $(TOP_FINAL) $(LAYOUT_demod)/final.gds
+endif
 
-layout-checks: $(CARRIER_FINAL) $(DEMOD_FINAL)
+signoff-runs: $(CARRIER_FINAL) $(TOP_FINAL)
+	$(SIGNOFF) run signoff/$(CONFIG_carrier).toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/$(CONFIG_demod).toml -j $(SIGNOFF_CORES) --record
+
+layout-checks: $(CARRIER_FINAL) $(TOP_FINAL)
 	@status=0; \
-	for check in check-floorplan four-state latency multicycle-case settings-copy-case scan-shift antenna-strict side-by-side side-by-side-case; do \
+	for check in release-floorplan release-pins four-state latency multicycle-case settings-copy-case scan-shift \
+	  release-antenna side-by-side side-by-side-case; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Release 3.1's checks at RTL read the patched copy
+ifeq ($(RELEASE),3.1)
+four-state latency multicycle-case settings-copy-case: $(ECO)/source.done
+endif
 
 # The project's own checks of what sign-off does not measure
 own-checks: layout-checks timing-checks

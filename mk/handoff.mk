@@ -6,26 +6,26 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_ALLOW_OPEN ?= 0
 
 # Release that the views belong to, with its whole sign-off runs and layouts
-HANDOFF_RELEASE ?= 3.0
+# Release 3.1 hands off the ECO's top beside release 3.0's partition.
+HANDOFF_RELEASE ?= $(RELEASE)
 HANDOFF_GRADE   ?= 150 MHz
-HANDOFF_LAYOUTS := $(BUILD)
-HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)$(GRADE)/report.json)
+HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(CONFIG_$(level))/report.json)
 HANDOFF_TIMING  := $(OWNCHECK)/flat-demod
 
 # Corners that sign-off extracts, in the names of its parasitics files
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Views as hand-off file and source
-# The partition's LEF keeps the outline and pin shapes of release 1.1, as its view step checks.
+# The partition's LEF keeps the outline and pin shapes of release 3.0's first abstract, as its view step checks.
 HANDOFF_VIEWS := \
-  gds/demod.gds=$(HANDOFF_LAYOUTS)/demod/final.gds \
-  gds/carrier.gds=$(HANDOFF_LAYOUTS)/carrier/carrier.gds \
-  lef/carrier.lef=$(HANDOFF_LAYOUTS)/carrier/carrier.lef \
-  $(foreach corner,slow typ fast,lib/carrier_$(corner).lib=$(HANDOFF_LAYOUTS)/carrier/carrier_$(corner).lib) \
-  netlist/demod.v=$(HANDOFF_LAYOUTS)/demod/final.v \
-  netlist/carrier.v=$(HANDOFF_LAYOUTS)/carrier/final.v \
+  gds/demod.gds=$(LAYOUT_demod)/final.gds \
+  gds/carrier.gds=$(LAYOUT_carrier)/carrier.gds \
+  lef/carrier.lef=$(LAYOUT_carrier)/carrier.lef \
+  $(foreach corner,slow typ fast,lib/carrier_$(corner).lib=$(LAYOUT_carrier)/carrier_$(corner).lib) \
+  netlist/demod.v=$(LAYOUT_demod)/final.v \
+  netlist/carrier.v=$(LAYOUT_carrier)/final.v \
   $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-    spef/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)$(GRADE)/parasitics/$(corner).spef)) \
+    spef/$(level)_$(corner).spef=$(BUILD)/signoff/$(CONFIG_$(level))/parasitics/$(corner).spef)) \
   $(foreach level,$(LEVELS),$(foreach mode,func shift,sdc/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc)) \
   timing/slack.csv=$(HANDOFF_TIMING)/slack.csv \
   timing/slack.txt=$(HANDOFF_TIMING)/slack.txt

@@ -1,6 +1,6 @@
 # Timing and clock checks across the hierarchy
 
-OWNCHECK := $(BUILD)/owncheck
+OWNCHECK := $(RELEASE_OUT)/owncheck
 
 # Level to judge: demod with its four partitions, or carrier alone
 TIMING_LEVEL ?= demod

@@ -2,7 +2,7 @@
 
 include tools/simulation.mk
 
-VERIFICATION := $(BUILD)/verification
+VERIFICATION := $(RELEASE_OUT)/verification
 VERIFICATION_CHECKS := four_state
 
 # Kit models of the cells and SRAMs that the RTL instantiates
@@ -15,15 +15,23 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13
 BENCH_SOURCES := tb/bench_util_pkg.sv tb/llr_checker_pkg.sv tb/register_program_pkg.sv tb/case_checks_pkg.sv tb/sym_cdc_checker.sv \
   tb/settings_copy_checker.sv tb/demod_tb.sv
 
+# Sources of the release: the frozen tree, or the patched copy whose own cases the bench reads through SOURCE_ROOT
+ifeq ($(SOURCE_ROOT),)
+RELEASE_SOURCES = $(DEMOD_SOURCES) $(KIT_MODELS) $(BENCH_SOURCES)
+else
+RELEASE_SOURCES = $(ECO_DEMOD_SOURCES) $(KIT_MODELS) $(addprefix $(SOURCE_ROOT)/,$(BENCH_SOURCES))
+endif
+
 # Four-state runs of the top from reset, with idle inputs unknown
 FOUR_STATE_TESTS ?= regs gaps reset_smp reset_sym disable
-FOUR_STATE_SOURCES ?= $(DEMOD_SOURCES) $(KIT_MODELS) $(BENCH_SOURCES)
+FOUR_STATE_SOURCES ?= $(RELEASE_SOURCES)
 FOUR_STATE_OUT ?= $(VERIFICATION)/four_state
 
 .PHONY: four-state verification-report
 
 four-state:
-	@scripts/four_state $(FOUR_STATE_OUT) "$(FOUR_STATE_SIM)" "$(FOUR_STATE_TESTS)" $(FOUR_STATE_SOURCES)
+	@SOURCE_ROOT=$(SOURCE_ROOT) scripts/four_state $(FOUR_STATE_OUT) "$(FOUR_STATE_SIM)" "$(FOUR_STATE_TESTS)" \
+	  $(FOUR_STATE_SOURCES)
 
 verification-report:
 	@scripts/verification_report $(VERIFICATION) $(VERIFICATION_CHECKS)
@@ -35,13 +43,13 @@ verification-report:
 # the early copy's capture also comes two cycles after the load.
 MULTICYCLE_OUT ?= $(VERIFICATION)/multicycle_case
 MULTICYCLE_TEST ?= gaps
-MULTICYCLE_UNIT ?= rtl/carrier/sym_cdc.sv
+MULTICYCLE_UNIT ?= $(if $(SOURCE_ROOT),$(SOURCE_ROOT)/)rtl/carrier/sym_cdc.sv
 MULTICYCLE_EARLY ?= tests/cases/sym_cdc_early/sym_cdc.sv
 
 .PHONY: multicycle-case
 
 multicycle-case:
-	@scripts/multicycle_case $(MULTICYCLE_OUT) "$(FOUR_STATE_SIM)" $(MULTICYCLE_TEST) \
+	@SOURCE_ROOT=$(SOURCE_ROOT) scripts/multicycle_case $(MULTICYCLE_OUT) "$(FOUR_STATE_SIM)" $(MULTICYCLE_TEST) \
 	  $(MULTICYCLE_UNIT) $(MULTICYCLE_EARLY) $(FOUR_STATE_SOURCES)
 
 # Settings copy check, on the real RTL and on a copy whose settings copies
@@ -54,7 +62,7 @@ SETTINGS_COPY_TESTS ?= regs last_write pilot_stop
 .PHONY: settings-copy-case
 
 settings-copy-case:
-	@scripts/settings_copy_case $(SETTINGS_COPY_OUT) "$(FOUR_STATE_SIM)" "$(SETTINGS_COPY_TESTS)" $(FOUR_STATE_SOURCES)
+	@SOURCE_ROOT=$(SOURCE_ROOT) scripts/settings_copy_case $(SETTINGS_COPY_OUT) "$(FOUR_STATE_SIM)" "$(SETTINGS_COPY_TESTS)" $(FOUR_STATE_SOURCES)
 
 # Carrier loop and coefficient update latency benches
 LATENCY_OUT ?= $(VERIFICATION)/latency
@@ -62,16 +70,44 @@ LATENCY_OUT ?= $(VERIFICATION)/latency
 .PHONY: latency
 
 latency:
-	@KIT_CELLS="$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+	@SOURCE_ROOT=$(SOURCE_ROOT) KIT_CELLS="$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v" \
 	  scripts/latency_benches $(LATENCY_OUT) "$(LATENCY_SIM)" $(FOUR_STATE_SOURCES)
 
-# Scan shift through every chain of both levels' final netlists
+# Scan shift through every chain of the release's final netlists
 SCAN_SHIFT_OUT ?= $(VERIFICATION)/scan_shift
-SCAN_SHIFT_CARRIER ?= $(BUILD)/carrier/final.v
-SCAN_SHIFT_DEMOD ?= $(BUILD)/demod/final.v
+SCAN_SHIFT_CARRIER ?= $(LAYOUT_carrier)/final.v
+SCAN_SHIFT_DEMOD ?= $(LAYOUT_demod)/final.v
 VERIFICATION_CHECKS += scan_shift
 
 .PHONY: scan-shift
 
 scan-shift:
 	@scripts/scan_shift $(SCAN_SHIFT_OUT) "$(SCAN_SHIFT_SIM)" $(SCAN_SHIFT_CARRIER) $(SCAN_SHIFT_DEMOD) $(KIT_MODELS)
+
+# Layout checks of the release
+.PHONY: release-floorplan release-pins release-antenna
+
+# Check the floorplan and scan targets of both levels
+# The ECO of release 3.1 writes no placed DEF, so its top is checked on the final DEF, with its macros held to those of
+# release 3.0's placed top, whose own check runs first and judges their orientation.
+release-floorplan: check-floorplan $(LAYOUT_demod)/final.def
+ifeq ($(RELEASE),3.1)
+	@mkdir -p $(OWNCHECK)
+	@CHECK_LEVEL=demod CHECK_DEF=$(LAYOUT_demod)/final.def CHECK_START=$(BUILD)/demod/placed.def $(PNR_RUN) \
+	  scripts/check_floorplan.tcl > $(OWNCHECK)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(check|pass|FAIL|not checked|Error)|passed' $(OWNCHECK)/check_floorplan.log; exit $$status
+endif
+
+# Compare the partition's abstract and the top's pins and die with release 3.0's first layouts
+release-pins: $(LAYOUT_carrier)/carrier.lef $(LAYOUT_demod)/final.def
+	@status=0; \
+	scripts/lef_shapes $(LAYOUT_carrier)/carrier.lef $(LEF_REFERENCE) || status=1; \
+	scripts/lef_shapes --def $(LAYOUT_demod)/final.def $(PINS_REFERENCE) || status=1; \
+	exit $$status
+
+# Run the strict antenna check on the release's GDS of both levels
+ANTENNA_THREADS ?= 4
+
+release-antenna: $(LAYOUT_carrier)/final.gds $(LAYOUT_demod)/final.gds
+	@ANTENNA_OUT=$(OWNCHECK)/antenna ANTENNA_THREADS=$(ANTENNA_THREADS) \
+	  ANTENNA_GDS="carrier=$(LAYOUT_carrier)/final.gds demod=$(LAYOUT_demod)/final.gds" $(PYTHON_EXE) scripts/antenna_strict

@@ -11,11 +11,15 @@ import tomllib
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 PARTITIONS = ["u_carrier0", "u_carrier1", "u_carrier2", "u_carrier3"]
 
-# Configurations of the release, such as signoff/carrier_taps8.toml with SIGNOFF_SUFFIX=_taps8
-# The level's instances, constraints and clocks keep their names in every grade.
-SUFFIX = os.environ.get("SIGNOFF_SUFFIX", "_taps8")
-if not re.fullmatch(r"[A-Za-z0-9_]*", SUFFIX):
-    raise SystemExit(f"SIGNOFF_SUFFIX {SUFFIX!r} is no suffix of a configuration name, such as 150")
+# Configuration of each level in the release, as make passes it in SIGNOFF_CONFIGS
+# Release 3.1 keeps the partition of release 3.0 and signs off the ECO of its top, so each level names its own
+# configuration. The level's instances, constraints and clocks keep their names in every release.
+CONFIGS = {"carrier": "carrier_taps8", "demod": "demod_eco31"}
+for setting in os.environ.get("SIGNOFF_CONFIGS", "").split():
+    level, _, name = setting.partition("=")
+    if level not in CONFIGS or not re.fullmatch(r"[A-Za-z0-9_]+", name):
+        raise SystemExit(f"SIGNOFF_CONFIGS entry {setting!r} is no level=configuration, such as demod=demod_eco31")
+    CONFIGS[level] = name
 
 
 def digest(path):
@@ -27,7 +31,7 @@ def digest(path):
 
 
 def config_name(level):
-    return level + SUFFIX
+    return CONFIGS[level]
 
 
 def config_file(level):
