@@ -111,3 +111,33 @@ ANTENNA_THREADS ?= 4
 release-antenna: $(LAYOUT_carrier)/final.gds $(LAYOUT_demod)/final.gds
 	@ANTENNA_OUT=$(OWNCHECK)/antenna ANTENNA_THREADS=$(ANTENNA_THREADS) \
 	  ANTENNA_GDS="carrier=$(LAYOUT_carrier)/final.gds demod=$(LAYOUT_demod)/final.gds" $(PYTHON_EXE) scripts/antenna_strict
+
+# A start whose second seed table is turned, against which the top's macros must fail
+FLOORPLAN_CASE = $(OWNCHECK)/floorplan-case
+
+.PHONY: floorplan-case
+floorplan-case: $(LAYOUT_demod)/final.def $(BUILD)/demod/placed.def
+	@mkdir -p $(FLOORPLAN_CASE)
+	@sed -E '/^ +- u_seed1\.u_macro RM_/s/\) FS ;$$/) N ;/' $(BUILD)/demod/placed.def > $(FLOORPLAN_CASE)/placed.def
+	@if CHECK_LEVEL=demod CHECK_DEF=$(LAYOUT_demod)/final.def CHECK_START=$(FLOORPLAN_CASE)/placed.def $(PNR_RUN) \
+	    scripts/check_floorplan.tcl > $(FLOORPLAN_CASE)/check.log 2>&1; then \
+	  echo "floorplan-case: FAIL, a turned seed table passed the check"; exit 1; fi
+	@grep -E '^FAIL' $(FLOORPLAN_CASE)/check.log
+	@grep -qE '^FAIL: macro placement: .* 1 moved .*u_seed1\.u_macro' $(FLOORPLAN_CASE)/check.log || \
+	  { echo "floorplan-case: FAIL, the check did not name the turned seed table"; exit 1; }
+	@echo "floorplan-case: PASS, the turned seed table was found"
+
+# A copy of the top's final netlist with the first scan flop's scan input tied low, on which scan-shift must fail
+SCAN_SHIFT_CASE = $(VERIFICATION)/scan_shift_case
+
+.PHONY: scan-shift-case
+scan-shift-case: $(SCAN_SHIFT_DEMOD)
+	@mkdir -p $(SCAN_SHIFT_CASE)/demod
+	@sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(SCAN_SHIFT_DEMOD) > $(SCAN_SHIFT_CASE)/demod/final.v
+	@echo "scan-shift-case: $$(diff $(SCAN_SHIFT_DEMOD) $(SCAN_SHIFT_CASE)/demod/final.v | grep -c '^>') line changed in $(SCAN_SHIFT_CASE)/demod/final.v"
+	@if scripts/scan_shift $(SCAN_SHIFT_CASE)/run "$(SCAN_SHIFT_SIM)" $(SCAN_SHIFT_CARRIER) $(SCAN_SHIFT_CASE)/demod/final.v \
+	    $(KIT_MODELS) > $(SCAN_SHIFT_CASE)/run.log 2>&1; then \
+	  echo "scan-shift-case: FAIL, the cut chain passed the shift"; exit 1; fi
+	@grep -q '^scan-shift: demod failed' $(SCAN_SHIFT_CASE)/run.log || \
+	  { tail -n 5 $(SCAN_SHIFT_CASE)/run.log; echo "scan-shift-case: FAIL, the top was not the level that failed"; exit 1; }
+	@echo "scan-shift-case: PASS, $$(grep -m 1 '^scan-shift: demod failed' $(SCAN_SHIFT_CASE)/run.log)"
