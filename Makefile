@@ -135,8 +135,9 @@ signoff: $(CARRIER_FINAL) $(DEMOD_FINAL) $(BUILD)/carrier/final.gds $(BUILD)/car
 	@$(MAKE) --no-print-directory -j2 signoff-runs layout-checks
 	@$(MAKE) --no-print-directory timing-checks
 
+# Write the patched copy before the runs start, since sign-off and the checks beside it both read it
 ifeq ($(RELEASE),3.1)
-signoff: eco-demod $(TOP_FINAL) $(LAYOUT_demod)/final.gds
+signoff: eco-demod $(TOP_FINAL) $(LAYOUT_demod)/final.gds $(ECO)/source.done
 endif
 
 signoff-runs: $(CARRIER_FINAL) $(TOP_FINAL)
