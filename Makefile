@@ -165,6 +165,6 @@ ci:
 	@scripts/ci_steps
 
 clean:
-	rm -rf $(BUILD)/carrier $(BUILD)/demod $(BUILD)/equivalence $(BUILD)/ci
+	rm -rf $(BUILD)/carrier $(BUILD)/demod $(BUILD)/eco $(BUILD)/equivalence $(BUILD)/ci
 
 FORCE:
