@@ -90,7 +90,7 @@ help:
 	@echo "make side-by-side-case  run the comparison on copies with a group loading late, which it must catch"
 	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
 	@echo "make release-floorplan, release-pins, release-antenna, scan-shift  the own layout checks of the release"
-	@echo "make floorplan-case, scan-shift-case  run them on a turned SRAM and a cut chain, which they must fail"
+	@echo "make floorplan-case, scan-shift-case  run those checks on a turned SRAM and a cut chain, which they must catch"
 	@echo "make power-carrier STAGE=placed  workload power of a layout stage, by unit (also power-demod)"
 	@echo "make power-case   run the power estimate on another netlist's activity, which it must refuse"
 
