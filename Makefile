@@ -123,7 +123,7 @@ early-demod: $(DEMOD_EARLY_INPUT) $(BUILD)/carrier/carrier.lef
 	$(SIGNOFF) run signoff/demod$(GRADE).toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/demod-early
 
 # Sign-off of the release, partition first
-# Both levels of release 3.0 are built first. Release 3.1 then takes the ECO of the routed top, which make eco-demod
+# Both levels of release 3.0 are built first. Release 3.1 then takes the ECO of the routed top, which make eco-top
 # writes to $(BUILD)/eco/demod, and signs it off with demod_eco31 beside the partition's carrier_taps8. The whole
 # runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the timing
 # checks, which read sign-off's extraction, after them.
@@ -137,7 +137,7 @@ signoff: $(CARRIER_FINAL) $(DEMOD_FINAL) $(BUILD)/carrier/final.gds $(BUILD)/car
 
 # Write the patched copy before the runs start, since sign-off and the checks beside it both read it
 ifeq ($(RELEASE),3.1)
-signoff: eco-demod $(TOP_FINAL) $(LAYOUT_demod)/final.gds $(ECO)/source.done
+signoff: eco-top $(TOP_FINAL) $(LAYOUT_demod)/final.gds $(ECO)/source.done
 endif
 
 signoff-runs: $(CARRIER_FINAL) $(TOP_FINAL)
