@@ -2,7 +2,7 @@
 
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 
 # Frozen files that the patched copy starts from
 ECO_FROZEN := $(PACKAGE) $(LIB_RTL) $(CARRIER_RTL) $(DEMOD_RTL) $(sort $(wildcard tb/*.sv model/*.py)) \
