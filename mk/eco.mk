@@ -29,3 +29,23 @@ $(ECO)/demod/synth.stamp: $(ECO)/source.done
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/demod/synth.v
+
+# Testbench, coverage and mutants of the patched RTL through sign-off
+.PHONY: bench-eco31
+
+bench-eco31: $(ECO)/source.done
+	$(SIGNOFF) run signoff/demod_eco31.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco31-bench
+
+# Error power monitor with a window of 255 words, which the unit bench and the
+# top-level bench must both fail
+ECO_BENCH_SOURCES := $(addprefix $(ECO_SOURCE)/,$(BENCH_SOURCES))
+ERROR_POWER_CASE_OUT ?= $(VERIFICATION)/error_power_case
+ERROR_POWER_CASE_TEST ?= workload
+
+.PHONY: error-power-case
+
+error-power-case: $(ECO)/source.done
+	@scripts/error_power_case $(ERROR_POWER_CASE_OUT) "$(LATENCY_SIM)" $(ERROR_POWER_CASE_TEST) \
+	  $(ECO_SOURCE)/$(ECO_NEW_RTL) tests/cases/error_power_255/site_error_power.sv \
+	  $(ECO_SOURCE)/tb/unit/site_error_power_tb.sv $(ECO_SOURCE)/tests/cases $(ECO_DEMOD_SOURCES) $(KIT_MODELS) \
+	  $(ECO_BENCH_SOURCES)
