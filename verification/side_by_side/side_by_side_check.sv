@@ -1,4 +1,4 @@
-// Side-by-side check against release 2.0
+// Side-by-side check against an earlier release
 
 module side_by_side_check (
   input logic        clk_smp,
@@ -48,7 +48,7 @@ module side_by_side_check (
   // Let every edge's updates settle before reading the ports
   localparam realtime SETTLE = 1ps;
 
-  // Release 2.0 on the same inputs
+  // Reference release on the same inputs
   logic [7:0]  reference_scan_out;
   logic [24:0] reference_llr_data [4];
   logic        reference_llr_valid [4];
@@ -57,7 +57,7 @@ module side_by_side_check (
   logic        reference_cfg_ack;
   logic [15:0] reference_cfg_rdata;
 
-  release20_demod u_release20 (
+  reference_demod u_reference (
     .clk_smp    (clk_smp),
     .clk_cfg    (clk_cfg),
     .rst_n      (rst_n),
@@ -169,19 +169,40 @@ module side_by_side_check (
     endcase
   endfunction
 
+  // Set aside each ERROR_POWER answer until the next answer, where asked
+  // The reference reads 0 at those addresses, and cfg_rdata holds each answer
+  // until the next one replaces it or rst_n clears it.
+  bit set_aside_power = 0;
+  bit power_answer = 0;
+  longint answers_set_aside = 0;
+
+  initial set_aside_power = $test$plusargs("set_aside_power");
+
+  always @(posedge cfg_ack) begin
+    power_answer = set_aside_power && cfg_write === 1'b0 && cfg_addr[3:0] === 4'hC && cfg_addr[7:4] >= 4'h2
+                   && cfg_addr[7:4] <= 4'h5;
+    if (power_answer)
+      answers_set_aside++;
+  end
+
+  always @(negedge rst_n)
+    power_answer = 0;
+
   // Compare every port, unknown bits included
   function automatic void compare_ports(string moment);
     if (!armed)
       return;
     comparisons++;
     for (int p = 0; p < PORTS; p++) begin
+      if (p == 3 && power_answer)
+        continue;
       if (design_port[p] !== reference_port[p]) begin
         mismatches++;
         if (last_mismatch_cycle != smp_cycle)
           mismatch_cycles++;
         last_mismatch_cycle = smp_cycle;
         if (mismatches <= REPORT_LIMIT)
-          $display("side-by-side: MISMATCH %s at clk_smp cycle %0d (stream cycle %0d, %0.3f ns, %s): design %s, release 2.0 %s%s",
+          $display("side-by-side: MISMATCH %s at clk_smp cycle %0d (stream cycle %0d, %0.3f ns, %s): design %s, reference %s%s",
                    port_name[p], smp_cycle, demod_tb.stream_cycle, $realtime, moment,
                    port_text(p, design_port[p]), port_text(p, reference_port[p]),
                    $isunknown({design_port[p], reference_port[p]}) ? ", unknown bits" : "");
@@ -216,7 +237,7 @@ module side_by_side_check (
     compare_ports("after the falling clk_cfg edge");
   end
 
-  // Watch the engine resets of release 2.0 and the tap count that each meets
+  // Watch the engine resets of the reference and the tap count that each meets
   localparam logic [1:0] ENGINE_LOAD = 2'd2;
 
   int   update_resets [4];
@@ -230,14 +251,14 @@ module side_by_side_check (
     end
   end
 
-  always @(posedge u_release20.u_engine.clk) begin
+  always @(posedge u_reference.u_engine.clk) begin
     logic [3:0] count;
     logic       loading;
     string      activity;
-    count = u_release20.u_engine.tap_count;
-    loading = u_release20.u_engine.state === ENGINE_LOAD;
-    if (u_release20.u_engine.rst === 1'b1 && engine_reset_before !== 1'b1 && rst_n === 1'b1) begin
-      if (loading && u_release20.u_engine.load_seed === 1'b1) begin
+    count = u_reference.u_engine.tap_count;
+    loading = u_reference.u_engine.state === ENGINE_LOAD;
+    if (u_reference.u_engine.rst === 1'b1 && engine_reset_before !== 1'b1 && rst_n === 1'b1) begin
+      if (loading && u_reference.u_engine.load_seed === 1'b1) begin
         activity = "a seed load";
         if (!$isunknown(count) && count < 4)
           seed_resets[count]++;
@@ -248,17 +269,19 @@ module side_by_side_check (
       end else begin
         activity = "no load";
       end
-      $display("side-by-side: release 2.0 engine reset at stream cycle %0d meets tap_count %0d in %s",
+      $display("side-by-side: reference engine reset at stream cycle %0d meets tap_count %0d in %s",
                demod_tb.stream_cycle, count, activity);
     end
-    engine_reset_before = u_release20.u_engine.rst;
+    engine_reset_before = u_reference.u_engine.rst;
   end
 
   // Report the totals
   final begin
-    $display("side-by-side: release 2.0 engine resets in updates at tap_count 0 to 3: %0d %0d %0d %0d, in seed loads: %0d %0d %0d %0d",
+    $display("side-by-side: reference engine resets in updates at tap_count 0 to 3: %0d %0d %0d %0d, in seed loads: %0d %0d %0d %0d",
              update_resets[0], update_resets[1], update_resets[2], update_resets[3],
              seed_resets[0], seed_resets[1], seed_resets[2], seed_resets[3]);
+    if (set_aside_power)
+      $display("side-by-side: %0d ERROR_POWER answers set aside until the next answer", answers_set_aside);
     $display("side-by-side: %0d clk_smp cycles compared from cycle %0d, %0d comparisons, %0d mismatching ports in %0d cycles",
              smp_cycle - first_cycle + 1, first_cycle, comparisons, mismatches, mismatch_cycles);
   end
