@@ -10,7 +10,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  CARRIER_EN = 0x01
  SOFT_RESET = 0x02
  RESET_BUSY = 0x03
-@@ -48,6 +48,20 @@
+@@ -48,6 +48,21 @@
  # Carrier register offsets
  MODE = 0x0
  STATUS = 0xB
@@ -28,10 +28,11 @@ diff -ruN a/model/cases.py b/model/cases.py
 +POWER_READ_SPACING = 1_500
 +POWER_READ_BEFORE = 300
 +POWER_READ_AFTER = 1_000
++POWER_SINGLE_READ = 300
  
  # Bit of a carrier in SOFT_RESET
  def smp_reset_bit(k):
-@@ -215,6 +229,9 @@
+@@ -215,6 +230,9 @@
      events: list = field(default_factory=list)
      checks: list = field(default_factory=list)
      figures: dict = field(default_factory=dict)
@@ -41,7 +42,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  # Signal and seeds
-@@ -621,7 +638,103 @@
+@@ -621,7 +639,117 @@
      return bank_i, bank_q
  
  
@@ -77,7 +78,7 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    for number, trace in enumerate(epochs):
 +        if number:
 +            start = resets[number - 1]
-+            changes.append((start + latency.soft_reset_start_min, start + latency.soft_reset_start_max, 0))
++            changes.append((start + latency.soft_reset_start_min, start + latency.soft_reset_start_max, None))
 +        cycles, power = error_writes(trace, latency)
 +        cut = None
 +        if number < len(resets):
@@ -102,19 +103,12 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    case.power[k] = changes
 +    checks.append("# ERROR_POWER of carrier %d, each new value and the cycles in which it may come" % k)
 +    for earliest, latest, value in changes:
-+        checks.append("POWER %d FROM %s TO %s VALUE %s" % (k, cycle_hex(earliest), cycle_hex(latest), hex_word(value)))
-+    values = [value for _, _, value in changes]
++        checks.append("POWER %d FROM %s TO %s VALUE %s" % (k, cycle_hex(earliest), cycle_hex(latest),
++                                                           hex_word(value or 0)))
++    values = [value or 0 for _, _, value in changes]
 +    case.figures["windows_power%d" % k] = sum(1 for value in values if value)
 +    if values:
 +        case.figures["power_range%d" % k] = (min(values), max(values))
-+
-+
-+def power_value(changes, cycle):
-+    value = 0
-+    for earliest, _, new in changes:
-+        if earliest <= cycle:
-+            value = new
-+    return value
 +
 +
 +def power_reads(case, events, checks):
@@ -126,6 +120,23 @@ diff -ruN a/model/cases.py b/model/cases.py
 +        words = line.split()
 +        if words and words[0] in ("RELOCK", "HUNT"):
 +            busy.append(int(words[3], 16))
++
++    # Read the first window after each clk_sym reset or disable, whose sum must start from zero
++    firsts = []
++    for k, changes in sorted(case.power.items()):
++        for number, (_, _, value) in enumerate(changes):
++            if value is not None or number + 2 >= len(changes):
++                continue
++            first, second = changes[number + 1], changes[number + 2]
++            if first[2] is None or second[2] is None:
++                continue
++            for cycle in range(first[1] + 1, second[0] - POWER_SINGLE_READ, 50):
++                if all(not cycle - POWER_READ_BEFORE <= other <= cycle + POWER_SINGLE_READ for other in busy):
++                    firsts.append((cycle, k))
++                    break
++    busy += [cycle for cycle, _ in firsts]
++
++    # Read every carrier at once, often enough to meet some windows' ends
 +    if case.power_reads is not None:
 +        cycles = list(case.power_reads)
 +    else:
@@ -139,14 +150,18 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    for cycle in cycles:
 +        for k in sorted(case.power):
 +            checks.append("POWER %d READ %s" % (k, cycle_hex(cycle)))
-+    case.figures["power_reads"] = len(cycles) * len(case.power)
++    checks.append("# Reads of the first window after a clk_sym reset or disable")
++    for cycle, k in firsts:
++        checks.append("POWER %d READ %s" % (k, cycle_hex(cycle)))
++    case.figures["power_reads"] = len(cycles) * len(case.power) + len(firsts)
++    case.figures["power_first_window_reads"] = len(firsts)
 +
 +
 +def frozen_files(case, k, signals, profiles, files, checks, power_epochs=None):
      """Expected words and checks of a carrier whose spectra stay as seeded."""
      carrier = case.carriers[k]
      settings = carrier.settings
-@@ -639,6 +752,7 @@
+@@ -639,6 +767,7 @@
              checks.append("TAP %d %X %s %s 0000" % (k, j, hex_word(tap_i), hex_word(tap_q)))
          figures["updated_taps%d" % k] = [engine.readback(taps_i), engine.readback(taps_q)]
      epochs = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], spectra_i, spectra_q)
@@ -154,7 +169,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
      # Check every loop epoch's decisions and collect the words that the bench compares
      words = []
-@@ -901,6 +1015,9 @@
+@@ -901,6 +1030,9 @@
      if any(c.adaptive for c in case.carriers):
          run = run_adaptive(case, signals, profiles, NOMINAL)
          adaptive_files(case, run, summaries or [], signals, profiles, files, checks)
@@ -164,7 +179,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      print("%s: model done" % case.name, flush=True)
  
      # Register program, events and samples
-@@ -1005,7 +1122,19 @@
+@@ -1005,7 +1137,19 @@
          settings = apsk32_settings(frame=256)
          carriers.append(Carrier(settings, make_channel(settings, phases[k], frequencies[k], seed=10 + k),
                                  continuous(cycles), start=37 * k + 11, data_seed=100 + k))
@@ -185,7 +200,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  def case_apsk16():
-@@ -1167,6 +1296,14 @@
+@@ -1167,6 +1311,14 @@
      return Case("reset_sym", cycles, carriers, events=events)
  
  
@@ -200,7 +215,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  def case_disable():
      cycles = 16_000
      k = 3
-@@ -1435,7 +1572,7 @@
+@@ -1435,7 +1587,7 @@
      for address in range(0x00, 0x0F):
          lines.append(read_line(address, resets.get(address, 0)))
      for k in range(CARRIERS):
@@ -209,7 +224,7 @@ diff -ruN a/model/cases.py b/model/cases.py
              value = {0x7: 0x0200, 0x8: 0x001C}.get(offset, 0)
              lines.append(read_line(carrier_register(k, offset), value))
      unmapped = (0x0F, 0x10, 0x1F, 0x2C, 0x3F, 0x60, 0x80, 0xFF)
-@@ -1491,6 +1628,7 @@
+@@ -1491,6 +1643,7 @@
          0x9: ((0xFFFF, 0x01F7), (0x00A5, 0x00A5)),
          0xA: ((0xFFFF, 0xFFFF), (0x5AA5, 0x5AA5)),
          0xB: ((0xFFFF, 0x0000),),
@@ -217,7 +232,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      }
      for k in range(CARRIERS):
          for offset, steps in patterns.items():
-@@ -1507,7 +1645,7 @@
+@@ -1507,7 +1660,7 @@
  
  CASE_FUNCTIONS = (
      case_workload, case_apsk16, case_training, case_train4, case_quadrant, case_gaps,
