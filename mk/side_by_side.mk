@@ -46,10 +46,10 @@ SIDE_BY_SIDE_ECO31_ARGS = --simulator "$(SIDE_BY_SIDE_SIM)" --models "$(KIT_MODE
 
 .PHONY: side-by-side-eco31 side-by-side-eco31-case
 
-side-by-side-eco31: $(ECO)/source.done
+side-by-side-eco31: $(BUILD)/eco/source.done
 	@scripts/side_by_side $(SIDE_BY_SIDE_ECO31_ARGS) --out $(SIDE_BY_SIDE_ECO31_OUT) $(SIDE_BY_SIDE_TESTS)
 
-side-by-side-eco31-case: $(ECO)/source.done
+side-by-side-eco31-case: $(BUILD)/eco/source.done
 	@status=0; \
 	for group in $(SIDE_BY_SIDE_GROUPS); do \
 	  scripts/side_by_side $(SIDE_BY_SIDE_ECO31_ARGS) --out $(SIDE_BY_SIDE_ECO31_OUT)_$$group --bad $$group \
