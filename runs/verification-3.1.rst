@@ -159,13 +159,17 @@ Window of 255 words
 
 ``make error-power-case`` runs the unit bench and ``workload`` on the real
 unit and on the copy ``tests/cases/error_power_255``, whose window ends at
-every 255th word. Both pass the real unit and fail the copy:
+every 255th word. Both pass the real unit and fail the copy. As release 1.1
+did with its tests on 1.0, it also runs the patched ``workload`` on this
+tree's 3.0 RTL, which must fail on ``ID`` and on ``ERROR_POWER``:
 
 .. code-block:: text
 
    BENCH FAIL cycle 261: power 0740, expected 0000 after 255 words of the window
    BENCH FAIL ... ERROR_POWER 2: ERROR_POWER 2 read 003c between cycles 2136 and 2204, expected 003d
-   error_power_case PASS: unit bench and test workload, real unit and a window of 255 words
+   BENCH FAIL ID after reset: read 00 gave 5d12, expected 5d13 under mask ffff
+   BENCH FAIL ... ERROR_POWER 0: ERROR_POWER 0 read 0000 between cycles 2000 and 2069, expected 0011
+   error_power_case PASS: unit bench and test workload, real unit, a window of 255 words and release 3.0
 
 Side-by-side with release 3.0
 -----------------------------
