@@ -42,7 +42,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  # Signal and seeds
-@@ -621,7 +639,117 @@
+@@ -621,7 +639,118 @@
      return bank_i, bank_q
  
  
@@ -93,7 +93,8 @@ diff -ruN a/model/cases.py b/model/cases.py
 +            changes.append((end - POWER_MARGIN, end + POWER_MARGIN, value))
 +    for before, after in zip(changes[:-1], changes[1:]):
 +        if after[0] <= before[1]:
-+            raise RuntimeError("%s: carrier %d changes ERROR_POWER twice within %d cycles" % (case.name, k, after[1] - before[0]))
++            raise RuntimeError("%s: carrier %d changes ERROR_POWER twice within %d cycles"
++                               % (case.name, k, after[1] - before[0]))
 +    return changes
 +
 +
@@ -161,7 +162,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      """Expected words and checks of a carrier whose spectra stay as seeded."""
      carrier = case.carriers[k]
      settings = carrier.settings
-@@ -639,6 +767,7 @@
+@@ -639,6 +768,7 @@
              checks.append("TAP %d %X %s %s 0000" % (k, j, hex_word(tap_i), hex_word(tap_q)))
          figures["updated_taps%d" % k] = [engine.readback(taps_i), engine.readback(taps_q)]
      epochs = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], spectra_i, spectra_q)
@@ -169,7 +170,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
      # Check every loop epoch's decisions and collect the words that the bench compares
      words = []
-@@ -901,6 +1030,9 @@
+@@ -901,6 +1031,9 @@
      if any(c.adaptive for c in case.carriers):
          run = run_adaptive(case, signals, profiles, NOMINAL)
          adaptive_files(case, run, summaries or [], signals, profiles, files, checks)
@@ -179,7 +180,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      print("%s: model done" % case.name, flush=True)
  
      # Register program, events and samples
-@@ -1005,7 +1137,19 @@
+@@ -1005,7 +1138,19 @@
          settings = apsk32_settings(frame=256)
          carriers.append(Carrier(settings, make_channel(settings, phases[k], frequencies[k], seed=10 + k),
                                  continuous(cycles), start=37 * k + 11, data_seed=100 + k))
@@ -200,7 +201,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  def case_apsk16():
-@@ -1167,6 +1311,14 @@
+@@ -1167,6 +1312,14 @@
      return Case("reset_sym", cycles, carriers, events=events)
  
  
@@ -215,7 +216,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  def case_disable():
      cycles = 16_000
      k = 3
-@@ -1435,7 +1587,7 @@
+@@ -1435,7 +1588,7 @@
      for address in range(0x00, 0x0F):
          lines.append(read_line(address, resets.get(address, 0)))
      for k in range(CARRIERS):
@@ -224,7 +225,7 @@ diff -ruN a/model/cases.py b/model/cases.py
              value = {0x7: 0x0200, 0x8: 0x001C}.get(offset, 0)
              lines.append(read_line(carrier_register(k, offset), value))
      unmapped = (0x0F, 0x10, 0x1F, 0x2C, 0x3F, 0x60, 0x80, 0xFF)
-@@ -1491,6 +1643,7 @@
+@@ -1491,6 +1644,7 @@
          0x9: ((0xFFFF, 0x01F7), (0x00A5, 0x00A5)),
          0xA: ((0xFFFF, 0xFFFF), (0x5AA5, 0x5AA5)),
          0xB: ((0xFFFF, 0x0000),),
@@ -232,7 +233,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      }
      for k in range(CARRIERS):
          for offset, steps in patterns.items():
-@@ -1507,7 +1660,7 @@
+@@ -1507,7 +1661,7 @@
  
  CASE_FUNCTIONS = (
      case_workload, case_apsk16, case_training, case_train4, case_quadrant, case_gaps,
