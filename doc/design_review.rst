@@ -561,6 +561,114 @@ floorplan worked through from run carrier-5. Its findings:
        release 3.0 run: insertion 4.443 ns at the slow corner (3.894 ns in
        2.1), split at 2,482 um, within 5.1 ns.
 
+Error power monitor (release 3.1)
+---------------------------------
+
+The error power monitor (release 3.1) was reviewed against the requirements,
+the plan's section on it, and release 3.0's specification, interface guide,
+site RTL, reset generator, scan stitching, flow, sign-off configurations and
+the scripts of the 1.1 ECO. The arithmetic (a 22-bit sum, 0x8000 as the
+largest result, error words down to -64), the free offset 0xC, the one-bit
+``ID`` change, the ``clk_sym`` to ``clk_adp`` read window (+7.064 ns in 3.0),
+the room in the top (about 33% placed), the cell ceilings and what the
+``[frozen]`` table keeps all held. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EP-1
+     - serious
+     - The plan had a disabled carrier keep its last result. Clearing bit 2
+       of ``CARRIER_EN`` raises ``carrier_held[2]`` and with it
+       ``rst_sym[2]`` while the site's ``clk_sym`` still runs for 32
+       ``clk_smp`` cycles, so the sum, the count and the result clear and
+       0x4C reads 0 instead of, for example, 0x0123. A bench written from the
+       plan fails.
+     - ``ERROR_POWER`` clears on a disable, as ``STATUS`` does. It reads 0
+       while the carrier is disabled and until the first whole window after
+       the enable (specification, section "Error power monitor").
+     - Run ``disable`` on the patched RTL, beside the sign-off bench in
+       ``make four-state`` and ``make side-by-side-eco31``, passed: 35 reads
+       against the model, 11 of them meeting a window's end or a reset, and
+       a read of the first window after each disable (record "Verification
+       of the error power monitor (release 3.1)"). In the release run:
+       @FIGURE:eco31_four_state@.
+   * - EP-2
+     - minor
+     - The plan put the monitors below 0.5 mW. About 185 ``clk_sym`` flops
+       take about 0.68 mW at their clock pins alone, and the squarers and the
+       adder switch on every error word.
+     - Restated as about 1.2 to 1.5 mW, without a goal. The result register
+       loads through an enable rather than a new clock gate, which would take
+       0.22 to 0.36 ns of the 0.292 ns of ``clk_sym`` skew headroom.
+     - Sign-off power of the release run on the workload, top with four
+       partitions: @FIGURE:power_top_3.1_mw@ against 165.693 mW in 3.0.
+       *Not yet run.*
+   * - EP-3
+     - minor
+     - A read term decoded on the offset alone also answers ``TAP_Q`` (0x0C)
+       and every address with offset 0xC from 0x3C up with the OR of all four
+       results. A term without the ``clk_adp`` reset gives ``rbus_rdata`` a
+       next state that differs from the resynthesized RTL when ``rst_adp``,
+       the site's select and a result bit are all 1, and an ``ID`` term
+       without ``!rst`` likewise.
+     - Each ORed term carries the qualifiers of the RTL's read:
+       ``offset == 0xC && selected && !rst_adp`` for a result bit, and
+       ``take_global && address[2:0] == 0 && !rst`` for ``ID`` bit 0.
+     - Sign-off's equivalence of the ECO netlist with the patched top's
+       synthesis in the release run: @FIGURE:eco31_equivalence@. Bench run
+       ``workload`` reads ``TAP_Q``, 0x1C and 0x6C to 0xFC at cycle 6,000
+       while every result is non-zero, then the four results (0x0009,
+       0x000A, 0x000B, 0x0009), passed on the patched RTL. The same reads on
+       the ECO netlist are part of @FIGURE:eco31_bench_netlist@.
+   * - EP-4
+     - minor
+     - ``cfg_rdata`` holds the last answer, so a comparison with 3.0 reports a
+       mismatch after every ``ID`` read (0x5D13 against 0x5D12) and after
+       every ``ERROR_POWER`` read until the next access.
+     - The comparison gives the 3.0 copy ``ID`` 0x5D13 and sets aside each
+       ``ERROR_POWER`` answer until the next answer. Its bad inputs stay.
+     - ``make side-by-side-eco31``, passed: 18 runs equal on every port in
+       every compared cycle. Without the set-aside, ``workload`` fails at
+       stream cycle 2,050 on ``cfg_rdata``. ``make side-by-side-eco31-case``
+       catches the late hold copy in all three runs and the late settings
+       copy in ``last_write``.
+   * - EP-5
+     - minor
+     - The plan put each new flop on "the chain that serves that site's
+       ``clk_sym`` flops". The top's chains take the band's flops in x order
+       across all domains, so there is no such chain, and a flop of an
+       eastern site at a chain's tail would lengthen the functional path to
+       ``scan_out[1]``, 3.0's worst flat setup path (+0.248 ns).
+     - Each site's 46 new flops go between two neighbouring flops of that
+       site on their chain, never at a tail.
+     - The trial layout of the ECO put every site's 46 flops between two
+       flops of the site. ``make scan-shift`` through every chain and
+       ``make flat-timing`` on the ECO top in the release run:
+       @FIGURE:eco31_scan_shift@, flat setup @FIGURE:eco31_flat_setup_ns@
+       and hold @FIGURE:eco31_flat_hold_ns@. *Not yet run.*
+   * - EP-6
+     - minor
+     - The plan said that ``ID`` bits 5:4 give the sub-filter count (they
+       give it less one) and "one adder per stage", though no pipeline is
+       planned. The sign-off bench already holds the 12 runs that it
+       allows, so a new run cannot be added.
+     - Text corrected. The new checks go into existing runs and into
+       directed cases beside the bench, where ``disable`` already runs,
+       never in place of a check that is there.
+     - The bench of ``demod_eco31`` on the patched RTL
+       (``make bench-eco31``), passed, with ``ERROR_POWER`` read in ten of
+       its 12 runs and none taken out. The directed case ``error_power`` (a read in the first access
+       after a ``clk_sym`` reset) in ``make side-by-side-eco31``, and
+       ``make error-power-case``, in which the unit bench and ``workload``
+       both fail a window of 255 words.
+
 Findings not taken
 ------------------
 
