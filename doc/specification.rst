@@ -925,7 +925,7 @@ top's own cells   about 21,000            21,580, against a ceiling of
 The flops came out as planned. The logic did not, because each site's
 squarers, 22-bit adder and the load multiplexers of its registers synthesize
 to about 450 cells, about 500 with the flops, where the plan allowed 325 to
-400.
+400 a site in all.
 
 The sign-off goal holds the cells that the ECO adds to 1.5 times the change's
 synthesized size, which is the patched top's growth over release 3.0:
