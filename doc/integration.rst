@@ -10,18 +10,21 @@ tells you how to place it in the payload's receive chip, what it assumes of
 its neighbours, and what you receive with it. It covers release 1.1, which
 runs ``clk_smp`` at 133 MHz and is the mission's design, releases 2.0 and
 2.1, the 150 MHz grade of the same design in the same outlines and with the
-same pins, 2.1 with its power recovered by clock gating, and release 3.0,
-which is 2.1 with eight equalizer taps in larger outlines. Figures are those
+same pins, 2.1 with its power recovered by clock gating, release 3.0,
+which is 2.1 with eight equalizer taps in larger outlines, and release 3.1,
+which is 3.0 with an error power register for each carrier, in the same
+outline and with the same pins. Figures are those
 of release 1.0, runs carrier-9 and demod-19, and of the project's checks on
 them, unless another release or run is named beside them. The measured
-figures of releases 2.0 to 3.0 are given in their release records.
+figures of releases 2.0 to 3.1 are given in their release records.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 3.0 into build/handoff/ after
+``make handoff`` collects the views of release 3.1 into build/handoff/ after
 ``make signoff`` has run, and names the release and its grade in the
-MANIFEST. It copies them as those runs left them and rebuilds nothing. It
+MANIFEST. ``make handoff RELEASE=3.0`` collects those of release 3.0 after
+``make signoff RELEASE=3.0``. It copies them as those runs left them and rebuilds nothing. It
 writes nothing if a level's whole sign-off run does not give SIGNOFF PASS, if
 a view is missing or empty, or if a view changed after sign-off read it. The
 views are never committed.
@@ -179,14 +182,106 @@ pins with release 3.0's first layout (tests/cases/lef_release_3.0). Power
 rises by a third (section "Power" below), and the insertion delay
 by about 0.55 ns (section "Clocks and insertion delay").
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with one new read-only register a carrier,
+``ERROR_POWER`` at offset 0xC of each carrier block (address
+``0x2C + 0x10 k``). It gives the carrier's mean error power over windows of
+256 error words, as a measure of link quality. ``ID`` reads 0x5D13
+(Spikenard-DEMOD interface, section "Register map"). These addresses read 0
+in release 3.0, so your software tells the two releases apart by ``ID``.
+The clocks, modes, port budgets, cycle latencies and every other register
+are those of 3.0.
+
+Nothing changes at the boundary. No pin is added, moved or renamed, and the
+outline, the partitions, the keep-outs, the supply grid and the SDC of both
+levels are those of release 3.0. The monitors were added to release 3.0's
+routed top as an ECO in all layers (specification, section "Release 3.1 as
+an ECO"). Every start cell kept its place, and the top's sign-off holds its
+ports, pins, pin order, outline and placement to 3.0's routed top. Take
+these views again from a 3.1 hand-off:
+
+=========================  =========================================================
+Taken again from 3.1       Why
+=========================  =========================================================
+top GDS                    new cells in the logic strip and new wires in every
+                           layer, merged with the same partitions and SRAMs
+top netlist                the monitors, their read terms, clock and scan enable
+                           buffers and repairs, added to 3.0's netlist
+top SPEF                   the new and rerouted nets, at the three corners
+slack table                flat timing of the ECO top with the partitions
+=========================  =========================================================
+
+The partition's views (LEF, GDS, Liberty, netlist and SPEF) stay those of
+3.0. The release run builds the partition again from the same files and
+signs it off again with ``carrier_taps8``, and the hand-off carries the
+views of that run.
+
+Each site's new flops hang on a new branch of its ``clk_sym`` tree, at the
+depth of the leaves around them, so the clock figures move a little. Release
+3.1 measured these at the slow corner with ``make clock-figures``:
+
+=======================================  =============================  ========
+Figure                                   3.1                            3.0
+=======================================  =============================  ========
+insertion, latest sink                   @FIGURE:insertion_3.1_ns@      4.443 ns
+``clk_sym`` skew across the hierarchy    @FIGURE:skew_sym_3.1_ns@       0.508 ns
+``clk_smp`` to ``clk_sym`` at crossings  @FIGURE:skew_smp_sym_3.1_ns@   0.260 ns
+=======================================  =============================  ========
+
+Each site's 46 new flops sit inside one scan chain, between two flops of
+that site, so a chain grows by 46 flops for every site that inserts there.
+``make scan-shift`` gives the lengths of the release run,
+@FIGURE:scan_chains_3.1@.
+
+The monitors' power is recorded against 3.0 without a goal. Each figure is
+sign-off's power check at the typical corner on the testbench's workload at
+150 MHz, as in section "Power" below:
+
+==========================  ===========  ==============================
+Level                       Release 3.0  Release 3.1
+==========================  ===========  ==============================
+partition, each             35.102 mW    @FIGURE:power_partition_3.1_mw@
+top's own logic             25.285 mW    @FIGURE:power_top_own_3.1_mw@
+top with four partitions    165.693 mW   @FIGURE:power_top_3.1_mw@
+==========================  ===========  ==============================
+
+The plan expected about 1.2 to 1.5 mW more for the four monitors. The static
+IR drop of the top measured @FIGURE:ir_top_3.1_pct@ against its 1.5% share,
+and both levels together @FIGURE:ir_vdd_3.1_pct@ on ``VDD`` and
+@FIGURE:ir_vss_3.1_pct@ on ``VSS`` against 3%.
+
+The ECO used none of the spare groups, which all stay unused.
+
 Rebuilding a release
 --------------------
 
-Main builds release 3.0 only. Release 2.1 (commit ``192111b``) rebuilds
-from its own commit with its configurations ``carrier150lp`` and
-``demod150lp``, release 2.0 (commit ``275d4ab``) with ``carrier150`` and
-``demod150``, and releases 1.0 (commit ``305dedc``) and 1.1 (commit
-``e0006a8``) from theirs, for example in a worktree of their own:
+This tree builds release 3.1 and, with ``RELEASE=3.0``, release 3.0 as it
+was released (commit ``d94ec26``):
+
+.. code-block:: text
+
+   make signoff
+   make handoff
+
+   make signoff RELEASE=3.0
+   make handoff RELEASE=3.0 HANDOFF=build/handoff-3.0
+
+For release 3.1, ``make signoff`` builds both levels of release 3.0, applies
+the ECO to the routed top (``make eco-top``), signs off the partition with
+``carrier_taps8`` and the ECO top with ``demod_eco31``, and runs the
+project's own checks, those at RTL on the patched copy of the sources. For
+release 3.0 it signs off the routed top of 3.0 with ``demod_taps8`` and runs
+the checks on the 3.0 sources. Both releases share the partition and the
+3.0 top in build/, and both hand-offs go to build/handoff/ unless you name
+another folder with ``HANDOFF``.
+
+Release 2.1 (commit ``192111b``) rebuilds from its own commit with its
+configurations ``carrier150lp`` and ``demod150lp``, release 2.0 (commit
+``275d4ab``) with ``carrier150`` and ``demod150``, and releases 1.0 (commit
+``305dedc``) and 1.1 (commit ``e0006a8``) from theirs, for example in a
+worktree of their own:
 
 .. code-block:: text
 
@@ -198,9 +293,10 @@ from its own commit with its configurations ``carrier150lp`` and
 At 1.1's commit ``make signoff`` rebuilds release 1.0, applies the metal-only
 ECO and signs off both levels under their ECO configurations (run record
 "Release 1.1 ECO"). At 1.0's commit it builds and signs off release 1.0 (run
-record "Release 1.0"). Main holds no ECO of its own. Its metal-only ECO
-procedures in flow/eco/metal_eco.tcl stay as the block's method for a later
-change with the spare cells of both levels.
+record "Release 1.0"). The metal-only ECO procedures in
+flow/eco/metal_eco.tcl stay as the block's method for a later change with
+the spare cells of both levels, and flow/eco/ also holds the all-layer ECO
+of release 3.1.
 
 Pins
 ----
