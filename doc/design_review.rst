@@ -598,7 +598,7 @@ the room in the top (about 33% placed), the cell ceilings and what the
        against the model, 11 of them meeting a window's end or a reset, and
        a read of the first window after each disable (record "Verification
        of the error power monitor (release 3.1)"). In the release run:
-       @FIGURE:eco31_four_state@.
+       @FIGURE:four_state_3.1@.
    * - EP-2
      - minor
      - The plan put the monitors below 0.5 mW. About 185 ``clk_sym`` flops
@@ -622,11 +622,11 @@ the room in the top (about 33% placed), the cell ceilings and what the
        ``offset == 0xC && selected && !rst_adp`` for a result bit, and
        ``take_global && address[2:0] == 0 && !rst`` for ``ID`` bit 0.
      - Sign-off's equivalence of the ECO netlist with the patched top's
-       synthesis in the release run: @FIGURE:eco31_equivalence@. Bench run
+       synthesis in the release run: @FIGURE:equivalence_3.1@. Bench run
        ``workload`` reads ``TAP_Q``, 0x1C and 0x6C to 0xFC at cycle 6,000
        while every result is non-zero, then the four results (0x0009,
        0x000A, 0x000B, 0x0009), passed on the patched RTL. The same reads on
-       the ECO netlist are part of @FIGURE:eco31_bench_netlist@.
+       the ECO netlist are part of @FIGURE:bench_3.1@.
    * - EP-4
      - minor
      - ``cfg_rdata`` holds the last answer, so a comparison with 3.0 reports a
@@ -651,8 +651,8 @@ the room in the top (about 33% placed), the cell ceilings and what the
      - The trial layout of the ECO put every site's 46 flops between two
        flops of the site. ``make scan-shift`` through every chain and
        ``make flat-timing`` on the ECO top in the release run:
-       @FIGURE:eco31_scan_shift@, flat setup @FIGURE:eco31_flat_setup_ns@
-       and hold @FIGURE:eco31_flat_hold_ns@. *Not yet run.*
+       @FIGURE:scan_shift_3.1@, flat setup @FIGURE:flat_setup_3.1_ns@
+       and hold @FIGURE:flat_hold_3.1_ns@. *Not yet run.*
    * - EP-6
      - minor
      - The plan said that ``ID`` bits 5:4 give the sub-filter count (they
