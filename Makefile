@@ -148,10 +148,13 @@ signoff-runs: $(CARRIER_FINAL) $(TOP_FINAL)
 	$(SIGNOFF) run signoff/$(CONFIG_carrier).toml -j $(SIGNOFF_CORES) --record
 	$(SIGNOFF) run signoff/$(CONFIG_demod).toml -j $(SIGNOFF_CORES) --record
 
+# Release 3.1 adds its comparison with release 3.0 and the 255-word window case
+RELEASE_CHECKS := $(if $(filter 3.1,$(RELEASE)),side-by-side-eco31 side-by-side-eco31-case error-power-case)
+
 layout-checks: $(CARRIER_FINAL) $(TOP_FINAL)
 	@status=0; \
 	for check in release-floorplan floorplan-case release-pins four-state latency multicycle-case settings-copy-case \
-	  scan-shift scan-shift-case release-antenna side-by-side side-by-side-case; do \
+	  scan-shift scan-shift-case release-antenna side-by-side side-by-side-case $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
