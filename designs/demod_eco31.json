@@ -14,10 +14,10 @@
     "data": ["build/eco/src/tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +cases=build/eco/src/tests/cases", "+test=apsk16 +cases=build/eco/src/tests/cases", "+test=training +cases=build/eco/src/tests/cases",
-                 "+test=train4 +cases=build/eco/src/tests/cases", "+test=quadrant +cases=build/eco/src/tests/cases", "+test=gaps +cases=build/eco/src/tests/cases",
-                 "+test=reset_smp +cases=build/eco/src/tests/cases", "+test=reset_sym +cases=build/eco/src/tests/cases", "+test=reset_engine +cases=build/eco/src/tests/cases",
-                 "+test=pilot_stop +cases=build/eco/src/tests/cases", "+test=reset_load +cases=build/eco/src/tests/cases", "+test=revision +cases=build/eco/src/tests/cases"]
+    "plusargs": ["+test=workload", "+test=apsk16", "+test=training",
+                 "+test=train4", "+test=quadrant", "+test=gaps",
+                 "+test=reset_smp", "+test=reset_sym", "+test=reset_engine",
+                 "+test=pilot_stop", "+test=reset_load", "+test=revision"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/src/model",

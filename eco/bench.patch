@@ -210,7 +210,19 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
  
      // Expected words, unless the port is judged by its bits alone
      for (int k = 0; k < CARRIERS; k++) begin
-@@ -818,6 +860,8 @@
+@@ -751,8 +793,10 @@
+       fail_stop($sformatf("bad +period_ns=%f", period_ns));
+     if (!$value$plusargs("test=%s", test_name))
+       fail_stop("no +test=NAME given");
++    // Read the patched copy's cases unless told otherwise, since sign-off
++    // finds the power workload by its plusargs, test=workload alone.
+     if (!$value$plusargs("cases=%s", case_root))
+-      case_root = "tests/cases";
++      case_root = "build/eco/src/tests/cases";
+     case_directory = {case_root, "/", test_name, "/"};
+     $display("test %s from %s, clk_smp period %0.3f ns", test_name, case_root, period_ns);
+ 
+@@ -818,6 +862,8 @@
        report_throughput();
      $display("LLR port changes, all on llr_clk rising edges: %0d %0d %0d %0d", edge_changes[0], edge_changes[1], edge_changes[2], edge_changes[3]);
      $display("register port: cfg_ack after %0d to %0d clk_cfg cycles for global registers and within %0d over the register bus", local_ack_min, local_ack_max, bus_ack_max);
