@@ -225,15 +225,15 @@ depth of the leaves around them, so the clock figures move a little. Release
 =======================================  =============================  ========
 Figure                                   3.1                            3.0
 =======================================  =============================  ========
-insertion, latest sink                   @FIGURE:insertion_3.1_ns@      4.443 ns
-``clk_sym`` skew across the hierarchy    @FIGURE:skew_sym_3.1_ns@       0.508 ns
-``clk_smp`` to ``clk_sym`` at crossings  @FIGURE:skew_smp_sym_3.1_ns@   0.260 ns
+insertion, latest sink                   4.522 ns      4.443 ns
+``clk_sym`` skew across the hierarchy    0.570 ns       0.508 ns
+``clk_smp`` to ``clk_sym`` at crossings  0.286 ns   0.260 ns
 =======================================  =============================  ========
 
 Each site's 46 new flops sit inside one scan chain, between two flops of
 that site, so a chain grows by 46 flops for every site that inserts there.
 ``make scan-shift`` gives the lengths of the release run,
-@FIGURE:scan_chains_3.1@.
+8 chains of 2,818 to 2,865 flops.
 
 The monitors' power is recorded against 3.0 without a goal. Each figure is
 sign-off's power check at the typical corner on the testbench's workload at
@@ -242,15 +242,15 @@ sign-off's power check at the typical corner on the testbench's workload at
 ==========================  ===========  ==============================
 Level                       Release 3.0  Release 3.1
 ==========================  ===========  ==============================
-partition, each             35.102 mW    @FIGURE:power_partition_3.1_mw@
-top's own logic             25.285 mW    @FIGURE:power_top_own_3.1_mw@
-top with four partitions    165.693 mW   @FIGURE:power_top_3.1_mw@
+partition, each             35.102 mW    35.102 mW
+top's own logic             25.285 mW    26.614 mW
+top with four partitions    165.693 mW   167.023 mW
 ==========================  ===========  ==============================
 
 The plan expected about 1.2 to 1.5 mW more for the four monitors. The static
-IR drop of the top measured @FIGURE:ir_top_3.1_pct@ against its 1.5% share,
-and both levels together @FIGURE:ir_vdd_3.1_pct@ on ``VDD`` and
-@FIGURE:ir_vss_3.1_pct@ on ``VSS`` against 3%.
+IR drop of the top measured 0.218% against its 1.5% share,
+and both levels together 0.324% on ``VDD`` and
+0.293% on ``VSS`` against 3%.
 
 The ECO used none of the spare groups, which all stay unused.
 

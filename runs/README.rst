@@ -112,6 +112,8 @@ demod-23        not kept  clock tree   not run   not run   not run    not run   
 demod-24        not kept  GDS          -0.036    -0.081    -2.152     not kept    not kept  472,546 um2, 35.7%  :doc:`power-top-gating`
 demod-25        27,067    GDS          +0.378    0.000     +0.064     0 (49)      0         467,702 um2, 35.4%  :doc:`release-2.1`
 demod-26        30,555    GDS          +0.417    0.000     +0.079     0 (212)     0         552,227 um2, 36.2%  :doc:`release-3.0`
+eco31-1         not kept  all-layer    -12.509   -430.6    +0.004     5,353       16,698    not kept            :doc:`eco-3.1`
+eco31-2         32,920    all-layer    +0.144    0.000     +0.076     0           0         584,380 um2, 38.3%  :doc:`release-3.1`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -187,6 +189,20 @@ run, demod_taps8, gives SIGNOFF PASS, and flat timing shows no negative
 slack. The picture shows its placement density, and the overview below its
 partitions, SRAMs and supply grid.
 
+Runs eco31-1 and eco31-2 are release 3.1's all-layer ECO of demod-26's
+routed top (:doc:`eco-3.1`). Run eco31-1 stacked each site's monitor at one
+place and legalized it. Its figures are the flow's on the global routes, and
+its DRC column counts the violations that detailed routing left, so it was
+not kept. Run eco31-2 spreads the monitors with the placer, with every start
+cell fixed, and is release 3.1 (:doc:`release-3.1`), built from a clean
+checkout with carrier-14. Its whole sign-off run, demod_eco31, gives SIGNOFF
+PASS with no start cell moved or removed and 2,361 cells added, and flat
+timing shows no negative slack. Its figures are that run's, with the
+overflow of the ECO's incremental global routes. The picture shows the cells
+that the ECO added.
+
 .. image:: demod-routed.png
 
 .. image:: demod-overview.png
+
+.. image:: eco-3.1-cells.png

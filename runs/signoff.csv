@@ -14,6 +14,21 @@ carrier_taps8,setup_slack_ns,0.63412
 carrier_taps8,synth_cells,39572
 carrier_taps8,timed_endpoints,17958
 carrier_taps8,wire_length_um,1.71873e+06
+demod_eco31,bench_cycles,12000
+demod_eco31,bench_llr_mbps,1500.2
+demod_eco31,cell_area_um2,584380
+demod_eco31,core_area_um2,6.75971e+06
+demod_eco31,die_area_um2,6.91279e+06
+demod_eco31,excepted_endpoints,294
+demod_eco31,exceptions,13
+demod_eco31,hold_slack_ns,0.075974
+demod_eco31,max_delays_ns,86.662
+demod_eco31,period_ns,6.666
+demod_eco31,power_mw,167.023
+demod_eco31,setup_slack_ns,0.143817
+demod_eco31,synth_cells,21566
+demod_eco31,timed_endpoints,22198
+demod_eco31,wire_length_um,3.86784e+06
 demod_taps8,bench_cycles,12000
 demod_taps8,bench_llr_mbps,1500.2
 demod_taps8,cell_area_um2,552227

@@ -44,12 +44,13 @@ configuration `demod_eco31` holds the top to the routed 3.0 top through its
 `[frozen]` table and sets the ECO's goals. The partition is signed off again
 with `carrier_taps8`.
 
-Release 3.1 is commit `@FIGURE:release_3.1_commit@`. Its release run of
+Release 3.1 is commit `bb60341`. Its release run of
 `make signoff` gave (run record "Release 3.1"):
 
-    @FIGURE:release_3.1_signoff_lines@
+    SIGNOFF PASS carrier_taps8: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS demod_eco31: 31 passed; not applicable: rebuilt, faults, record
 
-Pending: @FIGURE:release_3.1_pending@.
+Pending: none, tb/pending is empty and signoff/pending is absent.
 
 ## Targets and results
 
@@ -59,34 +60,34 @@ goals and records.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
-| Sample clock, slow corner, 5% OCV, partition | 6.666 ns | setup slack @FIGURE:setup_partition_3.1_ns@ | sign-off, carrier_taps8 |
-| Sample clock, slow corner, 5% OCV, top | 6.666 ns | setup slack @FIGURE:setup_top_3.1_ns@ | sign-off, demod_eco31 |
-| Hold, fast corner | 0 ns or more | partition @FIGURE:hold_partition_3.1_ns@, top @FIGURE:hold_top_3.1_ns@ | sign-off, carrier_taps8 and demod_eco31 |
-| Sample clock and hold, top and partitions flat | 0 ns or more | setup @FIGURE:flat_setup_3.1_ns@, hold @FIGURE:flat_hold_3.1_ns@, shift hold @FIGURE:flat_shift_hold_3.1_ns@ | `make flat-timing` |
-| Clock-pair slack table, both modes, three corners | no negative slack | @FIGURE:slack_table_3.1@ | `make flat-timing` |
-| LLR throughput, four carriers at 32-APSK | 1,500 Mb/s | @FIGURE:bench_llr_mbps_3.1@ | sign-off bench, workload run |
-| `ERROR_POWER` of every carrier | as the model | @FIGURE:bench_3.1@ | sign-off bench on the ECO netlist |
-| Clock skew within a partition | 0.6 ns | @FIGURE:skew_partition_3.1_ns@ | `make clock-figures` |
-| Clock skew per clock across the hierarchy | 0.8 ns | @FIGURE:skew_hierarchy_3.1_ns@ | `make clock-figures` |
-| Clock skew, clk_smp to a divided clock at crossings | 0.8 ns | @FIGURE:skew_crossing_3.1_ns@ | `make clock-figures` |
-| Clock insertion, pin to sink | 5.1 ns | @FIGURE:insertion_3.1_ns@ | `make clock-figures` |
-| Static IR drop, each level | 1.5% | partition @FIGURE:ir_partition_3.1_pct@, top @FIGURE:ir_top_3.1_pct@ | sign-off, carrier_taps8 and demod_eco31 |
-| Static IR drop, levels together | 3% | @FIGURE:ir_vdd_3.1_pct@ VDD, @FIGURE:ir_vss_3.1_pct@ VSS | `make ir-drop` |
-| Partition utilization | 58% within one point | @FIGURE:utilization_partition_3.1@ | `make release-floorplan` |
-| Channels between partitions | 30 um at most | @FIGURE:channels_3.1_um@ | `make release-floorplan` |
-| Outline | about 5:1 | @FIGURE:outline_3.1@ | `make release-floorplan` |
-| Scan shift through every chain | every chain | @FIGURE:scan_shift_3.1@ | `make scan-shift` |
-| Outline and pins against the 3.0 references | equal | @FIGURE:lef_pins_3.1@ | `make release-pins` |
-| Every output port as in release 3.0 | every cycle | @FIGURE:side_by_side_3.1@ | `make side-by-side-eco31` |
-| Carrier loop latency | 6 clk_sym | @FIGURE:latency_loop_3.1@ | `make latency` |
-| Coefficient update latency | 84 clk_adp | @FIGURE:latency_update_3.1@ | `make latency` |
-| Line and branch coverage | 90% | @FIGURE:coverage_3.1@ | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | @FIGURE:mutants_3.1@ | sign-off mutants |
-| Cells | 78,000 and 39,000 (1.5 times in sign-off) | @FIGURE:cells_partition_3.1@ a partition, @FIGURE:cells_top_3.1@ the top | sign-off size |
-| Start of the ECO | ports, pins, pin order, outline and start cells kept | @FIGURE:eco31_frozen@ | sign-off frozen, demod_eco31 |
-| Start cells moved or removed | none | @FIGURE:eco31_cells_moved@ moved, @FIGURE:eco31_cells_removed@ removed | sign-off goals, demod_eco31 |
-| Cells added | 3,039 at most | @FIGURE:eco31_cells_added@ | sign-off goals, demod_eco31 |
-| Power, top with four partitions | recorded, no goal | @FIGURE:power_top_3.1_mw@, against 165.693 mW in 3.0 | sign-off power, demod_eco31 |
+| Sample clock, slow corner, 5% OCV, partition | 6.666 ns | setup slack +0.634 ns | sign-off, carrier_taps8 |
+| Sample clock, slow corner, 5% OCV, top | 6.666 ns | setup slack +0.144 ns | sign-off, demod_eco31 |
+| Hold, fast corner | 0 ns or more | partition +0.041 ns, top +0.076 ns | sign-off, carrier_taps8 and demod_eco31 |
+| Sample clock and hold, top and partitions flat | 0 ns or more | setup +0.144 ns, hold +0.018 ns, shift hold +0.034 ns | `make flat-timing` |
+| Clock-pair slack table, both modes, three corners | no negative slack | no negative slack in 6 sessions of 2 modes | `make flat-timing` |
+| LLR throughput, four carriers at 32-APSK | 1,500 Mb/s | 1,500.2 Mb/s | sign-off bench, workload run |
+| `ERROR_POWER` of every carrier | as the model | bench 16 of 16 on the RTL, gatesim 24 of 24 on the synthesized and ECO netlists | sign-off bench on the ECO netlist |
+| Clock skew within a partition | 0.6 ns | 0.117 ns (clk_smp), 0.097 ns (clk_sym) | `make clock-figures` |
+| Clock skew per clock across the hierarchy | 0.8 ns | 0.503, 0.570, 0.586 ns (clk_smp, clk_sym, clk_adp) | `make clock-figures` |
+| Clock skew, clk_smp to a divided clock at crossings | 0.8 ns | 0.286 ns (clk_sym), 0.531 ns (clk_adp) | `make clock-figures` |
+| Clock insertion, pin to sink | 5.1 ns | 4.522 ns | `make clock-figures` |
+| Static IR drop, each level | 1.5% | partition 0.106%, top 0.218% | sign-off, carrier_taps8 and demod_eco31 |
+| Static IR drop, levels together | 3% | 0.324% VDD, 0.293% VSS | `make ir-drop` |
+| Partition utilization | 58% within one point | 58.0% placed, 59.7% final | `make release-floorplan` |
+| Channels between partitions | 30 um at most | 29.76 um | `make release-floorplan` |
+| Outline | about 5:1 | 5,750.88 x 1,202.04 um, 4.78:1 | `make release-floorplan` |
+| Scan shift through every chain | every chain | 8 chains at each level, 549 to 557 flops in the partition and 2,818 to 2,865 in the top | `make scan-shift` |
+| Outline and pins against the 3.0 references | equal | equal, 309 shapes of 234 pins and 244 shapes of 243 pins | `make release-pins` |
+| Every output port as in release 3.0 | every cycle | 18 runs with no mismatch, both bad inputs caught | `make side-by-side-eco31` |
+| Carrier loop latency | 6 clk_sym | 6 | `make latency` |
+| Coefficient update latency | 84 clk_adp | 42 | `make latency` |
+| Line and branch coverage | 90% | 100% lines and branches at both levels | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | top 90% and 100%, partition 100% and 85% | sign-off mutants |
+| Cells | 78,000 and 39,000 (1.5 times in sign-off) | 39,572 a partition, 21,566 the top | sign-off size |
+| Start of the ECO | ports, pins, pin order, outline and start cells kept | PASS, 5 of 5 items | sign-off frozen, demod_eco31 |
+| Start cells moved or removed | none | 0 moved, 0 removed | sign-off goals, demod_eco31 |
+| Cells added | 3,039 at most | 2,361 | sign-off goals, demod_eco31 |
+| Power, top with four partitions | recorded, no goal | 167.023 mW, against 165.693 mW in 3.0 | sign-off power, demod_eco31 |
 
 The bound on cells added is 1.5 times the change's synthesized size: the
 patched top synthesizes to 21,580 cells against 19,554 for release 3.0, so
@@ -104,10 +105,10 @@ typical corner on the workload at 6.666 ns (run record "Release 3.1"):
 |---|---|---|
 | Top's cells, synthesized, macros included | 19,554 | 21,580 |
 | Top's registers, synthesized | 4,721 | 4,905 |
-| Cells that the ECO added to the routed top | | @FIGURE:eco31_cells_added@ |
-| Partition power | 35.102 mW | @FIGURE:power_partition_3.1_mw@ |
-| Top's own power | 25.285 mW | @FIGURE:power_top_own_3.1_mw@ |
-| Top with four partitions | 165.693 mW | @FIGURE:power_top_3.1_mw@ |
+| Cells that the ECO added to the routed top | | 2,361 |
+| Partition power | 35.102 mW | 35.102 mW |
+| Top's own power | 25.285 mW | 26.614 mW |
+| Top with four partitions | 165.693 mW | 167.023 mW |
 
 The four monitors were expected to take about 1.2 to 1.5 mW. The partition
 is that of release 3.0.
@@ -133,7 +134,7 @@ adaptive carriers have no model result, so their `ERROR_POWER` is not read.
 Sign-off's DRC leaves out the density rules, and reads the SRAMs and, at the
 top, the partitions as black boxes, each partition being signed off on its
 own. The side-by-side comparison sees only the stimulus of its runs, and
-compares at zero delay. Of the release run: @FIGURE:release_3.1_open@.
+compares at zero delay. Of the release run: the worst flat setup path moved from `scan_out[1]` (+0.248 ns in 3.0) to `site_2`'s reset pipeline from the west region, a start path kept at +0.144 ns whose wires the router crowded, and the first release run, at commit 9b652f4, stopped power and IR drop because the workload's run name carried the cases' path (run record "Release 3.1").
 
 ## Releases
 
@@ -144,7 +145,7 @@ compares at zero delay. Of the release run: @FIGURE:release_3.1_open@.
 | 2.0 | `275d4ab` | 150 MHz | `make signoff` in a worktree of that commit, with `carrier150` and `demod150` (run record "Release 2.0") |
 | 2.1 | `192111b` | 150 MHz, power recovered | `make signoff` in a worktree of that commit, with `carrier150lp` and `demod150lp` (run record "Release 2.1") |
 | 3.0 | `d94ec26` | 150 MHz, eight taps | `make signoff RELEASE=3.0` here, with `carrier_taps8` and `demod_taps8`, or `make signoff` at that commit (run record "Release 3.0") |
-| 3.1 | `@FIGURE:release_3.1_commit@` | 150 MHz, eight taps, all-layer ECO of 3.0's top | `make signoff` here, which builds 3.0 and applies the ECO, with `carrier_taps8` and `demod_eco31` (run record "Release 3.1") |
+| 3.1 | `bb60341` | 150 MHz, eight taps, all-layer ECO of 3.0's top | `make signoff` here, which builds 3.0 and applies the ECO, with `carrier_taps8` and `demod_eco31` (run record "Release 3.1") |
 
 For an older release, `git worktree add ../spikenard-1.1 e0006a8`, link its
 build/ folder to a cache folder, and run `make signoff` and `make handoff`
@@ -172,7 +173,7 @@ The checks that run on every change are started with:
     make ci
 
 To rebuild release 3.1 from the committed files and sign it off, run
-`make signoff` (@FIGURE:signoff_minutes_3.1@ with `SIGNOFF_CORES=12`). It
+`make signoff` (106 minutes with `SIGNOFF_CORES=12`). It
 builds both levels of release 3.0, applies the ECO to the routed top
 (`make eco-top`), signs off the partition and the ECO top, and runs the
 project's own checks, those at RTL on the patched copy of the sources.
