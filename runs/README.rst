@@ -112,7 +112,7 @@ demod-23        not kept  clock tree   not run   not run   not run    not run   
 demod-24        not kept  GDS          -0.036    -0.081    -2.152     not kept    not kept  472,546 um2, 35.7%  :doc:`power-top-gating`
 demod-25        27,067    GDS          +0.378    0.000     +0.064     0 (49)      0         467,702 um2, 35.4%  :doc:`release-2.1`
 demod-26        30,555    GDS          +0.417    0.000     +0.079     0 (212)     0         552,227 um2, 36.2%  :doc:`release-3.0`
-eco31-1         not kept  all-layer    -12.509   -430.6    +0.004     5,353       16,698    not kept            :doc:`eco-3.1`
+eco31-1         not kept  all-layer    -12.509   -430.6    +0.046     5,353       16,698    not kept            :doc:`eco-3.1`
 eco31-2         32,920    all-layer    +0.144    0.000     +0.076     0           0         584,380 um2, 38.3%  :doc:`release-3.1`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 

@@ -128,13 +128,17 @@ set aside until the next answer, and `make error-power-case` shows the unit
 bench and `workload` failing a window of 255 words (run record
 "Verification of the error power monitor (release 3.1)").
 
-What stays open or unchecked: no top-level case gives a window of zero
-errors or the largest result (0x8000), which the unit bench covers, and the
-adaptive carriers have no model result, so their `ERROR_POWER` is not read.
-Sign-off's DRC leaves out the density rules, and reads the SRAMs and, at the
-top, the partitions as black boxes, each partition being signed off on its
-own. The side-by-side comparison sees only the stimulus of its runs, and
-compares at zero delay. Of the release run: the worst flat setup path moved from `scan_out[1]` (+0.248 ns in 3.0) to `site_2`'s reset pipeline from the west region, a start path kept at +0.144 ns whose wires the router crowded, and the first release run, at commit 9b652f4, stopped power and IR drop because the workload's run name carried the cases' path (run record "Release 3.1").
+What stays open or unchecked: no top-level case gives a window of zero errors
+or the largest result (0x8000), which the unit bench covers, and the adaptive
+carriers have no model result, so their `ERROR_POWER` is not read. Sign-off's
+DRC leaves out the density rules, and reads the SRAMs and, at the top, the
+partitions as black boxes, each partition being signed off on its own. The
+side-by-side comparison sees only the stimulus of its runs, and compares at
+zero delay. In the release run the worst flat setup path moved from
+`scan_out[1]` (+0.248 ns in 3.0) to `site_2`'s reset pipeline from the west
+region, a start path kept at +0.144 ns whose wires the router crowded. The
+first release run, at commit 9b652f4, stopped at power and IR drop, because
+the workload's run name carried the cases' path (run record "Release 3.1").
 
 ## Releases
 
