@@ -196,6 +196,11 @@ across the hierarchy by 0.062 ns and the largest insertion by 0.079 ns. The
 partition's figures are those of release 3.0.
 
 What went unchecked: sign-off's DRC leaves out the density rules and reads
-the SRAMs and, at the top, the partitions as black boxes. The sign-off bench
+the SRAMs and, at the top, the partitions as black boxes. The floorplan
+check's SRAM facing test, which judges the placed top, passes ``u_seed1``
+only because the mean place of the cells on its pins is pulled north by the
+clock net's many flops. Traced through buffers, that table's logic lies
+south of it (y about 213 um) while its pins face north. The ECO top is held
+to its start's macro places and orientations instead. The sign-off bench
 reads ``ERROR_POWER`` only of carriers whose equalizer does not adapt, and
 no top-level window reaches zero or 0x8000, which the unit bench covers.
