@@ -12,7 +12,7 @@ from . import engine
 from .cases import (CARRIER_EN, ENGINE_CMD, ENGINE_RESET_BIT, EXACT_MARGIN, LOOP_TAIL_SYMBOLS, MAX_CYCLES, NEVER,
                     SOFT_RESET, TAP_I, TAP_SELECT, Carrier, Case, apsk32_settings, build_signals, carrier_register,
                     check_decisions, continuous, cycle_hex, frame_bits_of, frozen_files, frozen_neighbours,
-                    make_channel, phase_for, read_line, run_frozen, samples_lines, seed_command, setup_program,
+                    make_channel, phase_for, power_reads, read_line, run_frozen, samples_lines, seed_command, setup_program,
                     symbol_expectation, word_cycles, word_lines, write_case, write_line)
 from .latency import NOMINAL
 from .package import CARRIERS
@@ -135,16 +135,19 @@ def live_files(case, k, change, signals, profiles, files, checks):
 def disabled_files(case, k, change, signals, profiles, files, checks):
     """Checks of a carrier written while disabled: exact words with the new settings after the enable."""
     carrier = case.carriers[k]
+
+    # Take the errors before the disable from the old settings
+    valid, index = carrier.delivery.arrays(case.cycles)
+    spectra_i, spectra_q = engine.spectra(*engine.seed_taps(*profiles[k][0][carrier.profile]))
+    old_epochs = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], spectra_i, spectra_q)
     case.carriers[k] = replace(carrier, settings=change.settings)
     try:
-        frozen_files(case, k, signals, profiles, files, checks)
+        frozen_files(case, k, signals, profiles, files, checks, power_epochs=old_epochs[:-1])
     finally:
         case.carriers[k] = carrier
 
     # Make sure the old settings would give other words
-    valid, index = carrier.delivery.arrays(case.cycles)
-    spectra_i, spectra_q = engine.spectra(*engine.seed_taps(*profiles[k][0][carrier.profile]))
-    old = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], spectra_i, spectra_q)[-1]
+    old = old_epochs[-1]
     new = run_frozen(replace(carrier, settings=change.settings), valid, index, signals[k][1], signals[k][2],
                      spectra_i, spectra_q)[-1]
     words = len(old["word"]) - LOOP_TAIL_SYMBOLS
@@ -197,6 +200,7 @@ def build_directed(case_function):
             frozen_files(case, k, signals, profiles, files, checks)
         else:
             FILE_WRITERS[change.kind](case, k, change, signals, profiles, files, checks)
+    power_reads(case, case.events, checks)
     print("%s: model done" % case.name, flush=True)
 
     # Register program, events and samples

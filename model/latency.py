@@ -66,6 +66,10 @@ class Latency:
     # Partition, symbol entering the loop to its LLR word on the port
     symbol_to_llr: int = 12
 
+    # Partition and site, symbol entering the loop to the history write of the error LOOP_TAIL_SYMBOLS before
+    # it, measured on the RTL
+    tail_to_error_write: int = 8
+
     # Register write event to the start of a soft reset pulse at the partition
     soft_reset_start_min: int = 10
     soft_reset_start_max: int = 40

@@ -188,6 +188,17 @@ module site #(
     .block_lock      (block_lock)
   );
 
+  // Error power of each window
+  logic [15:0] error_power;
+
+  site_error_power u_power (
+    .clk_sym    (partition_clk_sym),
+    .rst_sym    (rst_sym_retimed),
+    .word_valid (error_write),
+    .word       (error_word[13:0]),
+    .power      (error_power)
+  );
+
   // Carrier registers
   site_settings #(
     .INDEX (INDEX)
@@ -202,6 +213,7 @@ module site #(
     .rbus_data       (rbus_data),
     .rbus_rdata      (rbus_rdata),
     .status          (status),
+    .error_power     (error_power),
     .set_mod         (set_mod),
     .set_radius1     (set_radius1),
     .set_radius2     (set_radius2),

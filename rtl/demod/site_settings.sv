@@ -18,6 +18,9 @@ module site_settings #(
   // Status from clk_sym, {sync, lock}
   input  logic [1:0]  status,
 
+  // Error power from clk_sym
+  input  logic [15:0] error_power,
+
   // Partition settings on clk_sym
   output logic        set_mod,
   output logic [7:0]  set_radius1,
@@ -130,6 +133,7 @@ module site_settings #(
       4'h9: read_value = {7'd0, leak, 1'b0, mu};
       4'hA: read_value = train;
       4'hB: read_value = {14'd0, status};
+      4'hC: read_value = error_power;
       default: read_value = '0;
     endcase
   end
