@@ -333,5 +333,12 @@ follows.
      - Dropped, and not written to the sample history.
    * - Coefficient bins while the carrier's ``clk_smp`` domain is in reset
      - The whole update is dropped and reported as dropped.
+   * - A carrier's ``clk_smp`` reset after the first history read of an
+       update of that carrier
+     - The whole update is dropped and reported as dropped.
+   * - Symbols that the carrier loop holds over a carrier's ``clk_smp`` reset
+     - They leave after the reset with their LLRs, and the engine adapts on
+       none of their blocks. The first blocks after the reset are adapted on
+       with every earlier sample taken as zero.
    * - Any access while ``rst_n`` acts on the register port
      - ``cfg_ack`` stays low until the port leaves reset.

@@ -111,9 +111,9 @@ only pauses the fill. Four valid samples make block ``b`` with new samples
 ``rst_smp`` the old half is zero and the next valid sample is ``x(0)``.
 
 Each sample arrives with ``smp_index``, the sample-history word that holds it.
-The site writes samples ``x(2w)`` and ``x(2w+1)`` into one word, and both it
-and the partition count valid samples from the same ``clk_smp`` reset, so
-``x(4b)`` and ``x(4b+2)`` always start a word.
+The site writes samples ``x(2w)`` and ``x(2w+1)`` into one word, and after
+each ``clk_smp`` reset it starts at an even word, as the partition starts a
+new block, so ``x(4b)`` and ``x(4b+2)`` always start a word.
 
 Forward FFT (``ose_fft``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +282,7 @@ verify      expected end of the pilot field: ``N_0 >= T``        locked
 verify      there: else if ``N_Q >= T``                          verify
 verify      there: else                                          hunt
 locked      expected end of the pilot field: ``N_0 >= T``        locked, misses 0
-locked      there: else if ``N_Q >= T``                          locked
+locked      there: else if ``N_Q >= T``                          locked, misses 0
 locked      there: else, misses + 1, and at 3 misses             hunt
 ==========  ===================================================  =============
 
@@ -410,7 +410,7 @@ cycles of that domain's clock:
 Reset                  Clears                                          Other domains
 =====================  ==============================================  ==================================
 carrier ``clk_smp``    block fill, FFT, filter bank pipeline,          the carrier loop sees no symbols;
-                       ``sym_cdc``, the site's sample write address    errors stop; an update in flight
+                       ``sym_cdc``, the site's sample epoch            errors stop; an update in flight
                                                                        is dropped
 carrier ``clk_sym``    carrier loop, frame sync, error generator,      the equalizer keeps running; its
                        demapper, LLR port, site error write            symbols are discarded
@@ -439,17 +439,28 @@ settings, the coefficient relay and the partition's clock gates.
 
 * Sample history: samples are written two to a word, ``{x(2w+1), x(2w)}`` at
   address ``w`` (each ``{I, Q}``, 16 bits, ``x(2w)`` in ``[15:0]``), on
-  ``clk_smp``. The address advances once a word and restarts at 0 after the
-  carrier's ``clk_smp`` reset.
+  ``clk_smp``. The address advances once a word. ``rst_n`` sets it to 0, and
+  a carrier ``clk_smp`` reset moves it up to the next even word, which starts
+  the carrier's new epoch, so the first sample after the reset is written
+  there. The address is kept rather than restarted because the symbols that
+  the carrier loop holds over the reset still name words of the old epoch.
+  The site counts the words written in the epoch, up to 256. On the history
+  bus a sample word that the epoch has not written reads as zero, so every
+  sample from before the reset counts as zero, as it does in the filter bank.
 * Error history: ``{lock, pilot, err_I, err_Q}`` of each symbol at
   ``err_index``, on ``clk_sym`` (bit 15 lock, bit 14 pilot).
 * Block report: when the error of an odd index is written, the block
   ``{index - 1, index}`` is complete. The site reports it to the engine in
-  ``clk_adp`` with its index and whether both errors are pilots and locked.
+  ``clk_adp`` with its index and whether both errors are pilots and locked,
+  if the epoch has written sample word ``index``. The blocks of the symbols
+  that the carrier loop held over a ``clk_smp`` reset leave after it with
+  words of the old epoch and are not reported, so the engine never takes
+  them.
 * Coefficient relay: bins from the coefficient bus are held in ``clk_adp``
   registers and written to the partition by a ``clk_smp`` load register in
   the first ``clk_smp`` cycle of the ``clk_adp`` period.
-* Update tracking (``clk_adp``): an update opens with its first bin write. If
+* Update tracking (``clk_adp``): an update opens with its first history
+  read, and a seed load with its first bin write. If
   the carrier's ``clk_smp`` reset is seen at any time after that, the swap is
   not passed on and the update is reported as dropped. Otherwise the swap goes
   to the partition, and the site reports swapped once ``coef_swapped`` has
@@ -520,7 +531,10 @@ A turn for carrier ``k``:
    sample words ``n0 - 6`` to ``n0 + 1``.
 3. Form the gradient for every tap ``j``:
    ``g(j) = e(n0) conj(x(2 n0 - j)) + e(n0+1) conj(x(2 n0 + 2 - j))``,
-   exact, with ``e conj(x) = (eI xI + eQ xQ) + j(eQ xI - eI xQ)``.
+   exact, with ``e conj(x) = (eI xI + eQ xQ) + j(eQ xI - eI xQ)``. Here
+   ``x(2w)`` and ``x(2w+1)`` are the samples of history word ``w``, modulo
+   256 words, and are zero in a word that the carrier's epoch has not
+   written.
 4. Update every tap: ``h <= sat24(h - (h >>> LEAK) + (g << MU))``, where the
    leak term is left out for ``LEAK = 0``.
 5. Transform each sub-filter: taps ``h(4p) .. h(4p+3)`` (``h >>> 8``, 16 bits)

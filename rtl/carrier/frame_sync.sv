@@ -136,6 +136,8 @@ module frame_sync
     end else if (judged && hit_zero) begin
       locked_next = 1'b1;
       misses_next = 2'd0;
+    end else if (judged && hit) begin
+      misses_next = 2'd0;
     end else if (judged && !hit) begin
       if (locked && misses != 2'd2) begin
         misses_next = misses + 2'd1;

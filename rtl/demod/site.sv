@@ -144,9 +144,12 @@ module site #(
   logic        sample_write;
   logic [7:0]  sample_address;
   logic [31:0] sample_word;
+  logic [7:0]  epoch_start;
+  logic [8:0]  epoch_words;
 
   site_samples u_samples (
     .clk             (partition_clk_smp),
+    .rst_global      (rst_global),
     .rst             (rst_smp),
     .north_data      (north_data),
     .north_valid     (north_valid),
@@ -156,7 +159,9 @@ module site #(
     .smp_index       (smp_index),
     .history_write   (sample_write),
     .history_address (sample_address),
-    .history_data    (sample_word)
+    .history_data    (sample_word),
+    .epoch_start     (epoch_start),
+    .epoch_words     (epoch_words)
   );
 
   // Error path, its history and the block report
@@ -178,6 +183,8 @@ module site #(
     .err_valid       (err_valid),
     .stat_lock       (stat_lock),
     .stat_sync       (stat_sync),
+    .epoch_start     (epoch_start),
+    .epoch_words     (epoch_words),
     .status          (status),
     .history_write   (error_write),
     .history_address (error_address),
@@ -233,6 +240,11 @@ module site #(
     .train_updates   (train_updates)
   );
 
+  // Select this carrier's histories
+  logic history_read;
+
+  assign history_read = hbus_read && hbus_select == 2'(INDEX);
+
   // Coefficient relay and update tracking
   site_relay #(
     .INDEX (INDEX)
@@ -249,6 +261,7 @@ module site #(
     .cbus_address   (cbus_address),
     .cbus_data      (cbus_data),
     .cbus_swap      (cbus_swap),
+    .history_read   (history_read),
     .coef_we        (coef_we),
     .coef_addr      (coef_addr),
     .coef_data      (coef_data),
@@ -260,12 +273,10 @@ module site #(
   );
 
   // Read both histories when the engine selects this carrier
-  logic        history_read;
   logic        history_selected;
+  logic        history_blank;
   logic [31:0] sample_read_data;
   logic [15:0] error_read_data;
-
-  assign history_read = hbus_read && hbus_select == 2'(INDEX);
 
   always_ff @(posedge clk_adp) begin
     if (rst_adp_retimed) begin
@@ -273,6 +284,11 @@ module site #(
     end else begin
       history_selected <= history_read;
     end
+  end
+
+  // Read a sample word not written since the last clk_smp reset as zero
+  always_ff @(posedge clk_adp) begin
+    history_blank <= 9'(hbus_address - epoch_start) >= epoch_words;
   end
 
   sram_2p_256x32 u_smp_hist (
@@ -298,7 +314,7 @@ module site #(
   );
 
   // Gate the read data onto the shared bus
-  assign hbus_sample = sample_read_data & {32{history_selected}};
+  assign hbus_sample = sample_read_data & {32{history_selected && !history_blank}};
   assign hbus_error = error_read_data & {16{history_selected}};
 
 endmodule

@@ -16,6 +16,10 @@ module site_errors (
   input  logic        stat_lock,
   input  logic        stat_sync,
 
+  // Sample words written since the last clk_smp reset
+  input  logic [7:0]  epoch_start,
+  input  logic [8:0]  epoch_words,
+
   // Status, {sync, lock}
   output logic [1:0]  status,
 
@@ -101,9 +105,17 @@ module site_errors (
   // hold for two clk_sym cycles, so every toggle is sampled exactly once.
   logic       report_seen;
   logic       report_new;
+  logic [8:0] report_distance;
+  logic       report_current;
   logic [6:0] block_word;
 
   assign report_new = report_toggle != report_seen;
+
+  // Pass on only blocks whose sample words were written since the last clk_smp reset
+  // Symbols that the carrier loop held over a reset leave after it with words
+  // of the old epoch, which the new one may already have overwritten.
+  assign report_distance = 9'({report_word, 1'b1} - epoch_start);
+  assign report_current = report_distance < epoch_words;
 
   always_ff @(posedge clk_adp) begin
     if (rst_adp) begin
@@ -111,7 +123,7 @@ module site_errors (
       block_valid <= 1'b0;
     end else begin
       report_seen <= report_toggle;
-      block_valid <= report_new;
+      block_valid <= report_new && report_current;
     end
   end
 

@@ -18,6 +18,9 @@ module site_relay #(
   input  logic [23:0] cbus_data,
   input  logic        cbus_swap,
 
+  // History read of this carrier
+  input  logic        history_read,
+
   // Partition
   output logic        coef_we,
   output logic [4:0]  coef_addr,
@@ -60,7 +63,7 @@ module site_relay #(
 
   assign swapped_seen = |swapped_stretch;
 
-  // Track the update from its first bin to its report
+  // Track the update from its first history read or bin to its report
   // A reset during the wait for coef_swapped can meet a swap that the
   // partition made just before it, so the drop is only decided after a few
   // cycles in which that coef_swapped could still arrive.
@@ -122,7 +125,7 @@ module site_relay #(
           end else if (pass_swap) begin
             state <= UPDATE_WAIT;
             report_valid <= 1'b0;
-          end else if (ready && write_mine && state != UPDATE_OPEN) begin
+          end else if (ready && (history_read || write_mine) && state != UPDATE_OPEN) begin
             state <= UPDATE_OPEN;
             dirty <= rst_smp;
             report_valid <= 1'b0;
