@@ -29,25 +29,14 @@ SIGNOFF_CORES ?= 4
 LEVELS        := carrier demod
 GRADE         := _taps8
 
-# Release to sign off
-# Release 3.1 is the all-layer ECO of release 3.0's routed top, beside 3.0's partition, and is checked on the patched
-# copy of the sources. make signoff RELEASE=3.0 signs off release 3.0 as it was released.
-RELEASE ?= 3.1
-ifeq ($(RELEASE),3.1)
-CONFIG_demod := demod_eco31
-LAYOUT_demod := $(BUILD)/eco/demod
-SOURCE_ROOT  := $(BUILD)/eco/src
-RELEASE_OUT  := $(BUILD)/eco
-else ifeq ($(RELEASE),3.0)
-CONFIG_demod := demod$(GRADE)
-LAYOUT_demod := $(BUILD)/demod
-SOURCE_ROOT  :=
-RELEASE_OUT  := $(BUILD)
-else
-$(error RELEASE $(RELEASE) is neither 3.1 nor 3.0)
-endif
+# Release 3.2, both levels built from the sources
+RELEASE        := 3.2
+CONFIG_demod   := demod$(GRADE)
+LAYOUT_demod   := $(BUILD)/demod
 CONFIG_carrier := carrier$(GRADE)
 LAYOUT_carrier := $(BUILD)/carrier
+SOURCE_ROOT    :=
+RELEASE_OUT    := $(BUILD)
 
 # The timing scripts find each level's runs and layouts through its configuration
 export SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(level)=$(CONFIG_$(level)))
@@ -59,7 +48,6 @@ include tools/tools.mk
 -include mk/handoff.mk
 -include mk/side_by_side.mk
 -include mk/power.mk
--include mk/eco.mk
 
 # Netlists and layouts that CI judges: the placed partition, the top's netlist
 CARRIER_EARLY_INPUT ?= $(BUILD)/carrier/synth.v
@@ -79,18 +67,14 @@ help:
 	@echo "make bench        run the testbench at both levels through sign-off"
 	@echo "make early        check constraints and taps of both levels before routing"
 	@echo "make ci           the checks that CI runs on every landing"
-	@echo "make signoff      release 3.1: build both levels of 3.0, the ECO of its top, sign off and run the own checks"
-	@echo "make signoff RELEASE=3.0  release 3.0 as released: both levels, their sign-off and the own checks"
-	@echo "make handoff      collect the hand-off views and their MANIFEST after make signoff (RELEASE=3.0 for 3.0)"
+	@echo "make signoff      build both levels, sign them off and run the own checks"
+	@echo "make handoff      collect the hand-off views and their MANIFEST after make signoff"
 	@echo "make handoff-case run the hand-off on two bad cases, which it must refuse"
 	@echo "make antenna-case run the strict antenna check on two bad cases, which it must fail"
 	@echo "make multicycle-case  run the symbol handover's multicycle checks on the unit and on an early copy"
 	@echo "make settings-copy-case  run the settings copy check on the RTL and on a copy whose copies load late"
 	@echo "make side-by-side compare every output port with release 2.0 on every test"
 	@echo "make side-by-side-case  run the comparison on copies with a group loading late, which it must catch"
-	@echo "make bench-eco31  run release 3.1's testbench, coverage and mutants on the patched copy"
-	@echo "make side-by-side-eco31  compare release 3.1's patched RTL with this tree's 3.0 RTL on every test"
-	@echo "make side-by-side-eco31-case  run that comparison on late-loading copies, which it must catch"
 	@echo "make error-power-case  run the error power unit bench and workload on a 255-word window, which must fail"
 	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
 	@echo "make release-floorplan, release-pins, release-antenna, scan-shift  the own layout checks of the release"
@@ -127,10 +111,8 @@ early-demod: $(DEMOD_EARLY_INPUT) $(BUILD)/carrier/carrier.lef
 	$(SIGNOFF) run signoff/demod$(GRADE).toml -j $(SIGNOFF_CORES) --early $< --out $(BUILD)/ci/demod-early
 
 # Sign-off of the release, partition first
-# Both levels of release 3.0 are built first. Release 3.1 then takes the ECO of the routed top, which make eco-top
-# writes to $(BUILD)/eco/demod, and signs it off with demod_eco31 beside the partition's carrier_taps8. The whole
-# runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the timing
-# checks, which read sign-off's extraction, after them.
+# The whole runs record their figures in runs/signoff.csv. The checks of the layouts alone run beside them, and the
+# timing checks, which read sign-off's extraction, after them.
 CARRIER_FINAL ?= $(BUILD)/carrier/final.def
 DEMOD_FINAL   ?= $(BUILD)/demod/final.def
 TOP_FINAL     := $(LAYOUT_demod)/final.def
@@ -139,30 +121,17 @@ signoff: $(CARRIER_FINAL) $(DEMOD_FINAL) $(BUILD)/carrier/final.gds $(BUILD)/car
 	@$(MAKE) --no-print-directory -j2 signoff-runs layout-checks
 	@$(MAKE) --no-print-directory timing-checks
 
-# Write the patched copy before the runs start, since sign-off and the checks beside it both read it
-ifeq ($(RELEASE),3.1)
-signoff: eco-top $(TOP_FINAL) $(LAYOUT_demod)/final.gds $(ECO)/source.done
-endif
-
 signoff-runs: $(CARRIER_FINAL) $(TOP_FINAL)
 	$(SIGNOFF) run signoff/$(CONFIG_carrier).toml -j $(SIGNOFF_CORES) --record
 	$(SIGNOFF) run signoff/$(CONFIG_demod).toml -j $(SIGNOFF_CORES) --record
 
-# Release 3.1 adds its comparison with release 3.0 and the 255-word window case
-RELEASE_CHECKS := $(if $(filter 3.1,$(RELEASE)),side-by-side-eco31 side-by-side-eco31-case error-power-case)
-
 layout-checks: $(CARRIER_FINAL) $(TOP_FINAL)
 	@status=0; \
 	for check in release-floorplan floorplan-case release-pins four-state latency multicycle-case settings-copy-case \
-	  scan-shift scan-shift-case release-antenna side-by-side side-by-side-case $(RELEASE_CHECKS); do \
+	  scan-shift scan-shift-case release-antenna side-by-side side-by-side-case error-power-case; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
-
-# Release 3.1's checks at RTL read the patched copy
-ifeq ($(RELEASE),3.1)
-four-state latency multicycle-case settings-copy-case: $(ECO)/source.done
-endif
 
 # The project's own checks of what sign-off does not measure
 own-checks: layout-checks timing-checks
@@ -172,6 +141,6 @@ ci:
 	@scripts/ci_steps
 
 clean:
-	rm -rf $(BUILD)/carrier $(BUILD)/demod $(BUILD)/eco $(BUILD)/equivalence $(BUILD)/ci
+	rm -rf $(BUILD)/carrier $(BUILD)/demod $(BUILD)/equivalence $(BUILD)/ci
 
 FORCE:

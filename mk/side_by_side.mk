@@ -31,28 +31,3 @@ side-by-side-case:
 # Write the directed cases again
 side-by-side-cases:
 	python3 -m model.compare_cases
-
-# Release 3.1 against this tree's release 3.0, on the patched copy's bench and cases
-# The 3.0 copy takes the ID of 3.1, and each ERROR_POWER answer is set aside until the next answer, since 3.0
-# reads 0 there.
-SIDE_BY_SIDE_ECO31_OUT ?= $(BUILD)/side_by_side_eco31
-SIDE_BY_SIDE_ECO31_ID ?= 5D13
-SIDE_BY_SIDE_ECO31_DIRECTED ?= regs disable last_write disabled_write reset_update error_power
-
-SIDE_BY_SIDE_ECO31_ARGS = --simulator "$(SIDE_BY_SIDE_SIM)" --models "$(KIT_MODELS)" --reference-tree . \
-  --reference-id $(SIDE_BY_SIDE_ECO31_ID) --design-file designs/demod_eco31.json --design-root $(ECO_SOURCE) \
-  --cases $(ECO_SOURCE)/tests/cases --directed "$(SIDE_BY_SIDE_ECO31_DIRECTED)" --set-aside-power \
-  --jobs $(SIDE_BY_SIDE_JOBS)
-
-.PHONY: side-by-side-eco31 side-by-side-eco31-case
-
-side-by-side-eco31: $(BUILD)/eco/source.done
-	@scripts/side_by_side $(SIDE_BY_SIDE_ECO31_ARGS) --out $(SIDE_BY_SIDE_ECO31_OUT) $(SIDE_BY_SIDE_TESTS)
-
-side-by-side-eco31-case: $(BUILD)/eco/source.done
-	@status=0; \
-	for group in $(SIDE_BY_SIDE_GROUPS); do \
-	  scripts/side_by_side $(SIDE_BY_SIDE_ECO31_ARGS) --out $(SIDE_BY_SIDE_ECO31_OUT)_$$group --bad $$group \
-	    $(SIDE_BY_SIDE_BAD_TESTS) || status=1; \
-	done; \
-	exit $$status

@@ -15,12 +15,8 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13
 BENCH_SOURCES := tb/bench_util_pkg.sv tb/llr_checker_pkg.sv tb/register_program_pkg.sv tb/case_checks_pkg.sv tb/sym_cdc_checker.sv \
   tb/settings_copy_checker.sv tb/demod_tb.sv
 
-# Sources of the release: the frozen tree, or the patched copy whose own cases the bench reads through SOURCE_ROOT
-ifeq ($(SOURCE_ROOT),)
+# Sources of the release
 RELEASE_SOURCES = $(DEMOD_SOURCES) $(KIT_MODELS) $(BENCH_SOURCES)
-else
-RELEASE_SOURCES = $(ECO_DEMOD_SOURCES) $(KIT_MODELS) $(addprefix $(SOURCE_ROOT)/,$(BENCH_SOURCES))
-endif
 
 # Four-state runs of the top from reset, with idle inputs unknown
 FOUR_STATE_TESTS ?= regs gaps reset_smp reset_sym disable
@@ -88,15 +84,7 @@ scan-shift:
 .PHONY: release-floorplan release-pins release-antenna
 
 # Check the floorplan and scan targets of both levels
-# The ECO of release 3.1 writes no placed DEF, so its top is checked on the final DEF, with its macros held to those of
-# release 3.0's placed top, whose own check runs first and judges their orientation.
 release-floorplan: check-floorplan $(LAYOUT_demod)/final.def
-ifeq ($(RELEASE),3.1)
-	@mkdir -p $(OWNCHECK)
-	@CHECK_LEVEL=demod CHECK_DEF=$(LAYOUT_demod)/final.def CHECK_START=$(BUILD)/demod/placed.def $(PNR_RUN) \
-	  scripts/check_floorplan.tcl > $(OWNCHECK)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(check|pass|FAIL|not checked|Error)|passed' $(OWNCHECK)/check_floorplan.log; exit $$status
-endif
 
 # Compare the partition's abstract and the top's pins and die with release 3.0's first layouts
 release-pins: $(LAYOUT_carrier)/carrier.lef $(LAYOUT_demod)/final.def
@@ -141,3 +129,14 @@ scan-shift-case: $(SCAN_SHIFT_DEMOD)
 	@grep -q '^scan-shift: demod failed' $(SCAN_SHIFT_CASE)/run.log || \
 	  { tail -n 5 $(SCAN_SHIFT_CASE)/run.log; echo "scan-shift-case: FAIL, the top was not the level that failed"; exit 1; }
 	@echo "scan-shift-case: PASS, $$(grep -m 1 '^scan-shift: demod failed' $(SCAN_SHIFT_CASE)/run.log)"
+
+# Error power monitor with a window of 255 words, which the unit bench and the top-level bench must both fail
+ERROR_POWER_CASE_OUT ?= $(VERIFICATION)/error_power_case
+ERROR_POWER_CASE_TEST ?= workload
+
+.PHONY: error-power-case
+
+error-power-case:
+	@scripts/error_power_case $(ERROR_POWER_CASE_OUT) "$(LATENCY_SIM)" $(ERROR_POWER_CASE_TEST) \
+	  rtl/demod/site_error_power.sv tests/cases/error_power_255/site_error_power.sv \
+	  tb/unit/site_error_power_tb.sv tests/cases $(DEMOD_SOURCES) $(KIT_MODELS) $(BENCH_SOURCES)
