@@ -235,12 +235,17 @@ Engine registers, in ``clk_adp`` over the register bus:
 Address  Name                Type  Reset     Function
 =======  ==================  ====  ========  =============================================
 0x08     ``ENGINE_CMD``      W     0x0000    [1:0] carrier, [3:2] profile; a write loads that seed
-0x09     ``ENGINE_STATUS``   RO    0x0000    [3:0] swap pending, [7:4] training, [11:8] seeded, [12] busy
+0x09     ``ENGINE_STATUS``   RO    0x0000    [3:0] swap pending, [7:4] training, [11:8] seeded, [12] busy.
+                                             Swap pending is high from the swap request after a load's
+                                             last bin until the site's report is taken. Training is high
+                                             while ``MODE`` selects training and the carrier's training
+                                             count is below ``TRAIN``, also while the carrier is disabled
+                                             or not seeded.
 0x0A     ``TAP_SELECT``      RW    0x0000    [1:0] carrier, [7:4] tap
-0x0B     ``TAP_I``           RO    0x0000    I of the selected tap (``h >>> 8``)
-0x0C     ``TAP_Q``           RO    0x0000    Q of the selected tap
-0x0D     ``UPDATES``         RO    0x0000    swapped updates of the selected carrier, modulo 2^16
-0x0E     ``DROPS``           RO    0x0000    dropped updates of the selected carrier, modulo 2^16
+0x0B     ``TAP_I``           RO    0x0000    I of the selected tap (``h >>> 8``), 0 for taps 8 to 15
+0x0C     ``TAP_Q``           RO    0x0000    Q of the selected tap, 0 for taps 8 to 15
+0x0D     ``UPDATES``         RO    0x0000    swapped updates and seed loads of the selected carrier, modulo 2^16
+0x0E     ``DROPS``           RO    0x0000    dropped updates and seed loads of the selected carrier, modulo 2^16
 =======  ==================  ====  ========  =============================================
 
 Carrier registers at site ``k``, address ``0x20 + 0x10 k + offset``, in
@@ -252,20 +257,22 @@ Offset  Name              Type  Reset     Function
 0x0     ``MODE``          RW    0x0000    [0] 32-APSK, [2:1] adaptation: 0 off, 1 training, 2 decision
 0x1     ``RADIUS12``      RW    0x0000    [7:0] R1, [15:8] R2
 0x2     ``RADIUS3``       RW    0x0000    [7:0] R3, [11:8] ``LLR_SHIFT``
-0x3     ``RING_EDGE1``    RW    0x0000    slicer threshold, ring 1 to 2
-0x4     ``RING_EDGE2``    RW    0x0000    slicer threshold, ring 2 to 3
-0x5     ``PD_WEIGHT``     RW    0x0000    [3:0] ring 1, [7:4] ring 2, [11:8] ring 3
+0x3     ``RING_EDGE1``    RW    0x0000    [15:0] slicer threshold, ring 1 to 2, unsigned
+0x4     ``RING_EDGE2``    RW    0x0000    [15:0] slicer threshold, ring 2 to 3, unsigned
+0x5     ``PD_WEIGHT``     RW    0x0000    [3:0] ring 1, [7:4] ring 2, [11:8] ring 3, unsigned weights
 0x6     ``LOOP_GAIN``     RW    0x0000    [3:0] ``kp``, [7:4] ``ki``
 0x7     ``FRAME``         RW    0x0200    [11:0] frame length ``F``
 0x8     ``SYNC``          RW    0x001C    [5:0] unique-word threshold ``T``
 0x9     ``LMS``           RW    0x0000    [2:0] ``MU``, [8:4] ``LEAK``
-0xA     ``TRAIN``         RW    0x0000    training updates before decision mode
+0xA     ``TRAIN``         RW    0x0000    [15:0] training updates before decision mode
 0xB     ``STATUS``        RO    0x0000    [0] ``stat_lock``, [1] ``stat_sync``
 0xC     ``ERROR_POWER``   RO    0x0000    mean error power of the last window, release 3.1
 ======  ================  ====  ========  =============================================
 
-Settings reach the partition on ``clk_sym`` two ``clk_adp`` cycles after the
-write is acknowledged.
+Settings of an enabled carrier reach the partition on ``clk_sym`` before
+``cfg_ack`` of the write rises. The LLRs of the symbols in the demapper when
+``RADIUS12`` or ``RADIUS3`` changes, at most three, can mix the old and the new
+value.
 
 ``ERROR_POWER`` (release 3.1) reads the mean of ``err_I^2 + err_Q^2`` over the
 last whole window of 256 error words, with two fraction bits: a read of
@@ -341,4 +348,5 @@ follows.
        none of their blocks. The first blocks after the reset are adapted on
        with every earlier sample taken as zero.
    * - Any access while ``rst_n`` acts on the register port
-     - ``cfg_ack`` stays low until the port leaves reset.
+     - ``cfg_ack`` stays low until the port leaves reset, and the access is
+       then made and answered.
