@@ -290,7 +290,8 @@ Whenever a judged symbol has ``N_Q >= T`` with ``Q`` not 0, ``step = Q`` is
 sent to the loop with that symbol's phase error, which turns the phase by
 ``Q`` quarter turns, and the frame position is set so that this symbol is
 position 31. In every other symbol ``step`` is 0. The frame position then
-counts symbols modulo ``F``. Position 31 is the expected end of the pilot
+counts symbols modulo ``F``. A ``FRAME`` write at or below the position reached
+makes the next position 0. Position 31 is the expected end of the pilot
 field. This resolves the 90-degree ambiguity that a decision-directed loop
 cannot see, whatever the starting phase.
 
@@ -415,7 +416,9 @@ carrier ``clk_smp``    block fill, FFT, filter bank pipeline,          the carri
 carrier ``clk_sym``    carrier loop, frame sync, error generator,      the equalizer keeps running; its
                        demapper, LLR port, site error write            symbols are discarded
 engine ``clk_adp``     engine schedule, taps (to zero), pending        partitions keep their spectra;
-                       swaps, seeded flags                             adaptation stops until reseeded
+                       swaps, seeded flags, training counts,           adaptation stops until reseeded
+                       ``UPDATES`` and ``DROPS``, but not
+                       ``TAP_SELECT``
 =====================  ==============================================  ==================================
 
 Settings at the sites, the register bus and the spectrum banks are reset by
@@ -523,10 +526,11 @@ is taken and not counted. Taps are not rolled back when an update is dropped.
 
 A turn for carrier ``k``:
 
-1. Wait for a fresh block report. In training, only a block whose two errors
-   are both pilots counts. In decision mode, a block whose errors carry the
-   lock flag. After ``F/2 + 16`` ``clk_adp`` cycles without one, the turn
-   ends.
+1. Wait for a fresh block report, one that arrives during the turn. Reports
+   that arrive between turns are not kept. In training, only a block whose
+   two errors are both pilots counts. In decision mode, a block whose errors
+   carry the lock flag. After ``F/2 + 16`` ``clk_adp`` cycles without one,
+   the turn ends.
 2. Read the block's two errors at addresses ``n0`` and ``n0 + 1`` and the
    sample words ``n0 - 6`` to ``n0 + 1``.
 3. Form the gradient for every tap ``j``:
@@ -543,8 +547,10 @@ A turn for carrier ``k``:
    order, one a cycle, then ask for a swap.
 7. Wait for the site's report, swapped or dropped. Either ends the turn.
 
-Training runs until ``TRAIN`` updates of the carrier have been swapped in,
-then the carrier is in decision mode. Adaptation mode 2 starts in decision
+The carrier trains while fewer than ``TRAIN`` of its updates have been swapped
+in training since its last seed, and is then in decision mode. Seed loads and
+updates in decision mode do not count, so a ``TRAIN`` raised above the count
+trains the carrier again. Adaptation mode 2 starts in decision
 mode. A seed command loads ``h = seed << 8`` for taps ``0 .. EQ_TAPS-1`` from
 word ``64 k + 16 profile + j`` of the active seed bank, clears the training
 count, and sends the spectra as steps 5 to 7.
@@ -567,9 +573,11 @@ Register port
 Requests follow a four-phase handshake on ``clk_cfg``. You raise ``cfg_req``
 with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, the port raises
 ``cfg_ack`` (with ``cfg_rdata`` valid for a read), you drop ``cfg_req``, and
-the port drops ``cfg_ack``. Registers in the ``clk_cfg`` domain answer in two
-cycles. Others go over the register bus to ``clk_adp`` and answer within 24
-``clk_cfg`` cycles, or 48 while the engine reset pulse runs.
+the port drops ``cfg_ack``. For a register in the ``clk_cfg`` domain the port
+raises ``cfg_ack`` on the second ``clk_cfg`` edge after the edge at which you
+raise ``cfg_req``. Others go over the register bus to ``clk_adp`` and answer
+within 24 ``clk_cfg`` cycles, or 48 while the engine reset pulse runs, counted
+from the same edge.
 
 Latencies
 ~~~~~~~~~
