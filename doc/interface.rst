@@ -240,7 +240,9 @@ Address  Name                Type  Reset     Function
                                              last bin until the site's report is taken. Training is high
                                              while ``MODE`` selects training and the carrier's training
                                              count is below ``TRAIN``, also while the carrier is disabled
-                                             or not seeded.
+                                             or not seeded. Busy is high while a seed command is held, and
+                                             from the first read of a load (seed or update) through its
+                                             bins until its report is taken.
 0x0A     ``TAP_SELECT``      RW    0x0000    [1:0] carrier, [7:4] tap
 0x0B     ``TAP_I``           RO    0x0000    I of the selected tap (``h >>> 8``), 0 for taps 8 to 15
 0x0C     ``TAP_Q``           RO    0x0000    Q of the selected tap, 0 for taps 8 to 15
