@@ -300,6 +300,18 @@ report_timing_summary built
 report_clock_latency -scenes $budget_corner -include_internal_latency -digits 3
 save_stage $build_dir tree
 
+# Take out the buffers that placement's repair put on long and loaded nets
+# Setup repair redoes such buffering only when it gains slack, and a lockup latch that borrows holds the worst slack
+# at zero, so otherwise these chains stay and crowd the strip at the first site.
+set placement_buffers {}
+foreach cell [get_cells -quiet {load_slew* max_cap* max_length* fanout*}] {
+  lappend placement_buffers [get_full_name $cell]
+}
+puts "clock: [llength $placement_buffers] buffers of placement's repair taken out"
+if {[llength $placement_buffers] > 0} {
+  remove_buffers {*}$placement_buffers
+}
+
 # Repair slew and capacitance, then setup and hold at both corners
 # Pin swaps and rebuilt logic cones are left out, so that the netlist stays close to the synthesized one.
 repair_design
