@@ -206,7 +206,7 @@ Global registers, in the ``clk_cfg`` domain:
 =======  ================  ====  ========  =============================================
 Address  Name              Type  Reset     Function
 =======  ================  ====  ========  =============================================
-0x00     ``ID``            RO    0x5D13    design identifier, [5:4] sub-filter count less one
+0x00     ``ID``            RO    0x5D14    design identifier, [5:4] sub-filter count less one
 0x01     ``CARRIER_EN``    RW    0x0000    [3:0] carrier enables
 0x02     ``SOFT_RESET``    W1    0x0000    [3:0] carrier ``clk_smp``, [7:4] carrier ``clk_sym``, [8] engine; reads 0
 0x03     ``RESET_BUSY``    RO    0x0000    same bits, high while the pulse or an enable sequence runs
@@ -217,10 +217,10 @@ Address  Name              Type  Reset     Function
 =======  ================  ====  ========  =============================================
 
 ``ID`` tells the function and register map. It reads 0x5D01 in release 1.0,
-0x5D02 in releases 1.1 to 2.1, 0x5D12 in release 3.0 and 0x5D13 in release
-3.1. Bits [3:0] hold the revision and bits [5:4] the
-sub-filter count less one, so the equalizer has ``4 (ID[5:4] + 1)`` taps: 4
-up to release 2.1 and 8 in releases 3.0 and 3.1. It does not tell the 133 MHz and
+0x5D02 in releases 1.1 to 2.1, 0x5D12 in release 3.0, 0x5D13 in release
+3.1 and 0x5D14 in release 3.2. Bits [3:0] hold the revision and bits [5:4]
+the sub-filter count less one, so the equalizer has ``4 (ID[5:4] + 1)`` taps:
+4 up to release 2.1 and 8 from release 3.0 on. It does not tell the 133 MHz and
 150 MHz grades apart.
 
 A seed profile holds one word for each tap. Profile ``p`` of carrier ``k``
@@ -268,7 +268,7 @@ Offset  Name              Type  Reset     Function
 0x9     ``LMS``           RW    0x0000    [2:0] ``MU``, [8:4] ``LEAK``
 0xA     ``TRAIN``         RW    0x0000    [15:0] training updates before decision mode
 0xB     ``STATUS``        RO    0x0000    [0] ``stat_lock``, [1] ``stat_sync``
-0xC     ``ERROR_POWER``   RO    0x0000    mean error power of the last window, release 3.1
+0xC     ``ERROR_POWER``   RO    0x0000    mean error power of the last window, from release 3.1
 ======  ================  ====  ========  =============================================
 
 Settings of an enabled carrier reach the partition on ``clk_sym`` before
@@ -276,7 +276,7 @@ Settings of an enabled carrier reach the partition on ``clk_sym`` before
 ``RADIUS12`` or ``RADIUS3`` changes, at most three, can mix the old and the new
 value.
 
-``ERROR_POWER`` (release 3.1) reads the mean of ``err_I^2 + err_Q^2`` over the
+``ERROR_POWER`` reads the mean of ``err_I^2 + err_Q^2`` over the
 last whole window of 256 error words, with two fraction bits: a read of
 ``v`` means a mean power of ``v / 4`` in error units squared, and 0x8000 is
 the largest value. Each window's result replaces the last one at once, about

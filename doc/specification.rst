@@ -468,14 +468,14 @@ settings, the coefficient relay and the partition's clock gates.
   not passed on and the update is reported as dropped. Otherwise the swap goes
   to the partition, and the site reports swapped once ``coef_swapped`` has
   come back. The report is held until the engine takes it.
-* Error power (release 3.1): a monitor in ``clk_sym`` measures the mean
+* Error power: a monitor in ``clk_sym`` measures the mean
   error power of the carrier over windows of 256 error words and gives it to
   the register ``ERROR_POWER`` (section "Error power monitor").
 
 Error power monitor (``site_error_power``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 adds one monitor to each site. It takes every error word that the
+Each site holds one monitor. It takes every error word that the
 site writes to its error history, which is every word that the partition
 reports with ``err_valid`` while the carrier's ``clk_sym`` domain is out of
 reset. For each word it forms the error power
@@ -863,161 +863,20 @@ far end of the trunk east, and its insertion is given in its release record.
 The static IR-drop limit of 3% is shared out as 1.5% to the top and 1.5% to
 each partition, since their drops add.
 
-Release 3.1 as an ECO
----------------------
+Releases 3.1 and 3.2
+--------------------
 
-Release 3.1 is release 3.0 with an error power monitor in each site (section
-"Error power monitor"). It is made as an ECO in all layers on release 3.0's
-routed top, because the monitors need far more cells than the spare groups
-hold. The partition is release 3.0's, with its RTL, netlist, abstract, GDS
-and sign-off configuration ``carrier_taps8``. The top's RTL and scripts also
-stay those of 3.0, so that make still rebuilds the released top. The change
-is kept as patches in eco/, which make applies to a copy of the sources, and
-as a layout stage on the routed top:
+Release 3.1 added the error power monitor (section "Error power monitor") as
+an ECO in all layers on release 3.0's routed top, and kept 3.0's partition.
+Its patches (eco/), change netlist (``scripts/eco_change``), layout stages
+(flow/eco/), make targets (mk/eco.mk) and sign-off configuration
+``demod_eco31`` stay in this tree outside the build, and run at commit
+``bb60341`` (run record "Error power monitor ECO").
 
-=====================  ==========================================================
-Step                   What it does
-=====================  ==========================================================
-patched copy           ``make eco-source`` applies the patches to a copy of the
-                       RTL, model, testbench and cases, and writes every case
-                       again from the patched model
-resynthesis            ``make eco-synth`` synthesizes the patched top, which
-                       sign-off proves the ECO netlist equal to
-change netlist         ``scripts/eco_change`` copies the new registers of the
-                       patched synthesis (``site_N.u_power``) with their fan-in,
-                       and lists the released registers that feed them
-placement              the new cells are placed in free sites of the logic strip
-                       with every start cell fixed
-read terms and ``ID``  each site's result and ``ID`` bit 0 are ORed into the
-                       inputs of the released read data registers
-clock and scan         a ``clk_sym`` branch for each site's new flops, which are
-                       inserted into a scan chain
-repair                 slew, capacitance, setup and hold of the new and changed
-                       nets only
-routing                the new and changed nets, incrementally, on the released
-                       routes, then fill, extraction and the final views
-=====================  ==========================================================
-
-Sign-off configuration ``demod_eco31`` includes the locked limits of
-``demod_taps8``. Its ``[frozen]`` table starts from the routed 3.0 top and
-keeps the ports, pins, pin order, outline and the placement of every start
-cell. The clock tree is not kept, since the new flops are new sinks, so
-``make clock-figures`` measures the skew and insertion that they see.
-
-Size
-~~~~
-
-Each site gains 46 registers (the 22-bit sum, the 8-bit window count and the
-16-bit result) and about 520 cells. Figures are from the synthesis of the
-patched top, split by unit with ``scripts/unit_cells``, and from the change
-netlist:
-
-===============  ======  ======  ======  ==============
-Unit             3.0     3.1     Growth  Change netlist
-===============  ======  ======  ======  ==============
-``site_0``       1,420   1,941   521     500
-``site_1``       1,426   1,944   518     502
-``site_2``       1,421   1,940   519     495
-``site_3``       1,421   1,936   515     498
-top, cells       19,554  21,580  2,026   1,995
-top, registers   4,721   4,905   184     184
-===============  ======  ======  ======  ==============
-
-The change netlist holds the monitors alone, 1,811 logic cells and 184
-registers, fed by 64 nets of released registers (``history_data[13:0]``,
-``history_write`` and ``rst_sym_retimed`` of each site). The other 16 to 24
-cells of each site's growth lie outside the monitor, in the site's patched
-read path, which the ECO replaces with read terms of its own. The sites grow
-by 2,073 cells in all, and the other units come out 47 cells smaller, 42 of
-them in ``u_register_bridge``.
-
-The plan counted, per site, two 7-bit squarers, a 22-bit accumulator, an
-8-bit window count, a 16-bit result register and 16 read terms:
-
-================  ======================  ===================================
-Item              Plan                    Measured
-================  ======================  ===================================
-new cells         about 1,300 to 1,600    1,995 in the change, and the read
-                                          terms
-new flops         about 185               184
-top's own cells   about 21,000            21,580, against a ceiling of
-                                          39,000
-================  ======================  ===================================
-
-The flops came out as planned. The logic did not, because each site's
-squarers, 22-bit adder and the load multiplexers of its registers synthesize
-to about 450 cells, about 500 with the flops, where the plan allowed 325 to
-400 a site in all.
-
-The sign-off goal holds the cells that the ECO adds to 1.5 times the change's
-synthesized size, which is the patched top's growth over release 3.0:
-
-.. code-block:: text
-
-   cells added  <=  1.5 x (21,580 - 19,554)  =  1.5 x 2,026  =  3,039
-
-The 1,995 cells of the change take 66% of that. The rest holds a tie cell
-for each new register's reset, the read terms, the ``ID`` term, the clock and
-scan enable buffers and the repairs. No start cell may move or be removed.
-A trial sign-off of the ECO top counted 2,361 cells added (1.17 times the
-growth), none moved or removed, 4,709 nets routed again and no routing
-violation.
-
-Placement
-~~~~~~~~~
-
-Each site's monitor starts at the place in the logic strip nearest the
-site's error registers that has room for it (1.2 times its cell area free in
-a block of 9 by 3 bins of 30 um), and the placer spreads it from there at a
-density of 0.55, with every start cell fixed as a blockage. The new cells
-alone are then legalized. The monitors sit next to their site's error
-history:
-
-==========  ==============
-Site        x (um)
-==========  ==============
-``site_0``  1,204 to 1,492
-``site_1``  2,573 to 2,897
-``site_2``  4,014 to 4,216
-``site_3``  5,317 to 5,505
-==========  ==============
-
-A monitor stacked at one point and legalized filled the strip around it. The
-global routes there asked for 344% of the tracks, and detailed routing left
-16,698 violations. Spread by the placer, the change routes with none.
-
-Read terms
-~~~~~~~~~~
-
-In release 3.0 the site's read data register (``rbus_rdata``) takes 0 at
-offset 0xC, and ``ID`` bit 0 is 0, so each new read is an OR into the input of
-a released register, and no start cell is removed. For site ``k`` a decode of
-address ``0x2C + 0x10 k`` on the register bus, with the site's retimed
-``clk_adp`` reset low, drives one ``a21o`` a bit, which ORs the result bit
-into the input of ``rbus_rdata``. ``ID`` bit 0 takes
-``take_global && address[2:0] == 0 && !rst`` ORed into the input of
-``cfg_rdata[0]``. Each term carries the qualifiers of the RTL's read. On the
-offset alone it would also answer ``TAP_Q`` and every other address with
-offset 0xC, and without the reset it would differ from the patched RTL in
-equivalence.
-
-Clock and scan
-~~~~~~~~~~~~~~
-
-The result register loads through an enable, not a new clock gate, because a
-gate on the site's ``clk_sym`` branch would cost 0.22 to 0.36 ns against
-0.292 ns of ``clk_sym`` skew headroom in 3.0. Each site's new flops take a new
-branch of the site's ``clk_sym`` tree, of the same depth as the leaves around
-them: a buffer of the parent kind on a grandparent net near the monitor, and
-behind it eight leaf buffers of the leaf kind, each clocking at most eight
-flops. The new flops therefore see about the insertion of their neighbours.
-
-The top's chains take the band's flops in x order across every domain. Each
-site's 46 flops go between the site's flop nearest the monitor and the flop
-that feeds its scan input, never at a chain's tail, so that the path to
-``scan_out[1]`` (3.0's worst flat setup path, +0.248 ns) stays as it was. The
-new scan enables are buffered from the net ahead of that flop's scan enable
-buffer, one buffer for every eight flops.
+Release 3.2 holds the monitor in its RTL with the mends of the frame
+synchronizer's miss count and of the sites' epochs, and builds both levels
+from the sources on release 3.0's floorplan, outlines and pins, with the
+configurations ``carrier_taps8`` and ``demod_taps8``.
 
 Timing budgets
 --------------
@@ -1035,9 +894,9 @@ gating"), on the same budgets, with the configurations ``carrier150lp`` and
 clocks and budgets in larger outlines, with the configurations
 ``carrier_taps8`` and ``demod_taps8``. Its update is in use 42 ``clk_adp``
 cycles (1.12 us) after the last sample of its block. Release 3.1 is release
-3.0 with the error power monitor, on the same clocks and budgets, with the
-configurations ``carrier_taps8`` and ``demod_eco31`` (section "Release 3.1
-as an ECO").
+3.0 with the error power monitor, and release 3.2 is 3.1 with two function
+faults mended, both on the same clocks and budgets (section "Releases 3.1 and
+3.2").
 
 The clocks of the two grades, and the figures that follow from them, are:
 
