@@ -287,8 +287,13 @@ module site #(
   end
 
   // Read a sample word not written since the last clk_smp reset as zero
+  // The distance is taken in eight bits, modulo the 256 words.
+  logic [7:0] read_distance;
+
+  assign read_distance = hbus_address - epoch_start;
+
   always_ff @(posedge clk_adp) begin
-    history_blank <= 9'(hbus_address - epoch_start) >= epoch_words;
+    history_blank <= {1'b0, read_distance} >= epoch_words;
   end
 
   sram_2p_256x32 u_smp_hist (

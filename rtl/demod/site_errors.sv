@@ -105,7 +105,7 @@ module site_errors (
   // hold for two clk_sym cycles, so every toggle is sampled exactly once.
   logic       report_seen;
   logic       report_new;
-  logic [8:0] report_distance;
+  logic [7:0] report_distance;
   logic       report_current;
   logic [6:0] block_word;
 
@@ -114,8 +114,8 @@ module site_errors (
   // Pass on only blocks whose sample words were written since the last clk_smp reset
   // Symbols that the carrier loop held over a reset leave after it with words
   // of the old epoch, which the new one may already have overwritten.
-  assign report_distance = 9'({report_word, 1'b1} - epoch_start);
-  assign report_current = report_distance < epoch_words;
+  assign report_distance = {report_word, 1'b1} - epoch_start;
+  assign report_current = {1'b0, report_distance} < epoch_words;
 
   always_ff @(posedge clk_adp) begin
     if (rst_adp) begin
