@@ -21,6 +21,7 @@ from .latency import LOOP_TAIL_SYMBOLS, NOMINAL, REPORT_TIMEOUT_EXTRA, variants
 from .package import CARRIERS, EQ_TAPS, PILOT_SYMBOLS, ROOT, SUBFILTERS
 from .partition import HUNT, SYNC_MISSES, Settings, SymbolLoop, demap, equalize, hard_bits, llr_words, sat
 from .schedule import UPDATE_LIMIT_ADP, AdaptationRun, PartitionRun
+from .site import WORDS, replay
 from .stimulus import Channel, design_equalizer, frame_values, pilot_values, symbol_point
 
 CASES_DIR = ROOT / "tests" / "cases"
@@ -104,6 +105,7 @@ TAP_TOLERANCE_FLOOR = 64
 
 # Symbols at the end of a run over which the final MSE is taken
 MSE_WINDOW = 400
+
 
 # Amplitude ratios of the rings, DVB-S2 32-APSK rate 4/5 and 16-APSK rate 3/4
 RADII_32 = (26, 68, 120)
@@ -218,6 +220,8 @@ class Carrier:
     saturates: bool = False
     single_updates: tuple = ()
     lock_update: int = None
+    held_reports: tuple = ()
+    dropped_updates: tuple = ()
     reseed: tuple = None
 
 
@@ -290,29 +294,40 @@ def symbol_expectation(values, index_of_symbol, delay):
     return expected
 
 
-def run_frozen(carrier, valid, index, samples_i, samples_q, spectra_i, spectra_q):
-    """Per-symbol model of a carrier whose spectra do not change."""
+def sample_epochs(carrier, valid):
+    """Cycles of the samples that reach the site in each clk_smp epoch, less those that the site drops."""
     cycles = np.nonzero(valid)[0]
     keep = np.ones(len(cycles), bool)
     for start, stop in carrier.drops:
         keep &= ~((cycles >= start) & (cycles < stop))
     cycles = cycles[keep]
-
-    # Split the delivered samples at clk_smp resets
     bounds = [0] + sorted(carrier.smp_resets) + [len(valid) + 1]
+    return [cycles[(cycles >= low) & (cycles < high)] for low, high in zip(bounds[:-1], bounds[1:])]
+
+
+def run_frozen(carrier, valid, index, samples_i, samples_q, spectra_i, spectra_q):
+    """Per-symbol model of a carrier whose spectra do not change, or change at given blocks.
+
+    The spectra hold one bank, or one bank per block of the whole run.
+    """
+
+    # Split the delivered samples at clk_smp resets, where the block fill is cleared
     z_i = []
     z_q = []
     symbol_signal = []
     symbol_cycle = []
     epoch_start = []
-    for low, high in zip(bounds[:-1], bounds[1:]):
-        part = cycles[(cycles >= low) & (cycles < high)]
+    first_block = 0
+    for part in sample_epochs(carrier, valid):
         blocks = len(part) // 4
         part = part[:4 * blocks]
         if blocks == 0:
             continue
         epoch_start.append(len(z_i))
-        zi, zq = equalize(samples_i[index[part]], samples_q[index[part]], spectra_i, spectra_q)
+        bank_i = spectra_i[first_block:first_block + blocks] if np.ndim(spectra_i) == 3 else spectra_i
+        bank_q = spectra_q[first_block:first_block + blocks] if np.ndim(spectra_q) == 3 else spectra_q
+        first_block += blocks
+        zi, zq = equalize(samples_i[index[part]], samples_q[index[part]], bank_i, bank_q)
         z_i.extend(zi.tolist())
         z_q.extend(zq.tolist())
         newest = index[part][0::2]
@@ -410,6 +425,9 @@ def run_adaptive(case, signals, profiles, latency):
     for k, carrier in enumerate(case.carriers):
         if not carrier.adaptive:
             continue
+        if carrier.smp_resets or carrier.sym_resets or carrier.drops:
+            raise RuntimeError("%s: carrier %d adapts on its own timing across a reset, which the timed model "
+                               "leaves out" % (case.name, k))
         valid, index = carrier.delivery.arrays(case.cycles)
         cycles = np.nonzero(valid)[0]
         _, samples_i, samples_q = signals[k]
@@ -583,32 +601,76 @@ def adaptive_summary(job):
 
 
 def updated_spectra(case, k, signals, profiles):
-    """Spectra of a frozen carrier for every block, and its taps, after its single decision updates.
+    """Spectra of a frozen carrier for every block, and its taps, after its lone-block decision updates.
 
     At each point one block follows a pause. It pushes the errors of the two
     symbols before it out of the loop, so the odd error of the block two
     blocks earlier completes that block, and its report is the only fresh one.
-    The update swaps in while the samples are paused again, so the blocks from
-    the next one on use the new spectra.
+    The site reports the block only if the epoch has written its odd sample
+    word, which a block that the loop held over a clk_smp reset fails, and the
+    engine reads the samples through the site's history. The update swaps in
+    while the samples are paused again, so the blocks from the next one on use
+    the new spectra.
     """
     carrier = case.carriers[k]
     settings = carrier.settings
     valid, index = carrier.delivery.arrays(case.cycles)
-    cycles = np.nonzero(valid)[0]
-    blocks = len(cycles) // 4
+    epochs = sample_epochs(carrier, valid)
+    delivered = np.concatenate(epochs)
+    samples_i = signals[k][1][index[delivered]]
+    samples_q = signals[k][2][index[delivered]]
+
+    # Place every block in its epoch and the epoch in the history
+    block_cycles = []
+    block_words = []
+    for part in epochs:
+        if len(part) == 0:
+            continue
+        start = replay(samples_i, samples_q, delivered, carrier.smp_resets, int(part[0]) + 1).start
+        for b in range(len(part) // 4):
+            block_cycles.append(part[4 * b:4 * b + 4])
+            block_words.append((start + 2 * b) % WORDS)
+    blocks = len(block_cycles)
+    first_cycles = np.array([c[0] for c in block_cycles], np.int64)
+
     taps_i, taps_q = engine.seed_taps(*profiles[k][0][carrier.profile])
     spectra_i, spectra_q = engine.spectra(taps_i, taps_q)
     bank_i = np.repeat(spectra_i[None], blocks, axis=0)
     bank_q = np.repeat(spectra_q[None], blocks, axis=0)
-    samples_i = signals[k][1][index[cycles]]
-    samples_q = signals[k][2][index[cycles]]
     points = sorted(carrier.single_updates + ((carrier.lock_update,) if carrier.lock_update is not None else ()))
+    updates = []
     for point in points:
-        single = int(np.searchsorted(cycles, point)) // 4
-        if cycles[4 * single] != point or cycles[4 * single + 4] - cycles[4 * single + 3] < 200:
+        single = int(np.searchsorted(first_cycles, point))
+        last = int(block_cycles[single][3]) if single < blocks and first_cycles[single] == point else None
+        later = delivered[delivered > (last if last is not None else point)]
+        if last is None or (len(later) and later[0] - last < 200):
             raise RuntimeError("%s: carrier %d update point %d is not a lone block" % (case.name, k, point))
+
+        # Drop the update when a clk_smp reset comes after its last history read and before its swap
+        resets = [reset for reset in carrier.smp_resets if point < reset <= point + 700]
+        dropped = point in carrier.dropped_updates
+        earliest = point + NOMINAL.lone_last_read - NOMINAL.soft_reset_start_min
+        latest = point + NOMINAL.lone_swap - NOMINAL.soft_reset_start_max - 4
+        if dropped and not (len(resets) == 1 and earliest < resets[0] < latest):
+            raise RuntimeError("%s: carrier %d needs one clk_smp reset from %d to %d to drop its update at %d"
+                               % (case.name, k, earliest, latest, point))
+        if resets and not dropped:
+            raise RuntimeError("%s: carrier %d has a clk_smp reset during its update at %d" % (case.name, k, point))
         trace = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], bank_i, bank_q)[0]
-        n0 = 2 * (single - 2)
+        reported = single - 2
+        n0 = 2 * reported
+        word = block_words[reported]
+        history = replay(samples_i, samples_q, delivered, carrier.smp_resets, last + 1)
+        current = history.current(word + 1)
+
+        # Expect no report of a block that the loop held over a clk_smp reset
+        if point in carrier.held_reports:
+            if current:
+                raise RuntimeError("%s: carrier %d reports its held block at %d" % (case.name, k, point))
+            case.figures.setdefault("held%d" % k, []).append((point, word))
+            continue
+        if not current:
+            raise RuntimeError("%s: carrier %d has no report at its update point %d" % (case.name, k, point))
 
         # Take no update from the block in which the carrier locks
         if point == carrier.lock_update:
@@ -618,11 +680,16 @@ def updated_spectra(case, k, signals, profiles):
             continue
         if not (trace["lock"][n0] and trace["lock"][n0 + 1]):
             raise RuntimeError("%s: carrier %d is not locked at its update point %d" % (case.name, k, point))
-        g_i, g_q = engine.gradient(trace["err_i"], trace["err_q"], samples_i, samples_q, n0)
+        errors = [(trace["err_i"][n], trace["err_q"][n]) for n in (n0, n0 + 1)]
+        g_i, g_q = engine.gradient(errors, history, word)
         taps_i, taps_q = engine.update(taps_i, taps_q, g_i, g_q, settings.mu, settings.leak)
-        spectra_i, spectra_q = engine.spectra(taps_i, taps_q)
-        bank_i[single + 1:] = spectra_i
-        bank_q[single + 1:] = spectra_q
+        if not dropped:
+            spectra_i, spectra_q = engine.spectra(taps_i, taps_q)
+            bank_i[single + 1:] = spectra_i
+            bank_q[single + 1:] = spectra_q
+        blank = sum(1 for w in range(word - 6, word + 2) if not history.current(w % WORDS))
+        updates.append((point, word, blank, "dropped" if dropped else "swapped"))
+    case.figures["lone_updates%d" % k] = updates
     return bank_i, bank_q, taps_i, taps_q
 
 

@@ -9,6 +9,7 @@ from . import engine
 from .package import EQ_TAPS, PILOT_CODES
 from .partition import (SINE, TEMPLATE, Settings, SymbolLoop, demap, demap_metrics, equalize, forward_fft,
                         nco)
+from .site import SampleHistory
 from .stimulus import pilot_values, symbol_point
 
 failures = []
@@ -165,15 +166,35 @@ def check_slicer_and_sync(rng):
 def check_gradient(rng):
     samples_i = rng.integers(-100, 100, 64)
     samples_q = rng.integers(-100, 100, 64)
-    error_i = rng.integers(-60, 60, 32)
-    error_q = rng.integers(-60, 60, 32)
+    error_i = rng.integers(-60, 60, 2)
+    error_q = rng.integers(-60, 60, 2)
+    history = SampleHistory()
+    for value_i, value_q in zip(samples_i, samples_q):
+        history.write(value_i, value_q)
     n0 = 10
-    g_i, g_q = engine.gradient(error_i, error_q, samples_i, samples_q, n0)
+    g_i, g_q = engine.gradient(list(zip(error_i, error_q)), history, n0)
     x = samples_i + 1j * samples_q
     e = error_i + 1j * error_q
     for j in range(EQ_TAPS):
-        reference = e[n0] * np.conj(x[2 * n0 - j]) + e[n0 + 1] * np.conj(x[2 * n0 + 2 - j])
+        reference = e[0] * np.conj(x[2 * n0 - j]) + e[1] * np.conj(x[2 * n0 + 2 - j])
         expect(g_i[j] == reference.real and g_q[j] == reference.imag, "gradient of tap %d" % j)
+
+    # Start an epoch at the next even word after a reset, with every older word read as zero
+    for value in range(7):
+        history.write(value, value)
+    history.reset()
+    expect(history.start == 36 and history.address == 36, "epoch start %d after 35 words and a half" % history.start)
+    for value in range(4):
+        history.write(value + 1, -value - 1)
+    g_i, g_q = engine.gradient([(1, 0), (0, 1)], history, 36)
+    reference = [(2 * 36 - j, 2 * 36 + 2 - j) for j in range(EQ_TAPS)]
+    x = {72: 1 - 1j, 73: 2 - 2j, 74: 3 - 3j, 75: 4 - 4j}
+    for j, (first, second) in enumerate(reference):
+        value = np.conj(x.get(first, 0)) + 1j * np.conj(x.get(second, 0))
+        expect(g_i[j] == value.real and g_q[j] == value.imag, "gradient of tap %d over the epoch start" % j)
+    for _ in range(600):
+        history.write(1, 1)
+    expect(history.written == 256 and history.current(35) and history.current(0), "words of a whole epoch")
     taps = ([1 << 21] * EQ_TAPS, [-(1 << 20)] * EQ_TAPS)
     new_i, new_q = engine.update(taps[0], taps[1], [0] * EQ_TAPS, [0] * EQ_TAPS, 0, 4)
     expect(new_i[0] == (1 << 21) - (1 << 17) and new_q[0] == -(1 << 20) + (1 << 16), "leak of one update")

@@ -11,26 +11,22 @@ def seed_taps(seeds_i, seeds_q):
     return [int(v) << 8 for v in seeds_i], [int(v) << 8 for v in seeds_q]
 
 
-def gradient(error_i, error_q, samples_i, samples_q, n0):
-    """Exact gradient of the block whose errors sit at n0 and n0 + 1.
+def gradient(errors, history, n0):
+    """Exact gradient of the block whose errors sit at history words n0 and n0 + 1.
 
-    error_* hold the stored 7-bit errors by history index, samples_* the
-    samples x(i) by sample number since the carrier's clk_smp reset.
+    errors holds the stored 7-bit errors (I, Q) of words n0 and n0 + 1, and
+    history is the site's sample history as the engine reads it, which gives
+    zero for a word that the carrier's epoch has not written.
     """
-    if 2 * n0 - (EQ_TAPS - 1) < 0:
-        raise ValueError("block %d reads samples from before the clk_smp reset" % n0)
     g_i = []
     g_q = []
     for j in range(EQ_TAPS):
         total_i = 0
         total_q = 0
-        for n, sample in ((n0, 2 * n0 - j), (n0 + 1, 2 * n0 + 2 - j)):
-            ei = int(error_i[n])
-            eq = int(error_q[n])
-            xi = int(samples_i[sample])
-            xq = int(samples_q[sample])
-            total_i += ei * xi + eq * xq
-            total_q += eq * xi - ei * xq
+        for (ei, eq), sample in zip(errors, (2 * n0 - j, 2 * n0 + 2 - j)):
+            xi, xq = history.sample(sample)
+            total_i += int(ei) * xi + int(eq) * xq
+            total_q += int(eq) * xi - int(ei) * xq
         g_i.append(total_i)
         g_q.append(total_q)
     return g_i, g_q

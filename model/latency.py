@@ -70,6 +70,11 @@ class Latency:
     # it, measured on the RTL
     tail_to_error_write: int = 8
 
+    # Site and engine, first sample of a lone block after a pause to the last history read of its update, the
+    # read's blank flag included, and to its swap request, measured on the RTL at eight taps
+    lone_last_read: int = 106
+    lone_swap: int = 154
+
     # Register write event to the start of a soft reset pulse at the partition
     soft_reset_start_min: int = 10
     soft_reset_start_max: int = 40

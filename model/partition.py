@@ -239,7 +239,7 @@ assert ROTATED_WORDS[0] == (UNIQUE_WORD_I, UNIQUE_WORD_Q)
 
 TRACE_FIELDS = (
     "z_i", "z_q", "phase", "cos", "sin", "r_i", "r_q", "ring", "point", "u_i", "u_q",
-    "pe", "step", "state", "position", "pilot", "sof", "lock", "err_i", "err_q",
+    "pe", "step", "state", "position", "misses", "pilot", "sof", "lock", "err_i", "err_q",
 )
 
 
@@ -285,7 +285,7 @@ class SymbolLoop:
         count = len(z_i)
         rows = [[0] * count for _ in TRACE_FIELDS]
         (t_zi, t_zq, t_phase, t_cos, t_sin, t_ri, t_rq, t_ring, t_point, t_ui, t_uq, t_pe, t_step,
-         t_state, t_position, t_pilot, t_sof, t_lock, t_erri, t_errq) = rows
+         t_state, t_position, t_misses, t_pilot, t_sof, t_lock, t_erri, t_errq) = rows
         z_i = [int(v) for v in z_i]
         z_q = [int(v) for v in z_q]
         phase_used = self.phase_used
@@ -368,9 +368,9 @@ class SymbolLoop:
                     elif not found:
                         self.state = HUNT
                 else:
-                    if counts[0] >= threshold:
+                    if found:
                         self.misses = 0
-                    elif not found:
+                    else:
                         self.misses += 1
                         if self.misses == SYNC_MISSES:
                             self.state = HUNT
@@ -420,6 +420,7 @@ class SymbolLoop:
             t_step[n] = step
             t_state[n] = self.state
             t_position[n] = self.position
+            t_misses[n] = self.misses
             t_pilot[n] = pilot
             t_sof[n] = sof
             t_lock[n] = locked

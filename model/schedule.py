@@ -8,18 +8,26 @@ from . import engine
 from .latency import NOMINAL, REPORT_TIMEOUT_EXTRA
 from .package import CARRIERS, SUBFILTERS
 from .partition import SymbolLoop, block_frames, forward_fft, inverse_fft
+from .site import WORDS, SampleHistory
 
 # Engine limit from the last sample of a block to its update in use, clk_adp cycles
 UPDATE_LIMIT_ADP = 84
 
 
 class PartitionRun:
-    """One carrier partition fed block by block, with spectra that change at block boundaries."""
+    """One carrier partition and its site fed block by block, with spectra that change at block boundaries.
+
+    The samples are those of one clk_smp epoch from rst_n, so the history
+    word of symbol n is n modulo the history.
+    """
 
     def __init__(self, settings, samples_i, samples_q, valid_cycles, spectra_i, spectra_q, latency):
         self.settings = settings
         self.samples_i = np.asarray(samples_i, np.int64)
         self.samples_q = np.asarray(samples_q, np.int64)
+        self.sample_cycles = np.asarray(valid_cycles, np.int64)
+        self.history = SampleHistory()
+        self.history_samples = 0
         frame_i, frame_q = block_frames(self.samples_i, self.samples_q)
         self.bins_i, self.bins_q = forward_fft(frame_i, frame_q)
         self.blocks = self.bins_i.shape[0]
@@ -77,6 +85,18 @@ class PartitionRun:
             self.pilot.extend(trace["pilot"].tolist())
             self.lock.extend(trace["lock"].tolist())
             self.done = stop
+
+    def history_before(self, stream_cycle):
+        """Sample history with every sample that reached the port before a stream cycle."""
+        count = int(np.searchsorted(self.sample_cycles, stream_cycle))
+        for n in range(self.history_samples, count):
+            self.history.write(self.samples_i[n], self.samples_q[n])
+        self.history_samples = max(self.history_samples, count)
+        return self.history
+
+    def reported(self, block, stream_cycle):
+        """True when the site reports a finished block, whose odd sample word its epoch has written."""
+        return self.history_before(stream_cycle).current((2 * block + 1) % WORDS)
 
     def first_block_after(self, stream_cycle, latency):
         """First block whose bins reach the multipliers after a stream cycle."""
@@ -150,6 +170,8 @@ class AdaptationRun:
             arrivals = np.nonzero((partition.report_cycle >= oldest) & (partition.report_cycle <= cycle))[0]
             for block in arrivals[::-1]:
                 n0 = 2 * int(block)
+                if not partition.reported(int(block), latency.stream_cycle(int(partition.report_cycle[block]))):
+                    continue
                 if self.training[carrier]:
                     good = partition.pilot[n0] and partition.pilot[n0 + 1]
                 else:
@@ -165,7 +187,9 @@ class AdaptationRun:
 
         # Update and transform the taps
         n0 = 2 * accepted
-        g_i, g_q = engine.gradient(partition.error_i, partition.error_q, partition.samples_i, partition.samples_q, n0)
+        errors = [(partition.error_i[n], partition.error_q[n]) for n in (n0, n0 + 1)]
+        history = partition.history_before(latency.stream_cycle(cycle + 1))
+        g_i, g_q = engine.gradient(errors, history, n0 % WORDS)
         taps_i, taps_q = engine.update(self.taps[carrier][0], self.taps[carrier][1], g_i, g_q, settings.mu,
                                        settings.leak)
         self.taps[carrier] = [taps_i, taps_q]
