@@ -22,7 +22,7 @@ from .package import CARRIERS, EQ_TAPS, PILOT_SYMBOLS, ROOT, SUBFILTERS
 from .partition import HUNT, SYNC_MISSES, Settings, SymbolLoop, demap, equalize, hard_bits, llr_words, sat
 from .schedule import UPDATE_LIMIT_ADP, AdaptationRun, PartitionRun
 from .site import WORDS, replay
-from .stimulus import Channel, design_equalizer, frame_values, pilot_values, symbol_point
+from .stimulus import Channel, design_equalizer, frame_values, pilot_values, symbol_point, turned_values
 
 CASES_DIR = ROOT / "tests" / "cases"
 COMMAND = "python3 -m model.cases"
@@ -106,6 +106,11 @@ TAP_TOLERANCE_FLOOR = 64
 # Symbols at the end of a run over which the final MSE is taken
 MSE_WINDOW = 400
 
+# Seed word of a tap of 1.0
+IDENTITY_TAP = 8192
+
+# Symbols from a phase update of the carrier loop to the first symbol that it turns
+LOOP_DELAY_SYMBOLS = 6
 
 # Amplitude ratios of the rings, DVB-S2 32-APSK rate 4/5 and 16-APSK rate 3/4
 RADII_32 = (26, 68, 120)
@@ -222,6 +227,8 @@ class Carrier:
     lock_update: int = None
     held_reports: tuple = ()
     dropped_updates: tuple = ()
+    count_reads: tuple = ()
+    turned_from: tuple = None
     reseed: tuple = None
 
 
@@ -263,23 +270,40 @@ def carrier_signal(carrier, samples):
         turned = pilot_values(quarters)
         turned[kept] = pilot_values()[kept]
         values[frame * settings.frame:frame * settings.frame + PILOT_SYMBOLS] = turned
+
+    # Turn the signal by quarter turns from the pilot field of one frame on, as a phase step of the channel
+    sent = values.copy()
+    if carrier.turned_from is not None:
+        frame, quarters = carrier.turned_from
+        sent[frame * settings.frame:] = turned_values(sent[frame * settings.frame:], quarters, settings.apsk32)
     values = values[carrier.start:carrier.start + samples // 2 + 8]
+    sent = sent[carrier.start:carrier.start + samples // 2 + 8]
     channel = replace(carrier.channel, level=carrier.channel.level * carrier.gain)
-    samples_i, samples_q = channel.quantize(values)
+    samples_i, samples_q = channel.quantize(sent)
     return values, samples_i[:samples], samples_q[:samples]
 
 
 def seed_profiles(carrier):
-    """Seed taps of profiles 0 (pulse only), 1 (the carrier's channel) and 2 (profile 1 negated)."""
+    """Seed taps of profiles 0 (pulse only), 1 (the carrier's channel), 2 (profile 1 negated) and 3 (identity).
+
+    The identity profile is one tap of 1.0 at the tap that gives the other
+    profiles' symbol delay, since a symbol's peak sample lies three samples
+    after its start in the transmit pulse.
+    """
     radii = (carrier.settings.radius1, carrier.settings.radius2, carrier.settings.radius3)
     pulse_i, pulse_q, pulse_delay = design_equalizer(carrier.channel, radii, with_multipath=False)
     full_i, full_q, full_delay = design_equalizer(carrier.channel, radii)
     if pulse_delay != full_delay:
         raise RuntimeError("seed profiles disagree on the equalizer delay")
+    identity_tap = 2 * full_delay - (len(carrier.channel.pulse) - 1) // 2
+    if not 0 <= identity_tap < EQ_TAPS:
+        raise RuntimeError("no identity tap gives a symbol delay of %d" % full_delay)
+    identity_i = [IDENTITY_TAP if j == identity_tap else 0 for j in range(EQ_TAPS)]
     return {
         0: (pulse_i, pulse_q),
         1: (full_i, full_q),
         2: ([-v for v in full_i], [-v for v in full_q]),
+        3: (identity_i, [0] * EQ_TAPS),
     }, full_delay
 
 
@@ -834,6 +858,7 @@ def frozen_files(case, k, signals, profiles, files, checks, power_epochs=None):
         for j, (tap_i, tap_q) in enumerate(zip(engine.readback(taps_i), engine.readback(taps_q))):
             checks.append("TAP %d %X %s %s 0000" % (k, j, hex_word(tap_i), hex_word(tap_q)))
         figures["updated_taps%d" % k] = [engine.readback(taps_i), engine.readback(taps_q)]
+        count_reads(case, k)
     epochs = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], spectra_i, spectra_q)
     power_files(case, k, epochs if power_epochs is None else power_epochs + epochs[len(power_epochs):], checks)
 
@@ -841,6 +866,8 @@ def frozen_files(case, k, signals, profiles, files, checks, power_epochs=None):
     words = []
     for number, trace in enumerate(epochs):
         expected = symbol_expectation(values, trace["signal"], profiles[k][1])
+        if carrier.turned_from is not None:
+            turn_checks(case, k, trace, expected, profiles[k][1])
         errors, _ = check_decisions(trace, expected)
 
         # A carrier off its nominal level makes no reliable decisions, and only its words count
@@ -901,6 +928,62 @@ def frozen_files(case, k, signals, profiles, files, checks, power_epochs=None):
 
     if carrier.pilots_stop is not None:
         stop_checks(case, k, epochs[-1], profiles[k][1], checks)
+
+
+def count_reads(case, k):
+    """Reads of UPDATES and DROPS of a carrier with lone-block updates, each after the updates before it."""
+    carrier = case.carriers[k]
+    seeds = sum(1 for carrier_number, _ in case.seed_loads or [(k, carrier.profile)] if carrier_number == k)
+    outcomes = case.figures["lone_updates%d" % k]
+    for cycle in carrier.count_reads:
+        if any(point < cycle < point + NOMINAL.lone_swap + 100 for point in carrier.single_updates):
+            raise RuntimeError("%s: carrier %d reads its counts during an update" % (case.name, k))
+        swapped = seeds + sum(1 for point, _, _, outcome in outcomes if point < cycle and outcome == "swapped")
+        dropped = sum(1 for point, _, _, outcome in outcomes if point < cycle and outcome == "dropped")
+        case.events += [
+            (cycle, write_line(TAP_SELECT, k), "Updates of carrier %d swapped and dropped" % k),
+            (cycle, read_line(UPDATES, swapped), None),
+            (cycle, read_line(DROPS, dropped), None),
+        ]
+
+
+def turn_checks(case, k, trace, expected, delay):
+    """Fields and lock of a locked carrier whose signal turns by quarter turns at a pilot field.
+
+    The pilot fields of frames n to n + 3 must be judged a miss, a turned hit,
+    a miss and a miss, so that the miss count runs 1, 0, 1, 2 and the carrier
+    stays locked. A count that the turned hit left at 1 would reach 3 at
+    frame n + 3 and hunt. Until the step reaches the rotator, the turned
+    symbols are decided turned, and their decisions are not judged. STATUS is
+    read in frame n + 4, when such a carrier would hunt or verify.
+    """
+    carrier = case.carriers[k]
+    frame = carrier.settings.frame
+    turn_frame, _ = carrier.turned_from
+    sent = trace["signal"] // 2 - delay + carrier.start
+    field_ends = []
+    for f in range(turn_frame - 1, turn_frame + 4):
+        found = np.nonzero(sent == f * frame + PILOT_SYMBOLS - 1)[0]
+        if len(found) != 1:
+            raise RuntimeError("%s: carrier %d has no pilot field of frame %d" % (case.name, k, f))
+        field_ends.append(int(found[0]))
+    misses = [int(trace["misses"][n]) for n in field_ends]
+    steps = [int(trace["step"][n]) for n in field_ends]
+    if misses != [1, 0, 1, 2, 0] or [bool(step) for step in steps] != [False, True, False, False, False]:
+        raise RuntimeError("%s: carrier %d judges frames %d to %d with misses %s and steps %s"
+                           % (case.name, k, turn_frame - 1, turn_frame + 3, misses, steps))
+    first_lock = int(np.argmax(trace["lock"]))
+    if not trace["lock"][first_lock:].all() or first_lock >= field_ends[0] - frame:
+        raise RuntimeError("%s: carrier %d is not locked from before frame %d to the end"
+                           % (case.name, k, turn_frame - 2))
+    turned = (sent >= turn_frame * frame) & (np.arange(len(sent)) < field_ends[1] + LOOP_DELAY_SYMBOLS)
+    expected[turned] = -1
+    leave = word_cycles(trace)
+    read = int(leave[field_ends[4] - PILOT_SYMBOLS + 8])
+    case.events.append((read, read_line(carrier_register(k, STATUS), 0x0003, 0x0003),
+                        "Carrier %d still locked in frame %d" % (k, turn_frame + 3)))
+    case.figures["turn_step%d" % k] = steps[1]
+    case.figures["status_read%d" % k] = read
 
 
 def stop_checks(case, k, trace, delay, checks):
@@ -1379,6 +1462,120 @@ def case_reset_sym():
     return Case("reset_sym", cycles, carriers, events=events)
 
 
+def case_pilot_turn():
+    """Four locked carriers that meet a missed pilot field, a turned one and two more missed ones.
+
+    Every carrier has the identity seed and a channel without multipath whose
+    symbol peaks land on the ring radii. The signal turns by a quarter turn
+    at the pilot field of frame 6, between the missed fields of frames 5, 7
+    and 8, and every later field is clean.
+    """
+    first = 5
+    frames = (64, 76, 88, 100)
+    thresholds = (22, 25, 28, 30)
+    phases = (5.0, 97.0, 184.0, 268.0)
+    quarters = (1, 3, 1, 3)
+    cycles = 2 * (first + 7) * max(frames)
+    carriers = []
+    for k in range(CARRIERS):
+        radius1, radius2 = 32, 88
+        settings = apsk16_settings(frame=frames[k], sync=thresholds[k], radius1=radius1, radius2=radius2,
+                                   ring_edge1=(radius1 + radius2) ** 2 // 64, llr_shift=8)
+        channel = make_channel(settings, phases[k], 1e-5 * (k - 1.5), multipath=0.0, seed=1600 + k)
+        channel = replace(channel, level=1.0 / float(np.max(channel.pulse)))
+        carrier = Carrier(settings, channel, continuous(cycles), start=13 * k + 15, profile=3, data_seed=1610 + k)
+        carrier.missing_pilots = (first, first + 2, first + 3)
+        carrier.turned_from = (first + 1, quarters[k])
+        carriers.append(carrier)
+    return Case("pilot_turn", cycles, carriers)
+
+
+def case_reset_epoch():
+    """Lone-block decision updates of two carriers around a clk_smp reset of each.
+
+    Carrier 1 takes 257 blocks before its reset, so that the loop holds the
+    block at history words 0 and 1 over it, and carrier 2 takes 259 and three
+    samples more, which hold words 4 and 5 and leave an odd write address.
+    Each takes one lone-block update before its reset, and the reset of
+    carrier 1 comes after the last history read of that update and before its
+    swap, so that the update is dropped. After its reset each carrier gets
+    six lone blocks in decision mode. The first two complete the held blocks,
+    which the site must not report, and the next three complete the first
+    blocks of the new epoch, whose updates read words below its start.
+    """
+    k_words = {1: 257, 2: 259}
+    settings = apsk32_settings(frame=128, leak=0)
+    frame = settings.frame
+    decision = int(settings.apsk32) | (2 << 1)
+    slot = 700
+    mode_on = 200
+    mode_off = 550
+    lone = {1: 1_800, 2: 2_700}
+    resets = {1: lone[1] + 102, 2: 3_500}
+    first_slot = 3_700
+    bursts = 6
+
+    # Slots of the bursts after the resets, the carriers in turn, and one slot for the counts after the held blocks
+    slots = []
+    for number in range(bursts):
+        for k in k_words:
+            slots.append((k, number))
+        if number == 1:
+            slots.append((None, None))
+    tail = first_slot + len(slots) * slot + 100
+    cycles = tail + 4 * 2 * frame
+    count_slot = first_slot + slots.index((None, None)) * slot
+
+    events = []
+    carriers = [None] * CARRIERS
+    for k, blocks in k_words.items():
+        rng = np.random.default_rng(1500 + k)
+        delivery = Delivery()
+
+        # Send all blocks but the last in bursts, with smp_valid low between them
+        while delivery.sample < 4 * (blocks - 1):
+            delivery.send(min(int(rng.integers(4, 40)), 4 * (blocks - 1) - delivery.sample))
+            delivery.pause(int(rng.integers(1, 12)))
+        if delivery.cycle > lone[k] - 2 * mode_on:
+            raise RuntimeError("reset_epoch: carrier %d's bursts end at %d" % (k, delivery.cycle))
+
+        # Send the last old block alone, then leave three samples in the block fill of carrier 2
+        delivery.pause_until(lone[k]).send(4)
+        if k == 2:
+            delivery.pause_until(resets[k] - 9).send(1).pause(2).send(1).pause(2).send(1)
+
+        # Resume one frame of signal later, a block in each burst
+        delivery.skip(4 * blocks + 2 * frame - delivery.sample)
+        points = [lone[k]]
+        for number in range(bursts):
+            start = first_slot + slots.index((k, number)) * slot
+            delivery.pause_until(start + mode_on).send(4)
+            points.append(start + mode_on)
+        delivery.pause_until(tail).send_until(cycles)
+
+        phase = phase_for(3.0 + 90 * k, 1e-5, (4 * blocks + 2 * frame) // 2)
+        carrier = Carrier(settings, make_channel(settings, phase, 1e-5, seed=1500 + k), delivery, identical=True,
+                          start=40 + 23 * k, data_seed=1510 + k)
+        carrier.smp_resets = [resets[k]]
+        carrier.bits = True
+        carrier.single_updates = tuple(points)
+        carrier.held_reports = tuple(points[1:3])
+        carrier.dropped_updates = (lone[k],) if k == 1 else ()
+        carrier.count_reads = (count_slot + 100, cycles - 400)
+        carriers[k] = carrier
+        for point in points:
+            events += [
+                (point - mode_on, write_line(carrier_register(k, MODE), decision), "Carrier %d adapts on decisions" % k),
+                (point - mode_on + mode_off, write_line(carrier_register(k, MODE), decision & 1),
+                 "Carrier %d stops adapting" % k),
+            ]
+        events.append((resets[k], write_line(SOFT_RESET, smp_reset_bit(k)), "Reset the clk_smp domain of carrier %d" % k))
+    for k in (0, 3):
+        carriers[k] = Carrier(settings, make_channel(settings, 0.0, 0.0, seed=1500 + k), Delivery().pause(cycles),
+                              idle=True)
+    return Case("reset_epoch", cycles, carriers, events=events)
+
+
 def case_error_power():
     """The reset_sym case, with ERROR_POWER read before STATUS in the first access after the reset."""
     case = case_reset_sym()
@@ -1729,6 +1926,7 @@ def case_regs():
 CASE_FUNCTIONS = (
     case_workload, case_apsk16, case_training, case_train4, case_quadrant, case_gaps,
     case_reset_smp, case_reset_sym, case_reset_engine, case_disable, case_reset_load, case_error_power,
+    case_pilot_turn, case_reset_epoch,
 )
 
 # Cases of the register program alone, where the testbench reads ID once more for revision

@@ -43,6 +43,16 @@ def pilot_values(quarters=0):
     return np.array(values, np.int64)
 
 
+def turned_values(values, quarters, apsk32):
+    """Symbol values whose points are those of other values turned by quarter turns."""
+    candidates = np.arange(32) if apsk32 else np.arange(0, 32, 2)
+    points = symbol_point(candidates, apsk32, (1.0, 2.0, 3.0))
+    table = np.zeros(32, np.int64)
+    for value, point in zip(candidates, points):
+        table[value] = candidates[int(np.argmin(np.abs(points - point * 1j ** quarters)))]
+    return table[np.asarray(values)]
+
+
 def frame_values(frame, count, apsk32, rng, identical):
     """Symbol values of a run of frames, pilot field first."""
     pilots = pilot_values()
