@@ -1576,6 +1576,63 @@ def case_reset_epoch():
     return Case("reset_epoch", cycles, carriers, events=events)
 
 
+def case_reset_wrap():
+    """Lone-block decision updates of carrier 1 after its new epoch, started at word 2, has filled the history.
+
+    Carrier 1 takes 257 blocks, so that its clk_smp reset starts the new
+    epoch at word 2, then 127 blocks without a pause, which write words 2 to
+    255. The next lone blocks wrap to words 0 and 1. The updates of the blocks
+    at words 0, 2, 4 and 6 read words 0 and 1, which the epoch has written,
+    and the block at words 8 reads none below its start.
+    """
+    k = 1
+    settings = apsk32_settings(frame=128, leak=0)
+    frame = settings.frame
+    decision = int(settings.apsk32) | (2 << 1)
+    slot = 700
+    mode_on = 200
+    mode_off = 550
+    blocks = 257
+    reset = 1_800
+    first_slot = 3_000
+    rng = np.random.default_rng(1700)
+    delivery = Delivery()
+
+    # Send the old epoch in bursts, reset, then fill the history up to word 255
+    while delivery.sample < 4 * blocks:
+        delivery.send(min(int(rng.integers(4, 40)), 4 * blocks - delivery.sample))
+        delivery.pause(int(rng.integers(1, 12)))
+    delivery.skip(4 * blocks + 2 * frame - delivery.sample)
+    delivery.pause_until(reset + 200).send(4 * 127)
+
+    # Send one block alone in each slot, the first two without adaptation
+    points = []
+    events = [(reset, write_line(SOFT_RESET, smp_reset_bit(k)), "Reset the clk_smp domain of carrier %d" % k)]
+    for number in range(7):
+        start = first_slot + number * slot
+        delivery.pause_until(start + mode_on).send(4)
+        if number < 2:
+            continue
+        points.append(start + mode_on)
+        events += [
+            (start, write_line(carrier_register(k, MODE), decision), "Carrier %d adapts on decisions" % k),
+            (start + mode_off, write_line(carrier_register(k, MODE), decision & 1), "Carrier %d stops adapting" % k),
+        ]
+    tail = first_slot + 7 * slot + 100
+    cycles = tail + 4 * 2 * frame
+    delivery.pause_until(tail).send_until(cycles)
+    carrier = Carrier(settings, make_channel(settings, phase_for(93.0, 1e-5, (4 * blocks + 2 * frame) // 2), 1e-5,
+                                             seed=1701), delivery, identical=True, start=63, data_seed=1711)
+    carrier.smp_resets = [reset]
+    carrier.bits = True
+    carrier.single_updates = tuple(points)
+    carrier.count_reads = (cycles - 400,)
+    carriers = [Carrier(settings, make_channel(settings, 0.0, 0.0, seed=1700 + c), Delivery().pause(cycles), idle=True)
+                for c in range(CARRIERS)]
+    carriers[k] = carrier
+    return Case("reset_wrap", cycles, carriers, events=events)
+
+
 def case_error_power():
     """The reset_sym case, with ERROR_POWER read before STATUS in the first access after the reset."""
     case = case_reset_sym()
@@ -1926,7 +1983,7 @@ def case_regs():
 CASE_FUNCTIONS = (
     case_workload, case_apsk16, case_training, case_train4, case_quadrant, case_gaps,
     case_reset_smp, case_reset_sym, case_reset_engine, case_disable, case_reset_load, case_error_power,
-    case_pilot_turn, case_reset_epoch,
+    case_pilot_turn, case_reset_epoch, case_reset_wrap,
 )
 
 # Cases of the register program alone, where the testbench reads ID once more for revision
