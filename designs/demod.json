@@ -15,7 +15,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=apsk16", "+test=training", "+test=train4", "+test=quadrant,pilot_turn", "+test=gaps",
-                 "+test=reset_smp,reset_epoch", "+test=reset_sym", "+test=reset_engine", "+test=pilot_stop", "+test=reset_load", "+test=revision"]
+                 "+test=reset_smp,reset_epoch", "+test=reset_sym,reset_wrap", "+test=reset_engine", "+test=pilot_stop", "+test=reset_load", "+test=revision"]
   },
   "spec": "doc/specification.rst",
   "model": "model",
