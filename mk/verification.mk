@@ -60,11 +60,11 @@ SETTINGS_COPY_TESTS ?= regs last_write pilot_stop
 settings-copy-case:
 	@SOURCE_ROOT=$(SOURCE_ROOT) scripts/settings_copy_case $(SETTINGS_COPY_OUT) "$(FOUR_STATE_SIM)" "$(SETTINGS_COPY_TESTS)" $(FOUR_STATE_SOURCES)
 
-# The cases of the mended faults, on this tree's RTL and on the release before the mends, where each
+# The cases of the two mended faults, on this tree's RTL and on the release before the mends, where each
 # must fail. Both read this tree's own sources and cases whatever the release.
 MEND_CASES_OUT ?= $(BUILD)/verification/mend_cases
 MEND_CASES_RELEASE ?= 537dee9
-MEND_CASES_TESTS ?= pilot_turn reset_epoch reset_wrap
+MEND_CASES_TESTS ?= pilot_turn reset_epoch
 MEND_CASES_SOURCES := $(DEMOD_SOURCES) $(KIT_MODELS) $(BENCH_SOURCES)
 
 .PHONY: mend-cases
