@@ -164,22 +164,46 @@ match and pass the bench, in 54 s at two runs at a time.
 ``pilot_turn`` and ``reset_epoch`` also pass four-state, run once with
 ``FOUR_STATE_TESTS``. They are not in the default list.
 
-A fault left in the RTL
------------------------
+A third fault, found by ``reset_wrap``
+--------------------------------------
 
 ``reset_wrap`` (commit 6db8d61) goes on where ``reset_epoch`` stops. After a
 reset that starts the epoch at word 2, 127 blocks fill words 2 to 255, and
 the next blocks wrap to words 0 and 1. The specification counts a word as
 written when its distance from the epoch's start, modulo 256 words, is below
-the words written. The RTL takes ``9'(address - epoch_start)``
-(``site.sv``, ``site_errors.sv``), which is 510 and 511 for words 0 and 1,
-so the site never reports the block at words 0 and 1 (due at stream cycle
+the words written. The RTL of 47f536c took ``9'(address - epoch_start)`` in
+``site.sv`` and ``site_errors.sv``, which is 510 and 511 for words 0 and 1,
+so the site never reported the block at words 0 and 1 (due at stream cycle
 4,638), and the updates of the blocks at words 2, 4 and 6 read words 0 and
-1 as 00000000. The first LLR word to differ is ``llr1`` word 774 at stream
+1 as 00000000. The first LLR word to differ was ``llr1`` word 774 at stream
 cycle 6,035 (0x0fc5931 against 0x0fd5d11). Every carrier that adapts for
-more than about 128 blocks after a reset at a word other than 0 meets it.
-The case is kept and is not among the sign-off runs, since a failing run
-fails coverage and mutants too.
+more than about 128 blocks after a reset at a word other than 0 met it.
+
+Commit 5fc5466 takes both distances in eight bits. ``reset_wrap`` then
+passes, and it runs in the sign-off bench beside ``reset_sym``
+(``+test=reset_sym,reset_wrap``). It is not among ``make mend-cases``,
+whose reference is the RTL of 537dee9: that RTL restarts the address at 0,
+so it passes this case. On that tree the mend cases gave:
+
+.. code-block:: text
+
+   mend_cases PASS: pilot_turn reset_epoch on this tree and on the RTL of 537dee9
+   pilot_turn   tree     passed
+   pilot_turn   release  failed, as it must
+   reset_epoch  tree     passed
+   reset_epoch  release  failed, as it must
+
+The sign-off bench of the top, run again on 5fc5466 with ``reset_wrap`` in
+it, passed 16 of 16 items with 100% of lines and branches. Mutants caught
+26 of 30 (86.7%, at least 85) and 20 of 20 control mutants. Survivors 2, 5
+and 7 are those of release 3.1. Survivor 21 holds bit 0 of
+``epoch_words`` at 1 in the blank test of ``site_0``, which then takes the
+next word to be written as written when the count is even. The engine reads
+no word closer than about 20 words to the write address (specification,
+section "Adaptation engine", read distance), and the words below the start that the first
+blocks read lie 252 to 255 words from it while the count is below 40, so no
+read meets the difference and no test can catch it. The partition's bench
+passed 5 of 5 checks, with survivors 100, 106 and 107 as before.
 
 What was not checked
 --------------------
