@@ -668,6 +668,91 @@ the room in the top (about 33% placed), the cell ceilings and what the
        ``make error-power-case``, in which the unit bench and ``workload``
        both fail a window of 255 words.
 
+Mends of release 3.2
+--------------------
+
+The two mends of release 3.2 and the change to the top's clock stage were
+reviewed against the specification, the interface guide, the site and frame
+synchronizer RTL, the reference model and the top's clock stage script. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MR-1
+     - serious
+     - Carrier 1 takes 257 blocks, its ``clk_smp`` reset starts the epoch at
+       word 2, and 127 blocks fill words 2 to 255, so the address wraps. The
+       read and report tests took the distance of a word from the epoch's
+       start in nine bits, which gives 511 for word 1 instead of 255. The
+       block at words 0 and 1 went unreported, and the updates of the blocks
+       at words 2, 4 and 6 read words 0 and 1 as zero.
+     - Both distances are taken in eight bits, modulo the 256 words, in the
+       RTL of this release.
+     - Testbench case ``reset_wrap``, in the sign-off run
+       ``reset_sym,reset_wrap``.
+   * - MR-2
+     - minor
+     - After ``rst_n`` the first update from the block at words 0 and 1
+       reads sample and error words 252 to 255 (``n0 - 4`` at eight taps),
+       which no epoch has written, and after every ``clk_smp`` reset the
+       first blocks read up to four words below the epoch's start. The
+       specification (section "Adaptation engine", "Read distance") and the
+       interface guide (section "Requests that meet") say that the engine
+       reads only words written at least two ``clk_adp`` cycles before. No
+       read meets a write, since the write address is past ``n0 + 1``.
+     - State that the first blocks of an epoch also read words that the
+       epoch has not written, whose samples read as zero and whose errors
+       are not used, and that every word read lies from ``n0 - 6`` to
+       ``n0 + 1``, behind the write address.
+     - ``reset_epoch`` reads 6, 4 and 2 words below each new epoch's start
+       as zero. That no read meets a write there is not covered.
+   * - MR-3
+     - minor
+     - The specification (section "Sites") says that a ``clk_smp`` reset
+       moves the write address up to the next even word. A reset at a block
+       boundary, with the address at word 2 as in ``reset_wrap``, would then
+       start the epoch at word 4. The RTL and the model keep an even address
+       and start the epoch at word 2.
+     - Say that the reset rounds an odd address up to the next even word
+       and keeps an even one.
+     - ``reset_wrap`` (epoch at word 2) and ``reset_epoch`` (carrier 2,
+       word 7 to word 8).
+
+The following was worked through and found sound. A carrier loop holding 0
+to 3 old symbols over a ``clk_smp`` reset, an odd count among them, and a
+held odd symbol whose even symbol left before the reset: the held blocks'
+odd words lie below the new epoch's start, so they go unreported, and the
+pairing of even and odd errors restarts at the first new even error. Two
+resets close together keep an even start and clear the count again. A reset
+in the first ``clk_adp`` cycle after a block's odd error: when its first
+``clk_smp`` edge comes before the report's ``clk_adp`` edge the block is not
+reported. When it comes at that edge or later the block is reported, and
+the 16-cycle pulse is still high at the first history read two ``clk_adp``
+cycles later, so the update is dropped, as it is for a reset at any later
+cycle up to the swap. Epochs of exactly 255, 256 and 257 words read the word
+below the start as zero, then as written, and report the block at the
+two words below the start once the epoch has written 256 words. A
+``clk_sym`` reset, a disable or ``rst_n`` clear the held symbols or the
+whole epoch. ``epoch_start`` and ``epoch_words`` feed only ``clk_adp``
+registers (``history_blank`` and ``block_valid``), one ``clk_smp`` period
+from their launch, the row "``clk_smp`` to ``clk_adp``" of section
+"Synchronous crossings". No ``clk_sym`` register reads them, and no
+crossing needs an exception. ``rst_global`` and ``rst_smp`` come from one
+delay line of the reset generator, so they reach ``site_samples`` in the
+same cycle. The frame synchronizer's new branch is reached only with ``Q``
+not 0, in verify it leaves the count at 0, and a turned field at the third
+miss keeps lock, as the model does. The reset and report cases were run on
+the site alone in a unit bench outside the tree (the reset swept over 40
+``clk_smp`` cycles after a block's odd error). The clock stage's buffer
+removal was read and not run.
+
 Findings not taken
 ------------------
 
