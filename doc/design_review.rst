@@ -707,10 +707,10 @@ findings:
        interface guide (section "Requests that meet") say that the engine
        reads only words written at least two ``clk_adp`` cycles before. No
        read meets a write, since the write address is past ``n0 + 1``.
-     - State that the first blocks of an epoch also read words that the
-       epoch has not written, whose samples read as zero and whose errors
-       are not used, and that every word read lies from ``n0 - 6`` to
-       ``n0 + 1``, behind the write address.
+     - The specification (read distance) and the interface guide state that
+       the first blocks after ``rst_n`` or a ``clk_smp`` reset also read up
+       to four words below the epoch's start, which the epoch writes 252
+       words later and which read as zero.
      - ``reset_epoch`` reads 6, 4 and 2 words below each new epoch's start
        as zero. That no read meets a write there is not covered.
    * - MR-3
@@ -720,8 +720,8 @@ findings:
        boundary, with the address at word 2 as in ``reset_wrap``, would then
        start the epoch at word 4. The RTL and the model keep an even address
        and start the epoch at word 2.
-     - Say that the reset rounds an odd address up to the next even word
-       and keeps an even one.
+     - The specification (section "Sites") says that the reset keeps an
+       even address and rounds an odd one up to the next even word.
      - ``reset_wrap`` (epoch at word 2) and ``reset_epoch`` (carrier 2,
        word 7 to word 8).
 

@@ -312,7 +312,9 @@ follows.
    * - SRAM read and write at one address
      - Never happens. The engine reads the histories only at words written at
        least two ``clk_adp`` cycles before and at most 200 words behind the
-       write address.
+       write address. After ``rst_n`` or a carrier's ``clk_smp`` reset, the
+       first blocks also read up to four sample words below the new start,
+       which are written only 252 words later and read as zero.
    * - Seed word write and an engine read of the seed tables
      - The word goes to the bank opposite ``SEED_BANK`` at the time of the
        write. The engine reads the bank that ``SEED_BANK`` named when its

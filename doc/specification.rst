@@ -442,10 +442,10 @@ settings, the coefficient relay and the partition's clock gates.
 
 * Sample history: samples are written two to a word, ``{x(2w+1), x(2w)}`` at
   address ``w`` (each ``{I, Q}``, 16 bits, ``x(2w)`` in ``[15:0]``), on
-  ``clk_smp``. The address advances once a word. ``rst_n`` sets it to 0, and
-  a carrier ``clk_smp`` reset moves it up to the next even word, which starts
-  the carrier's new epoch, so the first sample after the reset is written
-  there. The address is kept rather than restarted because the symbols that
+  ``clk_smp``. The address advances once a word. ``rst_n`` sets it to 0. A
+  carrier ``clk_smp`` reset keeps an even address and rounds an odd one up to
+  the next even word, which starts the carrier's new epoch, so the first
+  sample after the reset is written there. The address is kept rather than restarted because the symbols that
   the carrier loop holds over the reset still name words of the old epoch.
   The site counts the words written in the epoch, up to 256. On the history
   bus a sample word that the epoch has not written reads as zero, so every
@@ -564,8 +564,11 @@ and ``TRAIN`` = 32).
 *Read distance.* The engine reads the sample history only at words that the
 site wrote at least two ``clk_adp`` cycles before, and at most 200 words behind
 the write address. A turn starts on a block report, so the newest word it
-reads is about 20 words behind the write address. The SRAMs have no conflict
-handling, and no read and write meet at one address.
+reads is about 20 words behind the write address. The first blocks after
+``rst_n`` or a carrier ``clk_smp`` reset also read up to four words below the
+epoch's start, which the epoch writes last, 252 words later. These reads
+return zeros (section "Sites"). The SRAMs have no conflict handling, and no
+read and write meet at one address.
 
 Register port
 ~~~~~~~~~~~~~
