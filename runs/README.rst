@@ -30,6 +30,7 @@ carrier-11  33,775    GDS          +0.595    0.000     +0.050     0 (1)     0   
 carrier-12  33,058    GDS          +0.722    0.000     +0.064     0 (3)     0         527,700 um2, 59.3%  :doc:`power-partition-gating`
 carrier-13  33,103    GDS          +0.669    0.000     +0.058     0 (6)     0         525,924 um2, 59.1%  :doc:`release-2.1`
 carrier-14  39,572    GDS          +0.634    0.000     +0.041     0 (1)     0         657,887 um2, 59.7%  :doc:`release-3.0`
+carrier-15  39,501    GDS          +0.460    0.000     +0.056     0 (1)     0         663,450 um2, 60.2%  :doc:`release-3.2`
 ==========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
 Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
@@ -77,6 +78,11 @@ built from a clean checkout, and its whole sign-off run, carrier_taps8, gives
 SIGNOFF PASS at 35.102 mW. Its figures are that run's. The picture shows it
 routed.
 
+Run carrier-15 is release 3.2 (:doc:`release-3.2`), the same floorplan and
+flow with the frame synchronizer's mend, built from a clean checkout. Its
+whole sign-off run, carrier_taps8, gives SIGNOFF PASS at 35.219 mW, and its
+figures are that run's.
+
 .. image:: carrier-routed.png
 
 Top ``demod``
@@ -114,6 +120,8 @@ demod-25        27,067    GDS          +0.378    0.000     +0.064     0 (49)    
 demod-26        30,555    GDS          +0.417    0.000     +0.079     0 (212)     0         552,227 um2, 36.2%  :doc:`release-3.0`
 eco31-1         not kept  all-layer    -12.509   -430.6    +0.046     5,353       16,698    not kept            :doc:`eco-3.1`
 eco31-2         32,920    all-layer    +0.144    0.000     +0.076     0           0         584,380 um2, 38.3%  :doc:`release-3.1`
+demod-27        not kept  clock tree   not run   not run   not run    2,415       not run   577,825 um2, 37.9%  :doc:`demod-repair-buffers`
+demod-28        33,836    GDS          +0.028    0.000     +0.068     0 (757)     0         600,233 um2, 39.3%  :doc:`release-3.2`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -201,8 +209,21 @@ timing shows no negative slack. Its figures are that run's, with the
 overflow of the ECO's incremental global routes. The picture shows the cells
 that the ECO added.
 
+Runs demod-27 and demod-28 build release 3.2's top again from the sources,
+with the monitors and the sites' epoch logic, on demod-26's floorplan
+(:doc:`demod-repair-buffers`). Run demod-27 kept the placement's repair
+buffers through the clock stage and stopped at global routing with 2,415
+tracks of overflow in the first site's strip, so it was not kept, and its
+area is that of its clock tree. Run demod-28 takes those buffers out before
+the clock stage's repair and is release 3.2 (:doc:`release-3.2`), built from
+a clean checkout with carrier-15. Its whole sign-off run, demod_taps8, gives
+SIGNOFF PASS, and flat timing shows no negative slack. Its figures are that
+run's. The last picture shows its placement density.
+
 .. image:: demod-routed.png
 
 .. image:: demod-overview.png
 
 .. image:: eco-3.1-cells.png
+
+.. image:: demod-3.2-routed.png

@@ -1,19 +1,19 @@
 name,figure,value
 carrier_taps8,bench_cycles,12000
 carrier_taps8,bench_llr_mbps,1500.2
-carrier_taps8,cell_area_um2,657887
+carrier_taps8,cell_area_um2,663450
 carrier_taps8,core_area_um2,1.1023e+06
 carrier_taps8,die_area_um2,1.12992e+06
 carrier_taps8,excepted_endpoints,128
 carrier_taps8,exceptions,6
-carrier_taps8,hold_slack_ns,0.04121
+carrier_taps8,hold_slack_ns,0.056018
 carrier_taps8,multicycles,3
 carrier_taps8,period_ns,6.666
-carrier_taps8,power_mw,35.1022
-carrier_taps8,setup_slack_ns,0.63412
-carrier_taps8,synth_cells,39572
+carrier_taps8,power_mw,35.2189
+carrier_taps8,setup_slack_ns,0.460366
+carrier_taps8,synth_cells,39501
 carrier_taps8,timed_endpoints,17958
-carrier_taps8,wire_length_um,1.71873e+06
+carrier_taps8,wire_length_um,1.73788e+06
 demod_eco31,bench_cycles,12000
 demod_eco31,bench_llr_mbps,1500.2
 demod_eco31,cell_area_um2,584380
@@ -31,16 +31,16 @@ demod_eco31,timed_endpoints,22198
 demod_eco31,wire_length_um,3.86784e+06
 demod_taps8,bench_cycles,12000
 demod_taps8,bench_llr_mbps,1500.2
-demod_taps8,cell_area_um2,552227
+demod_taps8,cell_area_um2,600233
 demod_taps8,core_area_um2,6.75971e+06
 demod_taps8,die_area_um2,6.91279e+06
 demod_taps8,excepted_endpoints,294
 demod_taps8,exceptions,13
-demod_taps8,hold_slack_ns,0.079257
+demod_taps8,hold_slack_ns,0.067952
 demod_taps8,max_delays_ns,86.662
 demod_taps8,period_ns,6.666
-demod_taps8,power_mw,165.693
-demod_taps8,setup_slack_ns,0.417288
-demod_taps8,synth_cells,19540
-demod_taps8,timed_endpoints,21462
-demod_taps8,wire_length_um,3.65124e+06
+demod_taps8,power_mw,168.958
+demod_taps8,setup_slack_ns,0.027716
+demod_taps8,synth_cells,22297
+demod_taps8,timed_endpoints,22486
+demod_taps8,wire_length_um,3.79155e+06
