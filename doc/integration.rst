@@ -11,20 +11,20 @@ its neighbours, and what you receive with it. It covers release 1.1, which
 runs ``clk_smp`` at 133 MHz and is the mission's design, releases 2.0 and
 2.1, the 150 MHz grade of the same design in the same outlines and with the
 same pins, 2.1 with its power recovered by clock gating, release 3.0,
-which is 2.1 with eight equalizer taps in larger outlines, and release 3.1,
-which is 3.0 with an error power register for each carrier, in the same
+which is 2.1 with eight equalizer taps in larger outlines, release 3.1,
+which is 3.0 with an error power register for each carrier, and release
+3.2, which is 3.1 with two function faults mended, both in the same
 outline and with the same pins. Figures are those
 of release 1.0, runs carrier-9 and demod-19, and of the project's checks on
 them, unless another release or run is named beside them. The measured
-figures of releases 2.0 to 3.1 are given in their release records.
+figures of releases 2.0 to 3.2 are given in their release records.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 3.1 into build/handoff/ after
+``make handoff`` collects the views of release 3.2 into build/handoff/ after
 ``make signoff`` has run, and names the release and its grade in the
-MANIFEST. ``make handoff RELEASE=3.0`` collects those of release 3.0 after
-``make signoff RELEASE=3.0``. It copies them as those runs left them and rebuilds nothing. It
+MANIFEST. It copies them as those runs left them and rebuilds nothing. It
 writes nothing if a level's whole sign-off run does not give SIGNOFF PASS, if
 a view is missing or empty, or if a view changed after sign-off read it. The
 views are never committed.
@@ -254,28 +254,74 @@ and both levels together 0.324% on ``VDD`` and
 
 The ECO used none of the spare groups, which all stay unused.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with two function faults mended. ``ID`` reads
+0x5D14. The clocks, modes, port budgets, cycle latencies, register map,
+outline and pins are those of releases 3.0 and 3.1. What you see
+differently:
+
+===================================  ====================================  ====================================
+Situation                            Release 3.1                           Release 3.2
+===================================  ====================================  ====================================
+a locked carrier's pilot fields:     hunts again at the fourth field,       stays locked, since the turned field
+missed, turned by a quarter turn,    about two frames without ``llr_sof``   ends the run of missed fields
+missed, missed                       and pilot flags
+the first updates after a            can be formed from errors and         formed from one block's own errors
+carrier's ``clk_smp`` soft reset     samples of two epochs                 and samples, with every earlier
+while it adapts                                                            sample taken as zero
+a carrier ``clk_smp`` reset after    the update goes on                    the update is dropped and counted in
+an update's first history read                                             ``DROPS``
+===================================  ====================================  ====================================
+
+Both levels are built again from the sources, not patched, so take every
+view again from a 3.2 hand-off. The partition's LEF keeps release 3.0's
+outline and pin shapes, and the top keeps its die and pins, both checked
+against release 3.0's first layouts. The release run measured:
+
+=======================================  ============  ============
+Figure                                   Release 3.1   Release 3.2
+=======================================  ============  ============
+insertion, latest sink                   4.522 ns      4.766 ns
+``clk_sym`` skew across the hierarchy    0.570 ns      0.582 ns
+``clk_adp`` skew across the hierarchy    0.586 ns      0.613 ns
+``clk_smp`` to ``clk_adp`` at crossings  0.531 ns      0.632 ns
+top's setup slack, slow corner           +0.144 ns     +0.028 ns
+top's hold slack, fast corner            +0.076 ns     +0.068 ns
+partition power                          35.102 mW     35.219 mW
+top with four partitions                 167.023 mW    168.958 mW
+static IR drop, top                      0.218%        0.219%
+static IR drop, both levels, ``VDD``     0.324%        0.304%
+=======================================  ============  ============
+
+The clock figures come from ``make clock-figures`` at the slow corner and
+the power from sign-off's power check at the typical corner on the
+testbench's workload at 150 MHz. The top's tree is built again for the whole
+top, where release 3.1 hung the monitors on branches added to 3.0's routed
+tree. The top's worst setup path is a shift path that the functional mode
+times, from a partition's ``scan_out[3]`` to its lockup latch. Flat timing
+puts the worst functional setup at +0.094 ns (run record "Release 3.2").
+The scan chains of the top hold 2,812 to 2,850 flops each.
+
 Rebuilding a release
 --------------------
 
-This tree builds release 3.1 and, with ``RELEASE=3.0``, release 3.0 as it
-was released (commit ``d94ec26``):
+This tree builds release 3.2:
 
 .. code-block:: text
 
    make signoff
    make handoff
 
-   make signoff RELEASE=3.0
-   make handoff RELEASE=3.0 HANDOFF=build/handoff-3.0
-
-For release 3.1, ``make signoff`` builds both levels of release 3.0, applies
-the ECO to the routed top (``make eco-top``), signs off the partition with
-``carrier_taps8`` and the ECO top with ``demod_eco31``, and runs the
-project's own checks, those at RTL on the patched copy of the sources. For
-release 3.0 it signs off the routed top of 3.0 with ``demod_taps8`` and runs
-the checks on the 3.0 sources. Both releases share the partition and the
-3.0 top in build/, and both hand-offs go to build/handoff/ unless you name
-another folder with ``HANDOFF``.
+``make signoff`` builds both levels, signs off the partition with
+``carrier_taps8`` and the top with ``demod_taps8``, and runs the project's
+own checks. Release 3.1 (commit ``bb60341``) and release 3.0 (commit
+``d94ec26``) rebuild from a worktree of ``bb60341``, with ``make signoff``
+for 3.1 and ``make signoff RELEASE=3.0`` for 3.0. The 3.1 ECO's patches,
+stages and configuration stay in this tree (eco/, flow/eco/, mk/eco.mk,
+``scripts/eco_source``, ``scripts/eco_change``, ``demod_eco31``) but outside
+its build, since their patches are folded into the sources.
 
 Release 2.1 (commit ``192111b``) rebuilds from its own commit with its
 configurations ``carrier150lp`` and ``demod150lp``, release 2.0 (commit

@@ -7,138 +7,133 @@ frame decoders beside it. Each carrier has its own hardened partition with an
 overlap-save equalizer (sub-filters behind one 8-point FFT), a
 decision-directed carrier loop, a frame synchronizer and a max-log demapper.
 The top holds the shared leaky-LMS adaptation engine, ten SRAMs, the clock
-dividers and the register port. It is built on IHP SG13G2 in two speed
-grades: release 1.1 at 133 MHz, the mission's design, and the 150 MHz grade
-of releases 2.0 to 3.1. This tree builds release 3.1, the eight-tap
-equalizer of release 3.0 with an error power register for each carrier, and
-it still builds release 3.0 as released.
+dividers, the register port and an error power monitor for each carrier. It
+is built on IHP SG13G2 in two speed grades: release 1.1 at 133 MHz, the
+mission's design, and the 150 MHz grade of releases 2.0 to 3.2. This tree
+builds release 3.2, the eight-tap equalizer of release 3.0 with the error
+power register of release 3.1 and two function faults mended.
 
-![North part of release 3.1's routed top: the cells that the ECO added, in the logic strip next to each site's error history, under the history SRAMs and over the four partitions](runs/eco-3.1-cells.png)
+![Release 3.2's routed top: placement density of the top's own cells around the four partitions and the ten SRAMs](runs/demod-3.2-routed.png)
 
 Sample ports enter on the north edge above their partitions, LLR ports leave
 on the south edge below them, and the clock, register, reset and scan ports
 sit on the west edge.
 
-## Release 3.1, error power monitor
+## Release 3.2, two function faults mended
 
-Payload operations read the link quality of each downlink from the register
-port. Release 3.1 adds one read-only register per carrier, `ERROR_POWER` at
-offset 0xC of the carrier's block (address `0x2C + 0x10 k`). It holds the
-mean of `err_I^2 + err_Q^2` over the last whole window of 256 error words,
-with two fraction bits, and reads 0 after a reset or disable of the carrier
-until the first whole window. `ID` reads 0x5D13. The clocks, modes, port
-budgets, latencies, pins, outline and every other register are those of
-release 3.0, whose partition is used as it is.
+Release 3.2 changes what a carrier does in two cases, and `ID` reads
+0x5D14. Every port, register, clock, budget, outline and pin is that of
+release 3.1.
 
-The change came after 3.0's sign-off, so it is an ECO in all layers on
-release 3.0's routed top. The RTL, model, testbench and case changes are
-patches in eco/ that make applies to a copy of the sources, and 3.0's own
-files and scripts stay as they were released. The ECO copies the new
-registers and their fan-in from the synthesis of the patched top, places
-them in free sites of the logic strip next to each site's error history with
-every start cell fixed, ORs the read terms into the released read data
-registers, gives each site's new flops a `clk_sym` branch and a place in a
-scan chain, and routes the new and changed nets incrementally
-(specification, section "Release 3.1 as an ECO"). Sign-off
-configuration `demod_eco31` holds the top to the routed 3.0 top through its
-`[frozen]` table and sets the ECO's goals. The partition is signed off again
-with `carrier_taps8`.
+| Case | Release 3.1 | Release 3.2 |
+|---|---|---|
+| A locked carrier's pilot fields are missed, turned by a quarter turn, missed and missed | hunts again after the fourth field and loses about two frames of `llr_sof` and pilot flags | stays locked, since the turned field is found and clears the miss count |
+| The first updates after a carrier's `clk_smp` soft reset while it adapts | can take errors and samples of two epochs, the update of no block | take one block's own errors and samples, with every sample before the reset as zero, and the blocks that the carrier loop held over the reset are not used |
 
-Release 3.1 is commit `bb60341`. Its release run of
-`make signoff` gave (run record "Release 3.1"):
+The sites now keep the sample write address over a carrier's `clk_smp`
+reset, with an odd address rounded up to the next even word, and count the words written since
+(specification, sections "Frame synchronizer", "Sites" and "Adaptation
+engine"). Both levels are built again from the sources on release 3.0's
+floorplan. Release 3.1 added the monitors as an ECO in all layers, whose
+patches are now folded into the RTL, testbench and model. Its scripts and
+patches stay in the tree outside the build and CI (eco/, flow/eco/,
+mk/eco.mk, `scripts/eco_source`, `scripts/eco_change`,
+signoff/demod_eco31.toml, designs/demod_eco31.json), and run at commit
+`bb60341`.
+
+Release 3.2 is commit `680932c`. Its release run of `make signoff`, 49
+minutes on a clean clone, gave (run record "Release 3.2"):
 
     SIGNOFF PASS carrier_taps8: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
-    SIGNOFF PASS demod_eco31: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS demod_taps8: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Pending: none, tb/pending is empty and signoff/pending is absent.
+Every own check passed in the same run. Pending: none, tb/pending is empty
+and signoff/pending is absent.
 
 ## Targets and results
 
-Each figure comes from the release 3.1 run and names the check that gave it.
-The limits are release 3.0's, and the last four rows are the ECO's own
-goals and records.
+Each figure comes from the release 3.2 run and names the check that gave it.
+The limits are those of release 3.0.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
-| Sample clock, slow corner, 5% OCV, partition | 6.666 ns | setup slack +0.634 ns | sign-off, carrier_taps8 |
-| Sample clock, slow corner, 5% OCV, top | 6.666 ns | setup slack +0.144 ns | sign-off, demod_eco31 |
-| Hold, fast corner | 0 ns or more | partition +0.041 ns, top +0.076 ns | sign-off, carrier_taps8 and demod_eco31 |
-| Sample clock and hold, top and partitions flat | 0 ns or more | setup +0.144 ns, hold +0.018 ns, shift hold +0.034 ns | `make flat-timing` |
+| Sample clock, slow corner, 5% OCV, partition | 6.666 ns | setup slack +0.460 ns | sign-off, carrier_taps8 |
+| Sample clock, slow corner, 5% OCV, top | 6.666 ns | setup slack +0.028 ns | sign-off, demod_taps8 |
+| Hold, fast corner | 0 ns or more | partition +0.056 ns, top +0.068 ns | sign-off, carrier_taps8 and demod_taps8 |
+| Sample clock and hold, top and partitions flat | 0 ns or more | setup +0.094 ns, hold +0.068 ns, shift hold +0.068 ns | `make flat-timing` |
 | Clock-pair slack table, both modes, three corners | no negative slack | no negative slack in 6 sessions of 2 modes | `make flat-timing` |
 | LLR throughput, four carriers at 32-APSK | 1,500 Mb/s | 1,500.2 Mb/s | sign-off bench, workload run |
-| `ERROR_POWER` of every carrier | as the model | bench 16 of 16 on the RTL, gatesim 24 of 24 on the synthesized and ECO netlists | sign-off bench on the ECO netlist |
-| Clock skew within a partition | 0.6 ns | 0.117 ns (clk_smp), 0.097 ns (clk_sym) | `make clock-figures` |
-| Clock skew per clock across the hierarchy | 0.8 ns | 0.503, 0.570, 0.586 ns (clk_smp, clk_sym, clk_adp) | `make clock-figures` |
-| Clock skew, clk_smp to a divided clock at crossings | 0.8 ns | 0.286 ns (clk_sym), 0.531 ns (clk_adp) | `make clock-figures` |
-| Clock insertion, pin to sink | 5.1 ns | 4.522 ns | `make clock-figures` |
-| Static IR drop, each level | 1.5% | partition 0.106%, top 0.218% | sign-off, carrier_taps8 and demod_eco31 |
-| Static IR drop, levels together | 3% | 0.324% VDD, 0.293% VSS | `make ir-drop` |
-| Partition utilization | 58% within one point | 58.0% placed, 59.7% final | `make release-floorplan` |
+| The mended faults | as the specification | `pilot_turn`, `reset_epoch` and `reset_wrap` pass, the first two fail the RTL before the mends | sign-off bench, `make mend-cases` |
+| Clock skew within a partition | 0.6 ns | 0.121 ns (clk_smp), 0.078 ns (clk_sym) | `make clock-figures` |
+| Clock skew per clock across the hierarchy | 0.8 ns | 0.455, 0.582, 0.613 ns (clk_smp, clk_sym, clk_adp) | `make clock-figures` |
+| Clock skew, clk_smp to a divided clock at crossings | 0.8 ns | 0.306 ns (clk_sym), 0.632 ns (clk_adp) | `make clock-figures` |
+| Clock insertion, pin to sink | 5.1 ns | 4.766 ns | `make clock-figures` |
+| Static IR drop, each level | 1.5% | partition 0.093%, top 0.219% | sign-off, carrier_taps8 and demod_taps8 |
+| Static IR drop, levels together | 3% | 0.304% VDD, 0.294% VSS | `make ir-drop` |
+| Partition utilization | 58% within one point | 57.9% placed, 60.2% final | `make release-floorplan` |
 | Channels between partitions | 30 um at most | 29.76 um | `make release-floorplan` |
 | Outline | about 5:1 | 5,750.88 x 1,202.04 um, 4.78:1 | `make release-floorplan` |
-| Scan shift through every chain | every chain | 8 chains at each level, 549 to 557 flops in the partition and 2,818 to 2,865 in the top | `make scan-shift` |
 | Outline and pins against the 3.0 references | equal | equal, 309 shapes of 234 pins and 244 shapes of 243 pins | `make release-pins` |
-| Every output port as in release 3.0 | every cycle | 18 runs with no mismatch, both bad inputs caught | `make side-by-side-eco31` |
+| Scan shift through every chain | every chain | 8 chains at each level, 549 to 557 flops in the partition and 2,812 to 2,850 in the top | `make scan-shift` |
+| Every output port as in release 2.0 but the intended changes | every cycle | 20 runs with no mismatch, both bad inputs caught | `make side-by-side` |
 | Carrier loop latency | 6 clk_sym | 6 | `make latency` |
 | Coefficient update latency | 84 clk_adp | 42 | `make latency` |
 | Line and branch coverage | 90% | 100% lines and branches at both levels | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | top 90% and 100%, partition 100% and 85% | sign-off mutants |
-| Cells | 78,000 and 39,000 (1.5 times in sign-off) | 39,572 a partition, 21,566 the top | sign-off size |
-| Start of the ECO | ports, pins, pin order, outline and start cells kept | PASS, 5 of 5 items | sign-off frozen, demod_eco31 |
-| Start cells moved or removed | none | 0 moved, 0 removed | sign-off goals, demod_eco31 |
-| Cells added | 3,039 at most | 2,361 | sign-off goals, demod_eco31 |
-| Power, top with four partitions | recorded, no goal | 167.023 mW, against 165.693 mW in 3.0 | sign-off power, demod_eco31 |
+| Mutants caught, all and control | 85%, 70% | top 86.7% and 100%, partition 100% and 85% | sign-off mutants |
+| Cells | 78,000 and 39,000 (1.5 times in sign-off) | 39,501 a partition, 22,297 the top | sign-off size |
+| Power, top with four partitions | recorded, no goal | 168.958 mW, against 167.023 mW in 3.1 | sign-off power |
 
-The bound on cells added is 1.5 times the change's synthesized size: the
-patched top synthesizes to 21,580 cells against 19,554 for release 3.0, so
-the change is 2,026 cells and the bound 3,039. The change netlist holds
-1,995 of them (1,811 logic cells and 184 registers, 46 a site), against the
-plan's 1,300 to 1,600, because each site's squarers, adder and register
-loads came to about 500 cells where the plan allowed 325 to 400.
+The top's setup figure is a shift path that the functional mode times, from
+a partition's `scan_out[3]` to its lockup latch, which opens on the falling
+edge of `clk_smp`. The first functional path has +0.163 ns (run record
+"Top of release 3.2: the placement's repair buffers").
 
-## Size and power against release 3.0
+## Size and power against release 3.1
 
 From each release's synthesis, layout and sign-off power check, at the
-typical corner on the workload at 6.666 ns (run record "Release 3.1"):
+typical corner on the workload at 6.666 ns (run record "Release 3.2"):
 
-| Figure | 3.0 | 3.1 |
+| Figure | 3.1 | 3.2 |
 |---|---|---|
-| Top's cells, synthesized, macros included | 19,554 | 21,580 |
-| Top's registers, synthesized | 4,721 | 4,905 |
-| Cells that the ECO added to the routed top | | 2,361 |
-| Partition power | 35.102 mW | 35.102 mW |
-| Top's own power | 25.285 mW | 26.614 mW |
-| Top with four partitions | 165.693 mW | 167.023 mW |
+| Top's cells, synthesized, macros included | 21,580 | 22,311 |
+| Top's registers, synthesized | 4,905 | 4,977 |
+| Partition power | 35.102 mW | 35.219 mW |
+| Top's own power | 26.614 mW | 28.082 mW |
+| Top with four partitions | 167.023 mW | 168.958 mW |
 
-The four monitors were expected to take about 1.2 to 1.5 mW. The partition
-is that of release 3.0.
+The epoch logic adds 18 registers a site. Release 3.1's top was release
+3.0's routed top with the monitors added by ECO, and 3.2's is built again,
+so its clock tree and repairs are new too.
 
 ## Verification
 
-The model computes `ERROR_POWER` of every carrier whose error words it knows
-exactly, and the testbench reads it against the model in ten of the
-sign-off bench's 12 runs, after every reset, disable and enable of such a
-carrier, and at reads that meet a window's end, where either the old or the
-new result passes. `workload` also reads `TAP_Q` and every unmapped address
-with offset 0xC while all four results are non-zero. The directed case
-`error_power` reads the register in the first access after a `clk_sym`
-reset. `make side-by-side-eco31` compares every output port of the patched
-RTL with this tree's 3.0 RTL in every cycle, with each `ERROR_POWER` answer
-set aside until the next answer, and `make error-power-case` shows the unit
-bench and `workload` failing a window of 255 words (run record
-"Verification of the error power monitor (release 3.1)").
+Three directed cases of the top-level testbench cover the mends, and each
+runs in the sign-off bench beside another case. `pilot_turn` has four
+locked carriers meet a missed, a turned and two more missed pilot fields,
+and judges every LLR word, `llr_sof` and `STATUS`. `reset_epoch` gives two
+carriers lone-block LMS updates around a `clk_smp` soft reset, with the
+held blocks at words 0 and 1 and at words 4 and 5, and the first blocks of
+each new epoch reading words below its start, and reads `UPDATES`, `DROPS`
+and every tap against the model. `reset_wrap` adapts until the new epoch
+has wrapped past word 255. `make mend-cases` shows `pilot_turn` and
+`reset_epoch` failing on the RTL before the mends, and `reset_wrap` failed
+on the first mend, which took the epoch distances in nine bits (run record
+"Verification of the mended faults (release 3.2)"). The reference model
+follows every mend. `make side-by-side` compares every output port with
+release 2.0's RTL in every cycle, with this release's `ID`, its power
+register set aside and the mends applied to the reference copy.
 
-What stays open or unchecked: no top-level case gives a window of zero errors
-or the largest result (0x8000), which the unit bench covers, and the adaptive
-carriers have no model result, so their `ERROR_POWER` is not read. Sign-off's
-DRC leaves out the density rules, and reads the SRAMs and, at the top, the
-partitions as black boxes, each partition being signed off on its own. The
-side-by-side comparison sees only the stimulus of its runs, and compares at
-zero delay. In the release run the worst flat setup path moved from
-`scan_out[1]` (+0.248 ns in 3.0) to `site_2`'s reset pipeline from the west
-region, a start path kept at +0.144 ns whose wires the router crowded. The
-first release run, at commit 9b652f4, stopped at power and IR drop, because
-the workload's run name carried the cases' path (run record "Release 3.1").
+What stays open or unchecked: a `clk_smp` reset between an update's first
+and last history read, and between its first read and first bin, are not
+reached by a case, and the new cases ran at 6.666 ns only. No top-level case
+gives an error power window of zero errors or of the largest result
+(0x8000), which the unit bench covers, and the adaptive carriers'
+`ERROR_POWER` is not read. Sign-off's DRC leaves out the density rules, and
+reads the SRAMs and, at the top, the partitions as black boxes, each
+partition being signed off on its own. The side-by-side comparison sees
+only the stimulus of its runs, and compares at zero delay. Mutant 21 of the
+top survives in the new blank test, which no read reaches. The top's
+setup margin is +0.028 ns on a shift path, against +0.144 ns in 3.1.
 
 ## Releases
 
@@ -148,8 +143,9 @@ the workload's run name carried the cases' path (run record "Release 3.1").
 | 1.1 | `e0006a8` | 133 MHz, metal-only ECO of 1.0 | `make signoff` in a worktree of that commit, which rebuilds 1.0 and applies the ECO (run record "Release 1.1 ECO") |
 | 2.0 | `275d4ab` | 150 MHz | `make signoff` in a worktree of that commit, with `carrier150` and `demod150` (run record "Release 2.0") |
 | 2.1 | `192111b` | 150 MHz, power recovered | `make signoff` in a worktree of that commit, with `carrier150lp` and `demod150lp` (run record "Release 2.1") |
-| 3.0 | `d94ec26` | 150 MHz, eight taps | `make signoff RELEASE=3.0` here, with `carrier_taps8` and `demod_taps8`, or `make signoff` at that commit (run record "Release 3.0") |
-| 3.1 | `bb60341` | 150 MHz, eight taps, all-layer ECO of 3.0's top | `make signoff` here, which builds 3.0 and applies the ECO, with `carrier_taps8` and `demod_eco31` (run record "Release 3.1") |
+| 3.0 | `d94ec26` | 150 MHz, eight taps | `make signoff RELEASE=3.0` in a worktree of `bb60341`, with `carrier_taps8` and `demod_taps8`, or `make signoff` at `d94ec26` (run record "Release 3.0") |
+| 3.1 | `bb60341` | 150 MHz, eight taps, all-layer ECO of 3.0's top | `make signoff` in a worktree of that commit, which builds 3.0 and applies the ECO, with `carrier_taps8` and `demod_eco31` (run record "Release 3.1") |
+| 3.2 | `680932c` | 150 MHz, eight taps, two faults mended | `make signoff` here, with `carrier_taps8` and `demod_taps8` (run record "Release 3.2") |
 
 For an older release, `git worktree add ../spikenard-1.1 e0006a8`, link its
 build/ folder to a cache folder, and run `make signoff` and `make handoff`
@@ -163,7 +159,7 @@ Release 3.0 is release 2.1 with `EQ_TAPS = 8`: two sub-filters in each
 partition's bank, 16 bins a spectrum, 1,536 tap bits in the engine, `ID`
 0x5D12, and a coefficient update of 42 `clk_adp` cycles. Its partition grew
 to 1,272.00 x 888.30 um and its die to 5,750.88 x 1,202.04 um (4.78:1), which
-release 3.1 keeps (run record "Eight-tap layout").
+releases 3.1 and 3.2 keep (run record "Eight-tap layout").
 
 ## Building and testing
 
@@ -176,21 +172,13 @@ The checks that run on every change are started with:
 
     make ci
 
-To rebuild release 3.1 from the committed files and sign it off, run
-`make signoff` (106 minutes with `SIGNOFF_CORES=12`). It
-builds both levels of release 3.0, applies the ECO to the routed top
-(`make eco-top`), signs off the partition and the ECO top, and runs the
-project's own checks, those at RTL on the patched copy of the sources.
-`make signoff RELEASE=3.0` signs off release 3.0 as it was released. Then
-`make handoff` (or `make handoff RELEASE=3.0`) collects the hand-off views
-with their MANIFEST into build/handoff/ (it needs `jq`). The integration
-notes in doc/ describe them and say which views release 3.1 changes.
-
-The ECO's steps can also be run one at a time: `make eco-source` writes the
-patched copy, `make eco-synth` synthesizes it, `make eco-change` derives the
-change netlist, `make eco-place`, `eco-route`, `eco-repair` and `eco-final`
-take the layout through its stages in build/eco/demod/, and
-`make eco-pictures` draws the added cells.
+To rebuild release 3.2 from the committed files and sign it off, run
+`make signoff` (49 minutes with `SIGNOFF_CORES=12`). It builds both levels,
+signs off the partition and the top, and runs the project's own checks.
+Then `make handoff` collects the hand-off views with their MANIFEST into
+build/handoff/ (it needs `jq`). The integration notes in doc/ describe them
+and say what release 3.2 changes. `make mend-cases` runs the cases of the
+mended faults on this tree and on the RTL before the mends.
 
 To estimate the power of a layout stage on the testbench's workload before
 sign-off, run `make power-carrier STAGE=placed` (or `route`, `final`) and
