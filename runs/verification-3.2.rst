@@ -150,9 +150,11 @@ match and pass the bench, in 54 s at two runs at a time.
 (``llr0_data`` at stream cycle 38) and the late settings copy in
 ``last_write`` (stream cycle 5,036).
 
-``make four-state latency`` stops in ``eco-source``, because the patches in
-``eco/`` no longer apply to the sources into which 537dee9 folded them. With
-``RELEASE=3.0``, which reads this tree's sources, both pass:
+On a tree before f661e9c, ``make four-state latency`` stopped in
+``eco-source``, because the patches in ``eco/`` no longer apply to the
+sources into which 537dee9 folded them. With ``RELEASE=3.0``, which reads
+this tree's sources, both passed, as they do in release 3.2's run of make
+signoff, where the build reads the sources alone:
 
 .. code-block:: text
 
@@ -220,6 +222,7 @@ What was not checked
   margin on either side there.
 * The timed model of the training cases has no ``clk_smp`` resets, and no
   case trains across one.
-* Gate-level runs of the new cases, and ``make bench-eco31``,
-  ``side-by-side-eco31`` and ``error-power-case``, which read the patched
-  copy that no longer builds.
+* ``make bench-eco31`` and ``side-by-side-eco31``, which read the patched
+  copy of release 3.1 and run only at commit ``bb60341``. The gate-level
+  runs of the new cases ran in sign-off's gatesim check of the release run
+  (run record "Release 3.2"), and ``make error-power-case`` passed there.
