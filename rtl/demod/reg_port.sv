@@ -37,7 +37,7 @@ module reg_port
 );
 
   // Carry the sub-filter count in bits 5:4, so that software can tell how many seed words a profile holds
-  localparam logic [15:0] DESIGN_ID = 16'h5D04 | 16'((SUBFILTERS - 1) << 4);
+  localparam logic [15:0] DESIGN_ID = 16'h5D05 | 16'((SUBFILTERS - 1) << 4);
 
   // Register the port inputs
   logic        request;

@@ -169,30 +169,36 @@ module site #(
   logic [7:0]  error_address;
   logic [15:0] error_word;
   logic [1:0]  status;
+  logic [7:0]  block_epoch_start;
+  logic [8:0]  block_epoch_words;
+  logic        history_read;
 
   site_errors u_errors (
-    .clk_sym         (partition_clk_sym),
-    .rst_sym         (rst_sym_retimed),
-    .rst_global      (rst_global),
-    .clk_adp         (clk_adp),
-    .rst_adp         (rst_adp_retimed),
-    .err_data        (err_data),
-    .err_index       (err_index),
-    .err_pilot       (err_pilot),
-    .err_lock        (err_lock),
-    .err_valid       (err_valid),
-    .stat_lock       (stat_lock),
-    .stat_sync       (stat_sync),
-    .epoch_start     (epoch_start),
-    .epoch_words     (epoch_words),
-    .status          (status),
-    .history_write   (error_write),
-    .history_address (error_address),
-    .history_data    (error_word),
-    .block_valid     (block_valid),
-    .block_index     (block_index),
-    .block_pilot     (block_pilot),
-    .block_lock      (block_lock)
+    .clk_sym           (partition_clk_sym),
+    .rst_sym           (rst_sym_retimed),
+    .rst_global        (rst_global),
+    .clk_adp           (clk_adp),
+    .rst_adp           (rst_adp_retimed),
+    .err_data          (err_data),
+    .err_index         (err_index),
+    .err_pilot         (err_pilot),
+    .err_lock          (err_lock),
+    .err_valid         (err_valid),
+    .stat_lock         (stat_lock),
+    .stat_sync         (stat_sync),
+    .epoch_start       (epoch_start),
+    .epoch_words       (epoch_words),
+    .history_read      (history_read),
+    .status            (status),
+    .history_write     (error_write),
+    .history_address   (error_address),
+    .history_data      (error_word),
+    .block_valid       (block_valid),
+    .block_index       (block_index),
+    .block_pilot       (block_pilot),
+    .block_lock        (block_lock),
+    .block_epoch_start (block_epoch_start),
+    .block_epoch_words (block_epoch_words)
   );
 
   // Error power of each window
@@ -241,8 +247,6 @@ module site #(
   );
 
   // Select this carrier's histories
-  logic history_read;
-
   assign history_read = hbus_read && hbus_select == 2'(INDEX);
 
   // Coefficient relay and update tracking
@@ -286,14 +290,14 @@ module site #(
     end
   end
 
-  // Read a sample word not written since the last clk_smp reset as zero
+  // Read a sample word that the block's epoch has not written as zero
   // The distance is taken in eight bits, modulo the 256 words.
   logic [7:0] read_distance;
 
-  assign read_distance = hbus_address - epoch_start;
+  assign read_distance = hbus_address - block_epoch_start;
 
   always_ff @(posedge clk_adp) begin
-    history_blank <= {1'b0, read_distance} >= epoch_words;
+    history_blank <= {1'b0, read_distance} >= block_epoch_words;
   end
 
   sram_2p_256x32 u_smp_hist (

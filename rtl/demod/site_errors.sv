@@ -20,6 +20,9 @@ module site_errors (
   input  logic [7:0]  epoch_start,
   input  logic [8:0]  epoch_words,
 
+  // History read of this carrier, clk_adp
+  input  logic        history_read,
+
   // Status, {sync, lock}
   output logic [1:0]  status,
 
@@ -32,7 +35,11 @@ module site_errors (
   output logic        block_valid,
   output logic [7:0]  block_index,
   output logic        block_pilot,
-  output logic        block_lock
+  output logic        block_lock,
+
+  // Epoch of the last block reported, for its update's history reads
+  output logic [7:0]  block_epoch_start,
+  output logic [8:0]  block_epoch_words
 );
 
   // Register the errors, which write the history at the next edge
@@ -136,5 +143,17 @@ module site_errors (
   end
 
   assign block_index = {block_word, 1'b0};
+
+  // Keep the epoch against which the reported block was judged
+  // The engine reads a block's history only after its report, so every read
+  // of an update is judged against its block's epoch even when a clk_smp
+  // reset starts a new one during the reads. A report during the reads,
+  // which the engine does not take, leaves the epoch as it is.
+  always_ff @(posedge clk_adp) begin
+    if (report_new && report_current && !history_read) begin
+      block_epoch_start <= epoch_start;
+      block_epoch_words <= epoch_words;
+    end
+  end
 
 endmodule
