@@ -29,8 +29,8 @@ SIGNOFF_CORES ?= 4
 LEVELS        := carrier demod
 GRADE         := _taps8
 
-# Release 3.2, both levels built from the sources
-RELEASE        := 3.2
+# Release 3.3, both levels built from the sources
+RELEASE        := 3.3
 CONFIG_demod   := demod$(GRADE)
 LAYOUT_demod   := $(BUILD)/demod
 CONFIG_carrier := carrier$(GRADE)

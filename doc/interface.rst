@@ -206,7 +206,7 @@ Global registers, in the ``clk_cfg`` domain:
 =======  ================  ====  ========  =============================================
 Address  Name              Type  Reset     Function
 =======  ================  ====  ========  =============================================
-0x00     ``ID``            RO    0x5D14    design identifier, [5:4] sub-filter count less one
+0x00     ``ID``            RO    0x5D15    design identifier, [5:4] sub-filter count less one
 0x01     ``CARRIER_EN``    RW    0x0000    [3:0] carrier enables
 0x02     ``SOFT_RESET``    W1    0x0000    [3:0] carrier ``clk_smp``, [7:4] carrier ``clk_sym``, [8] engine; reads 0
 0x03     ``RESET_BUSY``    RO    0x0000    same bits, high while the pulse or an enable sequence runs
@@ -218,10 +218,10 @@ Address  Name              Type  Reset     Function
 
 ``ID`` tells the function and register map. It reads 0x5D01 in release 1.0,
 0x5D02 in releases 1.1 to 2.1, 0x5D12 in release 3.0, 0x5D13 in release
-3.1 and 0x5D14 in release 3.2. Bits [3:0] hold the revision and bits [5:4]
-the sub-filter count less one, so the equalizer has ``4 (ID[5:4] + 1)`` taps:
-4 up to release 2.1 and 8 from release 3.0 on. It does not tell the 133 MHz and
-150 MHz grades apart.
+3.1, 0x5D14 in release 3.2 and 0x5D15 in release 3.3. Bits [3:0] hold the
+revision and bits [5:4] the sub-filter count less one, so the equalizer has
+``4 (ID[5:4] + 1)`` taps: 4 up to release 2.1 and 8 from release 3.0 on. It
+does not tell the 133 MHz and 150 MHz grades apart.
 
 A seed profile holds one word for each tap. Profile ``p`` of carrier ``k``
 starts at word ``64 k + 16 p`` of a seed bank, so you write 8 words a profile
@@ -346,7 +346,10 @@ follows.
      - The whole update is dropped and reported as dropped.
    * - A carrier's ``clk_smp`` reset after the first history read of an
        update of that carrier
-     - The whole update is dropped and reported as dropped.
+     - The whole update is dropped and reported as dropped. Every history
+       read of the update still returns the block's own samples, so the
+       engine's taps, which are not rolled back, hold the block's whole
+       update. A disable of the carrier acts the same way.
    * - Symbols that the carrier loop holds over a carrier's ``clk_smp`` reset
      - They leave after the reset with their LLRs, and the engine adapts on
        none of their blocks. The first blocks after the reset are adapted on

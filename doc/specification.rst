@@ -447,9 +447,13 @@ settings, the coefficient relay and the partition's clock gates.
   the next even word, which starts the carrier's new epoch, so the first
   sample after the reset is written there. The address is kept rather than restarted because the symbols that
   the carrier loop holds over the reset still name words of the old epoch.
-  The site counts the words written in the epoch, up to 256. On the history
-  bus a sample word that the epoch has not written reads as zero, so every
-  sample from before the reset counts as zero, as it does in the filter bank.
+  The site counts the words written in the epoch, up to 256. An update's
+  history reads are judged against the epoch in which the site reported its
+  block, which the site keeps for them. On the history bus a sample word that
+  this epoch has not written reads as zero, so every sample from before the
+  reset counts as zero, as it does in the filter bank. A reset during the
+  reads changes nothing for them, since the new epoch writes from the write
+  address on, above the words that they read.
 * Error history: ``{lock, pilot, err_I, err_Q}`` of each symbol at
   ``err_index``, on ``clk_sym`` (bit 15 lock, bit 14 pilot).
 * Block report: when the error of an odd index is written, the block
@@ -537,8 +541,8 @@ A turn for carrier ``k``:
    ``g(j) = e(n0) conj(x(2 n0 - j)) + e(n0+1) conj(x(2 n0 + 2 - j))``,
    exact, with ``e conj(x) = (eI xI + eQ xQ) + j(eQ xI - eI xQ)``. Here
    ``x(2w)`` and ``x(2w+1)`` are the samples of history word ``w``, modulo
-   256 words, and are zero in a word that the carrier's epoch has not
-   written.
+   256 words, and are zero in a word that the epoch of the block has not
+   written, whatever reset comes during the reads (section "Sites").
 4. Update every tap: ``h <= sat24(h - (h >>> LEAK) + (g << MU))``, where the
    leak term is left out for ``LEAK = 0``.
 5. Transform each sub-filter: taps ``h(4p) .. h(4p+3)`` (``h >>> 8``, 16 bits)
@@ -866,8 +870,8 @@ far end of the trunk east, and its insertion is given in its release record.
 The static IR-drop limit of 3% is shared out as 1.5% to the top and 1.5% to
 each partition, since their drops add.
 
-Releases 3.1 and 3.2
---------------------
+Releases 3.1 to 3.3
+-------------------
 
 Release 3.1 added the error power monitor (section "Error power monitor") as
 an ECO in all layers on release 3.0's routed top, and kept 3.0's partition.
@@ -879,7 +883,9 @@ Its patches (eco/), change netlist (``scripts/eco_change``), layout stages
 Release 3.2 holds the monitor in its RTL with the mends of the frame
 synchronizer's miss count and of the sites' epochs, and builds both levels
 from the sources on release 3.0's floorplan, outlines and pins, with the
-configurations ``carrier_taps8`` and ``demod_taps8``.
+configurations ``carrier_taps8`` and ``demod_taps8``. Release 3.3 is 3.2 with
+every history read of an update judged against the epoch of the update's
+block (section "Sites"), built the same way. Its partition RTL is that of 3.2.
 
 Timing budgets
 --------------
@@ -897,9 +903,9 @@ gating"), on the same budgets, with the configurations ``carrier150lp`` and
 clocks and budgets in larger outlines, with the configurations
 ``carrier_taps8`` and ``demod_taps8``. Its update is in use 42 ``clk_adp``
 cycles (1.12 us) after the last sample of its block. Release 3.1 is release
-3.0 with the error power monitor, and release 3.2 is 3.1 with two function
-faults mended, both on the same clocks and budgets (section "Releases 3.1 and
-3.2").
+3.0 with the error power monitor. Release 3.2 is 3.1 with two function
+faults mended, and release 3.3 is 3.2 with one more, all on the same clocks
+and budgets (section "Releases 3.1 to 3.3").
 
 The clocks of the two grades, and the figures that follow from them, are:
 
