@@ -753,6 +753,132 @@ the site alone in a unit bench outside the tree (the reset swept over 40
 ``clk_smp`` cycles after a block's odd error). The clock stage's buffer
 removal was read and not run.
 
+Mends of release 3.3
+--------------------
+
+The mend of the sample history reads in release 3.3 was reviewed against the
+specification (sections "Sites", "Resets", "Adaptation engine" with "Read
+distance", and "Synchronous crossings"), the interface guide (sections
+"Register map", "Resets and enables" and "Requests that meet"), the RTL of
+the site, its sample, error and relay units, the engine and the reset
+generator, the reference model and the top's functional constraints. The mend
+keeps in ``site_errors`` the epoch start and word count against which each
+block report is judged, except while this carrier's history reads run, and
+judges every sample read against them.
+
+The following was worked through and found sound. The kept registers load at
+the report's ``clk_adp`` edge and can load again at the next edge, before the
+first read, because ``hbus_read`` rises only then. A ``clk_smp`` reset between
+the two edges leaves the word count at zero, so no report passes and the
+block's epoch stays. From the first read to the sixteenth the registers hold,
+so a report during the reads, which the engine does not take, leaves them as
+they are. A reset that starts before the report's edge leaves a block of the
+old epoch unreported. A reset that starts at that edge or later, during the
+reads or after the last one, leaves every read with the block's own word, or
+with zero below the start of the block's epoch. Two resets close together
+and a disable and enable during the reads, whose reset lasts at least
+64 ``clk_smp`` cycles, behave in the same way. The new epoch writes from the
+old write address on and pauses for the reset, so during the 16 reads it
+writes at most 32 words. With the read distance of at most 200 words it
+reaches no word that the reads still need. Blocks held over a reset stay
+unreported. A word count at its limit of 256 and an epoch across the address
+wrap are judged as before. After ``rst_n`` the kept registers and
+``history_blank`` are unknown until the first report, while
+``history_selected``, which is reset, holds ``hbus_sample`` at zero. An engine
+reset or ``rst_n`` during the reads ends them and clears the taps. Seed loads
+make no history reads, reads of another carrier leave this carrier's
+registers free to load, and the error history, the seed path and the relay
+are unchanged. Without an epoch change between a report and its last read,
+the kept test gives the result of the live one, since every word read lies at
+or below the block's odd word. ``epoch_start`` and ``epoch_words`` now feed
+``block_valid`` and the kept registers, one ``clk_smp`` period from their
+launch (row "``clk_smp`` to ``clk_adp``" of section "Synchronous
+crossings"), and ``history_blank`` is timed from ``clk_adp`` to ``clk_adp``.
+No exception covers these paths, and none may, because the epoch can change
+at any ``clk_smp`` edge.
+
+A unit bench of the site outside the tree, with a stand-in partition and
+engine, ran the RTL in four states and its synthesized netlist at zero delay
+with the kit's cell models. With one seed both took 2,575 updates, 757 of
+them met by a reset between the report and the last read, with resets
+starting 0 to 67 ``clk_smp`` cycles after the report's edge, gaps of 0 to 40
+cycles between two resets, and reports in almost every ``clk_adp`` cycle.
+All 41,200 words read matched the words of the block's epoch, and
+``hbus_sample`` was never unknown. Six more seeds on the RTL passed, one of
+them with rare resets and 2,419 updates at a kept count of 256. The release
+3.2 RTL fails the same bench in 5,176 of 41,264 reads. A timing run of the
+synthesized top at the slow corner with ideal clocks and no wires gives
++2.63 ns setup from ``epoch_start`` to the kept registers (+3.43 ns into
+``block_valid``) and +0.38 ns hold. Engine resets, ``rst_n`` during the
+reads, seed loads, the read distance and the timing after layout were read
+and not run. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MS-1
+     - serious
+     - No testbench case has a ``clk_smp`` reset during an update's reads,
+       and the reference model refuses one, since it takes a reset only
+       after the last read and before the swap. With a probe bound into
+       every site, the 21 cases made 7,690 history reads on this tree, none
+       under a ``clk_smp`` reset and none that the live test of release 3.2
+       judges otherwise. The bench therefore cannot tell the mend from
+       release 3.2, and a mutant that takes the live epoch back would
+       survive.
+     - Open. The model and a case need an update whose reads meet a
+       ``clk_smp`` reset, with the taps read back after the drop.
+     - Not covered in the tree. The unit bench outside it passes on this RTL
+       and fails on release 3.2.
+   * - MS-2
+     - serious
+     - Carrier 1's block at words 40 and 41 is reported, and a ``clk_smp``
+       soft reset of carrier 1 starts 18 ``clk_smp`` cycles after the
+       report's edge, in the fourth read. The specification (section "Sites")
+       says that every sample from before the reset then counts as zero, and
+       step 3 of section "Adaptation engine" that a word which the carrier's
+       epoch has not written is zero. A bench written from them expects the
+       reads from the fourth on (words 36 to 40) as zero, and ``TAP_I`` and
+       ``TAP_Q`` after the drop to hold that update. The RTL reads the
+       block's own words, so the taps differ. The interface guide (section
+       "Requests that meet") says only that the update is dropped.
+     - Open. The specification and the interface guide should say that an
+       update's sample reads are judged against the epoch of its block, and
+       that after such a drop the taps hold the whole update from the
+       block's own words.
+     - Not covered (MS-1).
+   * - MS-3
+     - minor
+     - The interface guide (section "Register map") gives ``ID`` the reset
+       value 0x5D14 and names it the value of release 3.2, the last one
+       listed, and the README gives 0x5D14 as well. The RTL, the testbench
+       and the cases ``regs`` and ``revision`` read 0x5D15, so a bench
+       written from the guide fails at the first ``ID`` read.
+     - Open. The guide and the README should give 0x5D15 for release 3.3.
+     - ``regs`` and ``revision`` in ``make four-state`` on this tree,
+       passed with 0x5D15.
+   * - MS-4
+     - low
+     - The output label in ``site_errors`` calls the kept registers the
+       epoch of the last block reported. A report during this carrier's
+       reads still pulses ``block_valid`` but leaves the registers, which
+       then hold the epoch of an earlier block. The comment above the
+       registers rests its claim on the engine reading a block's history only
+       after its report. It leaves out that the registers load again at the
+       edge after the report, before the first read, and that they still
+       hold the block's epoch there only because a reset between the two
+       edges keeps the word count at zero.
+     - Open. The label and the comment should say what the registers hold
+       and why the second load is safe.
+     - The unit bench outside the tree, with resets starting 0 to 3
+       ``clk_smp`` cycles after the report's edge, passed.
+
 Findings not taken
 ------------------
 
