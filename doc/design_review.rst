@@ -848,11 +848,11 @@ and not run. Its findings:
        ``TAP_Q`` after the drop to hold that update. The RTL reads the
        block's own words, so the taps differ. The interface guide (section
        "Requests that meet") says only that the update is dropped.
-     - Open. The specification and the interface guide should say that an
-       update's sample reads are judged against the epoch of its block, and
-       that after such a drop the taps hold the whole update from the
-       block's own words.
-     - Not covered (MS-1).
+     - Fixed. The specification (sections "Sites" and "Adaptation engine",
+       step 3) says that an update's sample reads are judged against the
+       epoch of its block, and the interface guide (section "Requests that
+       meet") that after such a drop the taps hold the block's whole update.
+     - As MS-1.
    * - MS-3
      - minor
      - The interface guide (section "Register map") gives ``ID`` the reset
@@ -860,7 +860,7 @@ and not run. Its findings:
        listed, and the README gives 0x5D14 as well. The RTL, the testbench
        and the cases ``regs`` and ``revision`` read 0x5D15, so a bench
        written from the guide fails at the first ``ID`` read.
-     - Open. The guide and the README should give 0x5D15 for release 3.3.
+     - Fixed. The guide and the README give 0x5D15 for release 3.3.
      - ``regs`` and ``revision`` in ``make four-state`` on this tree,
        passed with 0x5D15.
    * - MS-4
@@ -874,8 +874,9 @@ and not run. Its findings:
        edge after the report, before the first read, and that they still
        hold the block's epoch there only because a reset between the two
        edges keeps the word count at zero.
-     - Open. The label and the comment should say what the registers hold
-       and why the second load is safe.
+     - Fixed. The label names the epoch of the block whose history the
+       engine reads, and the comment says why a load in the cycle after the
+       report is safe.
      - The unit bench outside the tree, with resets starting 0 to 3
        ``clk_smp`` cycles after the report's edge, passed.
 

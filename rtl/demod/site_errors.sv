@@ -37,7 +37,7 @@ module site_errors (
   output logic        block_pilot,
   output logic        block_lock,
 
-  // Epoch of the last block reported, for its update's history reads
+  // Epoch of the block whose history the engine reads
   output logic [7:0]  block_epoch_start,
   output logic [8:0]  block_epoch_words
 );
@@ -144,11 +144,13 @@ module site_errors (
 
   assign block_index = {block_word, 1'b0};
 
-  // Keep the epoch against which the reported block was judged
-  // The engine reads a block's history only after its report, so every read
-  // of an update is judged against its block's epoch even when a clk_smp
-  // reset starts a new one during the reads. A report during the reads,
-  // which the engine does not take, leaves the epoch as it is.
+  // Keep the epoch against which each reported block was judged
+  // The engine takes a block in the cycle of its report and reads from the
+  // next, so every read of an update is judged against its block's epoch even
+  // when a clk_smp reset starts a new one during the reads. A report in that
+  // next cycle may load again, since a reset in between would leave no block
+  // to report. Reports during this carrier's reads, which the engine cannot
+  // take, leave the epoch as it is.
   always_ff @(posedge clk_adp) begin
     if (report_new && report_current && !history_read) begin
       block_epoch_start <= epoch_start;
