@@ -228,6 +228,7 @@ class Carrier:
     held_reports: tuple = ()
     dropped_updates: tuple = ()
     count_reads: tuple = ()
+    tap_reads: tuple = ()
     turned_from: tuple = None
     reseed: tuple = None
 
@@ -418,11 +419,23 @@ def word_cycles(trace, latency=NOMINAL):
 
 
 def check_decisions(trace, expected, frame_bits=None):
-    """Count wrong hard decisions after the first start of frame, as the bench reads them."""
+    """Count wrong hard decisions after the first start of frame, as the bench reads them.
+
+    The bench drops the frame position at a clk_smp reset write and waits for
+    the next start of frame. The symbols that the loop holds over the reset
+    leave after it, and so can the two before them, which a lone block pushes
+    out as the reset comes, so the count starts again at the first of these.
+    A start of frame among them or in the first block after the restart,
+    whose symbols take the samples before the reset as zero, is refused.
+    """
     position = None
     errors = 0
     checked = 0
-    breaks = set(trace["breaks"])
+    uncertain = LOOP_TAIL_SYMBOLS + 2
+    breaks = set(b - uncertain for b in trace["breaks"])
+    for b in trace["breaks"]:
+        if trace["sof"][max(0, b - uncertain):b + 2].any():
+            raise RuntimeError("a start of frame lies within %d symbols before a clk_smp restart" % uncertain)
     words = len(trace["sof"]) - LOOP_TAIL_SYMBOLS
     for n in range(words):
         if n in breaks:
@@ -670,11 +683,16 @@ def updated_spectra(case, k, signals, profiles):
         if last is None or (len(later) and later[0] - last < 200):
             raise RuntimeError("%s: carrier %d update point %d is not a lone block" % (case.name, k, point))
 
-        # Drop the update when a clk_smp reset comes after its last history read and before its swap
+        # Drop the update when a clk_smp reset comes after the site judged the block and before the swap
+        # A reset that starts before the first history read is still high at it, since the pulse outlasts the
+        # report's lead, so the site opens the update with the reset seen. A reset that could start before the
+        # site judged the block would leave it unreported, and is refused.
         resets = [reset for reset in carrier.smp_resets if point < reset <= point + 700]
         dropped = point in carrier.dropped_updates
-        earliest = point + NOMINAL.lone_last_read - NOMINAL.soft_reset_start_min
-        latest = point + NOMINAL.lone_swap - NOMINAL.soft_reset_start_max - 4
+        if NOMINAL.lone_first_read - NOMINAL.lone_report >= NOMINAL.smp_pulse:
+            raise RuntimeError("%s: a clk_smp reset could end between a report and its first read" % case.name)
+        earliest = point + NOMINAL.lone_report - NOMINAL.smp_reset_site_min
+        latest = point + NOMINAL.lone_swap - NOMINAL.smp_reset_site_max - 4
         if dropped and not (len(resets) == 1 and earliest < resets[0] < latest):
             raise RuntimeError("%s: carrier %d needs one clk_smp reset from %d to %d to drop its update at %d"
                                % (case.name, k, earliest, latest, point))
@@ -704,9 +722,21 @@ def updated_spectra(case, k, signals, profiles):
             continue
         if not (trace["lock"][n0] and trace["lock"][n0 + 1]):
             raise RuntimeError("%s: carrier %d is not locked at its update point %d" % (case.name, k, point))
+
+        # Form the gradient from the block's own epoch, which no later reset changes
+        if history.start != replay(samples_i, samples_q, delivered, carrier.smp_resets, point).start:
+            raise RuntimeError("%s: carrier %d reads another epoch at its update point %d" % (case.name, k, point))
         errors = [(trace["err_i"][n], trace["err_q"][n]) for n in (n0, n0 + 1)]
         g_i, g_q = engine.gradient(errors, history, word)
         taps_i, taps_q = engine.update(taps_i, taps_q, g_i, g_q, settings.mu, settings.leak)
+        case.figures.setdefault("lone_taps%d" % k, []).append(
+            (point, engine.readback(taps_i), engine.readback(taps_q)))
+
+        # Count the reads that reach the site before the reset, one clk_adp period before their blank flags
+        if dropped:
+            reads_before = [min(16, max(0, (resets[0] + delay - point - NOMINAL.lone_first_read + 4) // 4 + 1))
+                            for delay in (NOMINAL.smp_reset_site_min, NOMINAL.smp_reset_site_max)]
+            case.figures.setdefault("reads_before_reset%d" % k, []).append((resets[0] - point, *reads_before))
         if not dropped:
             spectra_i, spectra_q = engine.spectra(taps_i, taps_q)
             bank_i[single + 1:] = spectra_i
@@ -859,6 +889,7 @@ def frozen_files(case, k, signals, profiles, files, checks, power_epochs=None):
             checks.append("TAP %d %X %s %s 0000" % (k, j, hex_word(tap_i), hex_word(tap_q)))
         figures["updated_taps%d" % k] = [engine.readback(taps_i), engine.readback(taps_q)]
         count_reads(case, k)
+        tap_reads(case, k)
     epochs = run_frozen(carrier, valid, index, signals[k][1], signals[k][2], spectra_i, spectra_q)
     power_files(case, k, epochs if power_epochs is None else power_epochs + epochs[len(power_epochs):], checks)
 
@@ -945,6 +976,26 @@ def count_reads(case, k):
             (cycle, read_line(UPDATES, swapped), None),
             (cycle, read_line(DROPS, dropped), None),
         ]
+
+
+def tap_reads(case, k):
+    """Reads of every tap of a carrier with lone-block updates, each after the updates before it."""
+    carrier = case.carriers[k]
+    seeds = engine.seed_taps(*seed_profiles(carrier)[0][carrier.profile])
+    history = case.figures.get("lone_taps%d" % k, [])
+    for cycle in carrier.tap_reads:
+        if any(point < cycle < point + NOMINAL.lone_swap + 100 for point in carrier.single_updates):
+            raise RuntimeError("%s: carrier %d reads its taps during an update" % (case.name, k))
+        taps_i, taps_q = engine.readback(seeds[0]), engine.readback(seeds[1])
+        for point, update_i, update_q in history:
+            if point < cycle:
+                taps_i, taps_q = update_i, update_q
+        for j in range(EQ_TAPS):
+            case.events += [
+                (cycle, write_line(TAP_SELECT, k | j << 4), "Tap %d of carrier %d" % (j, k) if j == 0 else None),
+                (cycle, read_line(TAP_I, taps_i[j]), None),
+                (cycle, read_line(TAP_Q, taps_q[j]), None),
+            ]
 
 
 def turn_checks(case, k, trace, expected, delay):

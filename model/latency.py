@@ -70,14 +70,21 @@ class Latency:
     # it, measured on the RTL
     tail_to_error_write: int = 8
 
-    # Site and engine, first sample of a lone block after a pause to the last history read of its update, the
-    # read's blank flag included, and to its swap request, measured on the RTL at eight taps
+    # Site and engine, first sample of a lone block after a pause to the clk_adp edge at which the site judges
+    # the block's report against its epoch, to the first and the last history read of its update, the read's
+    # blank flag included, and to its swap request, measured on the RTL at eight taps
+    lone_report: int = 34
+    lone_first_read: int = 46
     lone_last_read: int = 106
     lone_swap: int = 154
 
     # Register write event to the start of a soft reset pulse at the partition
     soft_reset_start_min: int = 10
     soft_reset_start_max: int = 40
+
+    # Register write event to a carrier clk_smp reset at its site, measured on the RTL at 6.666 and 7.518 ns
+    smp_reset_site_min: int = 24
+    smp_reset_site_max: int = 33
 
     # Register write event to the command at the engine, at the earliest
     command_min: int = 10
