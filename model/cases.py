@@ -229,6 +229,7 @@ class Carrier:
     dropped_updates: tuple = ()
     count_reads: tuple = ()
     tap_reads: tuple = ()
+    reseeds: tuple = ()
     turned_from: tuple = None
     reseed: tuple = None
 
@@ -676,7 +677,22 @@ def updated_spectra(case, k, signals, profiles):
     bank_q = np.repeat(spectra_q[None], blocks, axis=0)
     points = sorted(carrier.single_updates + ((carrier.lock_update,) if carrier.lock_update is not None else ()))
     updates = []
+    seeded = True
+    reseeds = sorted(carrier.reseeds)
+    if reseeds and (reseeds[0] < points[0] or reseeds[-1] > points[-1]):
+        raise RuntimeError("%s: carrier %d is seeded again outside its update points" % (case.name, k))
     for point in points:
+
+        # Load the seed again before the point, while the spectra in use are still the seed's
+        while reseeds and reseeds[0] < point:
+            reseed = reseeds.pop(0)
+            if not seeded:
+                raise RuntimeError("%s: carrier %d is seeded again at %d after a swapped update"
+                                   % (case.name, k, reseed))
+            taps_i, taps_q = engine.seed_taps(*profiles[k][0][carrier.profile])
+            case.figures.setdefault("lone_taps%d" % k, []).append(
+                (reseed, engine.readback(taps_i), engine.readback(taps_q)))
+
         single = int(np.searchsorted(first_cycles, point))
         last = int(block_cycles[single][3]) if single < blocks and first_cycles[single] == point else None
         later = delivered[delivered > (last if last is not None else point)]
@@ -738,6 +754,7 @@ def updated_spectra(case, k, signals, profiles):
                             for delay in (NOMINAL.smp_reset_site_min, NOMINAL.smp_reset_site_max)]
             case.figures.setdefault("reads_before_reset%d" % k, []).append((resets[0] - point, *reads_before))
         if not dropped:
+            seeded = False
             spectra_i, spectra_q = engine.spectra(taps_i, taps_q)
             bank_i[single + 1:] = spectra_i
             bank_q[single + 1:] = spectra_q
@@ -969,7 +986,8 @@ def count_reads(case, k):
     for cycle in carrier.count_reads:
         if any(point < cycle < point + NOMINAL.lone_swap + 100 for point in carrier.single_updates):
             raise RuntimeError("%s: carrier %d reads its counts during an update" % (case.name, k))
-        swapped = seeds + sum(1 for point, _, _, outcome in outcomes if point < cycle and outcome == "swapped")
+        swapped = seeds + sum(1 for reseed in carrier.reseeds if reseed < cycle)
+        swapped += sum(1 for point, _, _, outcome in outcomes if point < cycle and outcome == "swapped")
         dropped = sum(1 for point, _, _, outcome in outcomes if point < cycle and outcome == "dropped")
         case.events += [
             (cycle, write_line(TAP_SELECT, k), "Updates of carrier %d swapped and dropped" % k),
@@ -987,9 +1005,9 @@ def tap_reads(case, k):
         if any(point < cycle < point + NOMINAL.lone_swap + 100 for point in carrier.single_updates):
             raise RuntimeError("%s: carrier %d reads its taps during an update" % (case.name, k))
         taps_i, taps_q = engine.readback(seeds[0]), engine.readback(seeds[1])
-        for point, update_i, update_q in history:
-            if point < cycle:
-                taps_i, taps_q = update_i, update_q
+        for change, changed_i, changed_q in history:
+            if change < cycle:
+                taps_i, taps_q = changed_i, changed_q
         for j in range(EQ_TAPS):
             case.events += [
                 (cycle, write_line(TAP_SELECT, k | j << 4), "Tap %d of carrier %d" % (j, k) if j == 0 else None),
@@ -1684,6 +1702,104 @@ def case_reset_wrap():
     return Case("reset_wrap", cycles, carriers, events=events)
 
 
+def case_reset_reads():
+    """Lone-block decision updates of carrier 1, each met by a clk_smp reset at an offset swept across its reads.
+
+    Carrier 1 locks on a continuous signal and then takes one lone block per
+    trial. Each block's report starts an update, and a SOFT_RESET write follows
+    the block by an offset that grows by 2 cycles from trial to trial, so that
+    the resets reach the site from before the update's first history read to
+    after its last. Every trial drops its update, and the taps must hold the
+    whole update of the reported block from that block's own samples. After
+    each reset the samples resume one frame later with refill blocks, so that
+    the next reported block and all its reads lie inside the new epoch. The
+    seed is loaded again after the reads of each trial, so that every trial's
+    taps show its own update alone. A last update without a reset swaps the
+    taps into use.
+    """
+    k = 1
+    settings = apsk32_settings(frame=128, leak=0)
+    frame = settings.frame
+    decision = int(settings.apsk32) | (2 << 1)
+    latency = NOMINAL
+    lock_blocks = 272
+    refill_blocks = 7
+    mode_on = 200
+    mode_off = 550
+    read_delay = 800
+    reseed_delay = 2_800
+    seed_wait = 400
+    read_span = 2_500
+    lead = 300
+
+    # Offsets from the first one whose reset the site sees after it judged the block to a few after the last read
+    # The step is half a clk_adp period because the write reaches the site on a clk_cfg edge, which moves the
+    # reset by up to 7 cycles against its write from trial to trial.
+    first = latency.lone_report - latency.smp_reset_site_min + 1
+    after_reads = latency.lone_last_read - latency.smp_reset_site_min + 12
+    offsets = list(range(first, after_reads + 1, 2))
+
+    # Lock on a continuous signal, then pause before the first lone block
+    delivery = Delivery().send(4 * lock_blocks)
+    point = delivery.cycle // 4 * 4 + lead
+    events = []
+    points = []
+    resets = []
+    reads = []
+    reseeds = []
+    profile = 1
+    for number, offset in enumerate(offsets + [None], start=1):
+        delivery.pause_until(point).send(4)
+        points.append(point)
+        events += [
+            (point - mode_on, write_line(carrier_register(k, MODE), decision),
+             "Trial %d: carrier %d adapts on decisions" % (number, k)),
+            (point - mode_on + mode_off, write_line(carrier_register(k, MODE), decision & 1),
+             "Carrier %d stops adapting" % k),
+        ]
+        reads.append(point + read_delay)
+
+        # Reset during the update, then load the seed again after the reads
+        if offset is not None:
+            resets.append(point + offset)
+            reseeds.append(point + reseed_delay)
+            events += [
+                (point + offset, write_line(SOFT_RESET, smp_reset_bit(k)),
+                 "Reset the clk_smp domain of carrier %d, %d cycles after the block" % (k, offset)),
+                (point + reseed_delay, write_line(ENGINE_CMD, seed_command(k, profile)),
+                 "Load the seed of carrier %d again" % k),
+                (point + reseed_delay + seed_wait, read_line(ENGINE_STATUS, 0x0100 << k, 0x1000 | 0x0101 << k),
+                 "Seeded, no swap pending, engine idle"),
+            ]
+
+        # Resume one frame of signal later with the refill blocks, then pause before the next lone block
+        resume = point + read_delay + read_span
+        delivery.skip(2 * frame)
+        delivery.pause_until(resume).send(4 * refill_blocks)
+        point = resume + 4 * refill_blocks + lead
+
+    # Run on with the last update's spectra in use
+    # The frame position of the first symbol keeps every start of frame away
+    # from the symbols around the restarts, which the model refuses otherwise.
+    cycles = delivery.cycle + 4 * 2 * frame
+    delivery.send_until(cycles)
+    carrier = Carrier(settings, make_channel(settings, 93.0, 1e-5, seed=1801), delivery, identical=True, start=74,
+                      profile=profile, data_seed=1811)
+    carrier.smp_resets = resets
+    carrier.bits = True
+    carrier.single_updates = tuple(points)
+    carrier.dropped_updates = tuple(points[:-1])
+    carrier.count_reads = tuple(reads) + (cycles - 400,)
+    carrier.tap_reads = tuple(reads)
+    carrier.reseeds = tuple(reseeds)
+    carriers = [Carrier(settings, make_channel(settings, 0.0, 0.0, seed=1800 + c), Delivery().pause(cycles), idle=True)
+                for c in range(CARRIERS)]
+    carriers[k] = carrier
+    case = Case("reset_reads", cycles, carriers, events=events)
+    case.figures["offsets"] = offsets
+    return case
+
+
 def case_error_power():
     """The reset_sym case, with ERROR_POWER read before STATUS in the first access after the reset."""
     case = case_reset_sym()
@@ -2034,7 +2150,7 @@ def case_regs():
 CASE_FUNCTIONS = (
     case_workload, case_apsk16, case_training, case_train4, case_quadrant, case_gaps,
     case_reset_smp, case_reset_sym, case_reset_engine, case_disable, case_reset_load, case_error_power,
-    case_pilot_turn, case_reset_epoch, case_reset_wrap,
+    case_pilot_turn, case_reset_epoch, case_reset_wrap, case_reset_reads,
 )
 
 # Cases of the register program alone, where the testbench reads ID once more for revision
