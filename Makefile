@@ -76,7 +76,7 @@ help:
 	@echo "make side-by-side compare every output port with release 2.0 on every test"
 	@echo "make side-by-side-case  run the comparison on copies with a group loading late, which it must catch"
 	@echo "make error-power-case  run the error power unit bench and workload on a 255-word window, which must fail"
-	@echo "make mend-cases   run the cases of the mended faults on this tree and on the RTL before the mends, which must fail them"
+	@echo "make mend-cases   run the cases of the mended faults on this tree and on the RTL before each mend, which must fail them"
 	@echo "make flat-timing, clock-figures, ir-drop  the own timing checks on the signed-off layouts"
 	@echo "make release-floorplan, release-pins, release-antenna, scan-shift  the own layout checks of the release"
 	@echo "make floorplan-case, scan-shift-case  run those checks on a turned SRAM and a cut chain, which they must catch"

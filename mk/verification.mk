@@ -60,18 +60,16 @@ SETTINGS_COPY_TESTS ?= regs last_write pilot_stop
 settings-copy-case:
 	@SOURCE_ROOT=$(SOURCE_ROOT) scripts/settings_copy_case $(SETTINGS_COPY_OUT) "$(FOUR_STATE_SIM)" "$(SETTINGS_COPY_TESTS)" $(FOUR_STATE_SOURCES)
 
-# The cases of the two mended faults, on this tree's RTL and on the release before the mends, where each
-# must fail. Both read this tree's own sources and cases whatever the release.
+# The cases of the mended faults, each on this tree's RTL and on the RTL of the release before its mend,
+# where it must fail. Every run reads this tree's own bench and cases whatever the release.
 MEND_CASES_OUT ?= $(BUILD)/verification/mend_cases
-MEND_CASES_RELEASE ?= 537dee9
-MEND_CASES_TESTS ?= pilot_turn reset_epoch
+MEND_CASES ?= pilot_turn:537dee9 reset_epoch:537dee9 reset_reads:5db98f4
 MEND_CASES_SOURCES := $(DEMOD_SOURCES) $(KIT_MODELS) $(BENCH_SOURCES)
 
 .PHONY: mend-cases
 
 mend-cases:
-	@scripts/mend_cases $(MEND_CASES_OUT) "$(FOUR_STATE_SIM)" $(MEND_CASES_RELEASE) "$(MEND_CASES_TESTS)" \
-	  $(MEND_CASES_SOURCES)
+	@scripts/mend_cases $(MEND_CASES_OUT) "$(FOUR_STATE_SIM)" "$(MEND_CASES)" $(MEND_CASES_SOURCES)
 
 # Carrier loop and coefficient update latency benches
 LATENCY_OUT ?= $(VERIFICATION)/latency
