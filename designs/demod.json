@@ -14,7 +14,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=apsk16", "+test=training", "+test=train4", "+test=quadrant,pilot_turn", "+test=gaps",
+    "plusargs": ["+test=workload", "+test=apsk16", "+test=training", "+test=train4", "+test=quadrant,pilot_turn,reset_reads", "+test=gaps",
                  "+test=reset_smp,reset_epoch", "+test=reset_sym,reset_wrap", "+test=reset_engine", "+test=pilot_stop", "+test=reset_load", "+test=revision"]
   },
   "spec": "doc/specification.rst",
