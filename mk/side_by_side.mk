@@ -11,7 +11,7 @@ SIDE_BY_SIDE_JOBS ?= 2
 # since release 2.0 has no error power monitor and reads 0 there. It also takes the RTL of the two mended faults of
 # 47f536c, which change the function on purpose, so that pilot_turn and reset_epoch are compared too.
 SIDE_BY_SIDE_ID ?= 5D15
-SIDE_BY_SIDE_MENDS ?= 47f536c 5fc5466
+SIDE_BY_SIDE_MENDS ?= 47f536c 5fc5466 77a06b3
 
 SIDE_BY_SIDE_ARGS = --simulator "$(SIDE_BY_SIDE_SIM)" --models "$(KIT_MODELS)" --release $(SIDE_BY_SIDE_RELEASE) \
   --reference-id $(SIDE_BY_SIDE_ID) --set-aside-power --mends "$(SIDE_BY_SIDE_MENDS)" --jobs $(SIDE_BY_SIDE_JOBS)
