@@ -230,6 +230,7 @@ class Carrier:
     count_reads: tuple = ()
     tap_reads: tuple = ()
     reseeds: tuple = ()
+    disables: tuple = ()
     turned_from: tuple = None
     reseed: tuple = None
 
@@ -638,6 +639,19 @@ def adaptive_summary(job):
     return result
 
 
+class CutReads:
+    """Sample history of an update whose reads from a given one on give zero, in engine order."""
+
+    def __init__(self, history, kept):
+        self.history = history
+        self.kept = kept
+        self.reads = 0
+
+    def sample(self, number):
+        self.reads += 1
+        return self.history.sample(number) if self.reads <= self.kept else (0, 0)
+
+
 def updated_spectra(case, k, signals, profiles):
     """Spectra of a frozen carrier for every block, and its taps, after its lone-block decision updates.
 
@@ -707,8 +721,12 @@ def updated_spectra(case, k, signals, profiles):
         dropped = point in carrier.dropped_updates
         if NOMINAL.lone_first_read - NOMINAL.lone_report >= NOMINAL.smp_pulse:
             raise RuntimeError("%s: a clk_smp reset could end between a report and its first read" % case.name)
-        earliest = point + NOMINAL.lone_report - NOMINAL.smp_reset_site_min
-        latest = point + NOMINAL.lone_swap - NOMINAL.smp_reset_site_max - 4
+        if any(reset in carrier.disables for reset in resets):
+            arrival = (NOMINAL.disable_site_min, NOMINAL.disable_site_max)
+        else:
+            arrival = (NOMINAL.smp_reset_site_min, NOMINAL.smp_reset_site_max)
+        earliest = point + NOMINAL.lone_report - arrival[0]
+        latest = point + NOMINAL.lone_swap - arrival[1] - 4
         if dropped and not (len(resets) == 1 and earliest < resets[0] < latest):
             raise RuntimeError("%s: carrier %d needs one clk_smp reset from %d to %d to drop its update at %d"
                                % (case.name, k, earliest, latest, point))
@@ -744,6 +762,7 @@ def updated_spectra(case, k, signals, profiles):
             raise RuntimeError("%s: carrier %d reads another epoch at its update point %d" % (case.name, k, point))
         errors = [(trace["err_i"][n], trace["err_q"][n]) for n in (n0, n0 + 1)]
         g_i, g_q = engine.gradient(errors, history, word)
+        before = (taps_i, taps_q)
         taps_i, taps_q = engine.update(taps_i, taps_q, g_i, g_q, settings.mu, settings.leak)
         case.figures.setdefault("lone_taps%d" % k, []).append(
             (point, engine.readback(taps_i), engine.readback(taps_q)))
@@ -751,8 +770,16 @@ def updated_spectra(case, k, signals, profiles):
         # Count the reads that reach the site before the reset, one clk_adp period before their blank flags
         if dropped:
             reads_before = [min(16, max(0, (resets[0] + delay - point - NOMINAL.lone_first_read + 4) // 4 + 1))
-                            for delay in (NOMINAL.smp_reset_site_min, NOMINAL.smp_reset_site_max)]
+                            for delay in arrival]
             case.figures.setdefault("reads_before_reset%d" % k, []).append((resets[0] - point, *reads_before))
+
+            # Refuse a trial whose taps would not show the later reads taken as zero
+            for kept in range(reads_before[0], min(reads_before[1], 15) + 1):
+                cut_i, cut_q = engine.gradient(errors, CutReads(history, kept), word)
+                cut = engine.update(*before, cut_i, cut_q, settings.mu, settings.leak)
+                if [engine.readback(t) for t in cut] == [engine.readback(taps_i), engine.readback(taps_q)]:
+                    raise RuntimeError("%s: carrier %d update at %d reads the same with reads %d to 15 as zero"
+                                       % (case.name, k, point, kept))
         if not dropped:
             seeded = False
             spectra_i, spectra_q = engine.spectra(taps_i, taps_q)
@@ -1714,8 +1741,9 @@ def case_reset_reads():
     each reset the samples resume one frame later with refill blocks, so that
     the next reported block and all its reads lie inside the new epoch. The
     seed is loaded again after the reads of each trial, so that every trial's
-    taps show its own update alone. A last update without a reset swaps the
-    taps into use.
+    taps show its own update alone. An update without a reset then swaps the
+    taps into use, and in a last trial a disable meets the reads, after which
+    the carrier is enabled again and locks again.
     """
     k = 1
     settings = apsk32_settings(frame=128, leak=0)
@@ -1728,6 +1756,7 @@ def case_reset_reads():
     mode_off = 550
     read_delay = 800
     reseed_delay = 2_800
+    disable_offset = 41
     seed_wait = 400
     read_span = 2_500
     lead = 300
@@ -1778,17 +1807,46 @@ def case_reset_reads():
         delivery.pause_until(resume).send(4 * refill_blocks)
         point = resume + 4 * refill_blocks + lead
 
-    # Run on with the last update's spectra in use
+    # Disable the carrier during the reads of one more update, then enable it and let it lock again
+    # A disable asserts the carrier's clk_smp reset as SOFT_RESET does, and its clk_sym reset too.
+    delivery.pause_until(point).send(4)
+    points.append(point)
+    disable = point + disable_offset
+    enable = point + read_delay
+    events += [
+        (point - mode_on, write_line(carrier_register(k, MODE), decision),
+         "Trial %d: carrier %d adapts on decisions" % (len(points), k)),
+        (disable, write_line(CARRIER_EN, 0xF & ~(1 << k)),
+         "Disable carrier %d, %d cycles after the block" % (k, disable_offset)),
+        (point - mode_on + mode_off, write_line(carrier_register(k, MODE), decision & 1),
+         "Carrier %d stops adapting" % k),
+        (enable, write_line(CARRIER_EN, 0xF), "Enable carrier %d again" % k),
+    ]
+    resets.append(disable)
+    reads.append(enable + 200)
+    resume = enable + read_span
+    delivery.skip(2 * frame)
+    delivery.pause_until(resume)
+
+    # Run on until the carrier has locked again, with the spectra of the last swapped update
     # The frame position of the first symbol keeps every start of frame away
-    # from the symbols around the restarts, which the model refuses otherwise.
-    cycles = delivery.cycle + 4 * 2 * frame
+    # from the symbols around the restarts and gives every trial an update
+    # that its tap reads tell from one with the later reads as zero, both of
+    # which the model refuses otherwise. The small frequency offset keeps the
+    # signal's phase at the relock close to its phase at the first lock.
+    cycles = delivery.cycle + 4 * 8 * frame
     delivery.send_until(cycles)
-    carrier = Carrier(settings, make_channel(settings, 93.0, 1e-5, seed=1801), delivery, identical=True, start=74,
+    carrier = Carrier(settings, make_channel(settings, 93.0, 2e-6, seed=1801), delivery, identical=True, start=28,
                       profile=profile, data_seed=1811)
     carrier.smp_resets = resets
     carrier.bits = True
     carrier.single_updates = tuple(points)
-    carrier.dropped_updates = tuple(points[:-1])
+    carrier.dropped_updates = tuple(points[:-2]) + (points[-1],)
+    carrier.sym_resets = [disable]
+    carrier.disables = (disable,)
+    carrier.exact_from = enable + 100
+    carrier.quiet = [(disable + 200, resume + 10)]
+    carrier.relock_after = enable
     carrier.count_reads = tuple(reads) + (cycles - 400,)
     carrier.tap_reads = tuple(reads)
     carrier.reseeds = tuple(reseeds)

@@ -82,9 +82,12 @@ class Latency:
     soft_reset_start_min: int = 10
     soft_reset_start_max: int = 40
 
-    # Register write event to a carrier clk_smp reset at its site, measured on the RTL at 6.666 and 7.518 ns
+    # Register write event to a carrier clk_smp reset at its site, from SOFT_RESET and from a disable in
+    # CARRIER_EN, measured on the RTL at 6.666 and 7.518 ns
     smp_reset_site_min: int = 24
     smp_reset_site_max: int = 33
+    disable_site_min: int = 17
+    disable_site_max: int = 26
 
     # Register write event to the command at the engine, at the earliest
     command_min: int = 10
