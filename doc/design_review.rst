@@ -832,10 +832,14 @@ and not run. Its findings:
        judges otherwise. The bench therefore cannot tell the mend from
        release 3.2, and a mutant that takes the live epoch back would
        survive.
-     - Open. The model and a case need an update whose reads meet a
-       ``clk_smp`` reset, with the taps read back after the drop.
-     - Not covered in the tree. The unit bench outside it passes on this RTL
-       and fails on release 3.2.
+     - Fixed. The reference model drops an update for a reset that reaches
+       the site after the block's report and before the swap, with the taps
+       keeping the block's whole update, and the testbench case
+       ``reset_reads`` sweeps a ``clk_smp`` reset over the sixteen reads and
+       reads the taps back after each trial.
+     - Testbench case ``reset_reads``, in the sign-off run
+       ``quadrant,pilot_turn,reset_reads``. It fails on the RTL of release
+       3.2 (``make mend-cases``).
    * - MS-2
      - serious
      - Carrier 1's block at words 40 and 41 is reported, and a ``clk_smp``
@@ -852,7 +856,7 @@ and not run. Its findings:
        step 3) says that an update's sample reads are judged against the
        epoch of its block, and the interface guide (section "Requests that
        meet") that after such a drop the taps hold the block's whole update.
-     - As MS-1.
+     - Testbench case ``reset_reads``.
    * - MS-3
      - minor
      - The interface guide (section "Register map") gives ``ID`` the reset
