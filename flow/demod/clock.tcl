@@ -263,6 +263,36 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         dict set counts $head [expr {[dict get $early $head] - max(0, [dict get $counts $feeder])}]
       }
     }
+    # Delay the own registers of a site cell that feeds only load gates behind its root net, leaving the gates
+    # The gates cap what the cell itself may take, and the cell's own registers, on the tree builder's short branch
+    # of the root net, were left up to 0.8 ns ahead of the gates' registers.
+    set feeders {}
+    dict for {head feeder} $pin_heads {
+      dict lappend feeders $feeder $head
+    }
+    dict for {feeder children} $feeders {
+      set only_gates [dict exists $early $feeder]
+      foreach child $children {
+        if {![dict exists $gate_nets $child]} {
+          set only_gates 0
+        }
+      }
+      set own [expr {$only_gates ? [dict get $early $feeder] - max(0, [dict get $counts $feeder]) : 0}]
+      if {$own > 0} {
+        # Keep the gates and the buffers already ahead of them on the root net
+        set root_net [dict get $gate_nets [lindex $children 0]]
+        set kept $children
+        foreach iterm [$root_net getITerms] {
+          if {[string match clock_branch_* [[$iterm getInst] getName]]} {
+            lappend kept [[$iterm getInst] getName]
+          }
+        }
+        set moved [delay_behind $root_net $kept $delay_buffer $own clock_own_${round}_[regsub -all {\W} $feeder _]]
+        puts [format "clock: round %d, %s own registers %.3f ns early, %d buffers ahead of its %d other loads" \
+          $round $feeder [expr {$target - [dict get $means $feeder]}] $own $moved]
+        incr added $own
+      }
+    }
     dict for {head value} $means {
       set count [dict get $counts $head]
       puts [format "clock: round %d, %-26s mean arrival %.3f ns, %.3f ns early, %d buffers added" \

@@ -173,6 +173,49 @@ proc list_mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# Put a chain of buffers between a net and all its loads but the kept cells, beside the driver, named from a prefix
+# The new buffers and nets are kept as they are drawn, like the net that they leave.
+proc delay_behind {net kept_names cell count prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set kept [$net isDoNotTouch]
+  set driver [$net getFirstDriverInst]
+  set box [$driver getBBox]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $kept_names} {
+      lappend loads $iterm
+    }
+  }
+  $net setDoNotTouch 0
+  set cells {}
+  set nets {}
+  set input_net $net
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$i]
+    set next [odb::dbNet_create $block ${prefix}_${i}_x]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $next
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    lappend nets $next
+    set input_net $next
+  }
+  foreach iterm $loads {
+    set load_kept [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input_net
+    [$iterm getInst] setDoNotTouch $load_kept
+  }
+  foreach item [concat $cells $nets [list $net]] {
+    $item setDoNotTouch $kept
+  }
+  return [llength $loads]
+}
+
 # Put a chain of buffers ahead of a cell's or a block's clock pin, beside the pin, named from a prefix
 # The new buffers and nets are kept as they are drawn, like the net that they join.
 proc delay_ahead {inst pin cell count prefix} {
