@@ -31,6 +31,7 @@ carrier-12  33,058    GDS          +0.722    0.000     +0.064     0 (3)     0   
 carrier-13  33,103    GDS          +0.669    0.000     +0.058     0 (6)     0         525,924 um2, 59.1%  :doc:`release-2.1`
 carrier-14  39,572    GDS          +0.634    0.000     +0.041     0 (1)     0         657,887 um2, 59.7%  :doc:`release-3.0`
 carrier-15  39,501    GDS          +0.460    0.000     +0.056     0 (1)     0         663,450 um2, 60.2%  :doc:`release-3.2`
+carrier-16  39,501    GDS          +0.460    0.000     +0.056     0 (1)     0         663,450 um2, 60.2%  :doc:`release-3.3`
 ==========  ========  ===========  ========  ========  =========  ========  ========  ==================  ==========================
 
 Runs carrier-4 and carrier-5 differ only by the netlist. Run carrier-6 took
@@ -122,6 +123,9 @@ eco31-1         not kept  all-layer    -12.509   -430.6    +0.046     5,353     
 eco31-2         32,920    all-layer    +0.144    0.000     +0.076     0           0         584,380 um2, 38.3%  :doc:`release-3.1`
 demod-27        not kept  clock tree   not run   not run   not run    2,415       not run   577,825 um2, 37.9%  :doc:`demod-repair-buffers`
 demod-28        33,836    GDS          +0.028    0.000     +0.068     0 (757)     0         600,233 um2, 39.3%  :doc:`release-3.2`
+demod-29        34,718    GDS          0.000     0.000     +0.072     not kept    0         614,069 um2, 40.2%  :doc:`demod-adp-skew`
+demod-30        not kept  GDS          +0.009    0.000     +0.072     not kept    not run   614,004 um2, 40.2%  :doc:`demod-adp-skew`
+demod-31        34,846    GDS          0.000     0.000     +0.061     0 (841)     0         613,420 um2, 40.2%  :doc:`release-3.3`
 ==============  ========  ===========  ========  ========  =========  ==========  ========  ==================  ==========================
 
 The top runs read the partition's abstract and timing views, so their figures
@@ -218,7 +222,21 @@ area is that of its clock tree. Run demod-28 takes those buffers out before
 the clock stage's repair and is release 3.2 (:doc:`release-3.2`), built from
 a clean checkout with carrier-15. Its whole sign-off run, demod_taps8, gives
 SIGNOFF PASS, and flat timing shows no negative slack. Its figures are that
-run's. The last picture shows its placement density.
+run's. The fourth picture shows its placement density.
+
+Runs demod-29 to demod-31 build release 3.3's top, with the sites' kept
+epochs, on demod-26's floorplan (:doc:`demod-adp-skew`). Run demod-29 passed
+sign-off but left the west site's clk_adp registers 0.8 ns ahead at the
+clock stage, and its clk_adp skew of 0.952 ns failed the own clock check.
+Its figures are sign-off's on the layout in the work tree, which the first
+release run built again. Run demod-30 let no lockup latch borrow in
+demod-29's ECO stage and was judged by sign-off's timing group alone, so it
+was not kept. Run demod-31 delays those registers behind the west cell's
+root net and is release 3.3 (:doc:`release-3.3`), built from a clean
+checkout with carrier-16, whose final DEF equals carrier-15's. Its whole
+sign-off run gives SIGNOFF PASS, and the own clock and flat timing checks
+pass. The top's setup of 0 ns in demod-29 to demod-31 is a lockup latch
+that borrows. The last picture shows demod-31's placement density.
 
 .. image:: demod-routed.png
 
@@ -227,3 +245,5 @@ run's. The last picture shows its placement density.
 .. image:: eco-3.1-cells.png
 
 .. image:: demod-3.2-routed.png
+
+.. image:: demod-3.3-routed.png

@@ -31,16 +31,16 @@ demod_eco31,timed_endpoints,22198
 demod_eco31,wire_length_um,3.86784e+06
 demod_taps8,bench_cycles,12000
 demod_taps8,bench_llr_mbps,1500.2
-demod_taps8,cell_area_um2,600233
+demod_taps8,cell_area_um2,613420
 demod_taps8,core_area_um2,6.75971e+06
 demod_taps8,die_area_um2,6.91279e+06
 demod_taps8,excepted_endpoints,294
 demod_taps8,exceptions,13
-demod_taps8,hold_slack_ns,0.067952
+demod_taps8,hold_slack_ns,0.06114
 demod_taps8,max_delays_ns,86.662
 demod_taps8,period_ns,6.666
-demod_taps8,power_mw,168.958
-demod_taps8,setup_slack_ns,0.027716
-demod_taps8,synth_cells,22297
-demod_taps8,timed_endpoints,22486
-demod_taps8,wire_length_um,3.79155e+06
+demod_taps8,power_mw,169.627
+demod_taps8,setup_slack_ns,0
+demod_taps8,synth_cells,22597
+demod_taps8,timed_endpoints,22758
+demod_taps8,wire_length_um,3.93659e+06
