@@ -12,17 +12,17 @@ runs ``clk_smp`` at 133 MHz and is the mission's design, releases 2.0 and
 2.1, the 150 MHz grade of the same design in the same outlines and with the
 same pins, 2.1 with its power recovered by clock gating, release 3.0,
 which is 2.1 with eight equalizer taps in larger outlines, release 3.1,
-which is 3.0 with an error power register for each carrier, and release
-3.2, which is 3.1 with two function faults mended, both in the same
-outline and with the same pins. Figures are those
-of release 1.0, runs carrier-9 and demod-19, and of the project's checks on
-them, unless another release or run is named beside them. The measured
-figures of releases 2.0 to 3.2 are given in their release records.
+which is 3.0 with an error power register for each carrier, release 3.2,
+which is 3.1 with two function faults mended, and release 3.3, which is 3.2
+with a third, all in the same outline and with the same pins. Figures are
+those of release 1.0, runs carrier-9 and demod-19, and of the project's
+checks on them, unless another release or run is named beside them. The
+measured figures of releases 2.0 to 3.3 are given in their release records.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 3.2 into build/handoff/ after
+``make handoff`` collects the views of release 3.3 into build/handoff/ after
 ``make signoff`` has run, and names the release and its grade in the
 MANIFEST. It copies them as those runs left them and rebuilds nothing. It
 writes nothing if a level's whole sign-off run does not give SIGNOFF PASS, if
@@ -304,10 +304,55 @@ times, from a partition's ``scan_out[3]`` to its lockup latch. Flat timing
 puts the worst functional setup at +0.094 ns (run record "Release 3.2").
 The scan chains of the top hold 2,812 to 2,850 flops each.
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with one more function fault mended. ``ID``
+reads 0x5D15. The clocks, modes, port budgets, cycle latencies, register
+map, outline and pins are those of release 3.2. What you see differently:
+
+===================================  ====================================  ====================================
+Situation                            Release 3.2                           Release 3.3
+===================================  ====================================  ====================================
+a carrier's ``clk_smp`` soft reset   the update is dropped, and the        the update is dropped, and the
+or disable during the history        engine keeps taps formed with the     engine's taps hold the block's
+reads of an update                   later reads taken as zero, which      whole update from its own samples
+                                     the next swapped update brings in
+===================================  ====================================  ====================================
+
+Both levels are built again from the sources, so take every view again
+from a 3.3 hand-off. The partition's layout is that of release 3.2, and
+its LEF and the top's die and pins keep release 3.0's shapes, checked
+against release 3.0's first layouts. The release run measured:
+
+=======================================  ============  ============
+Figure                                   Release 3.2   Release 3.3
+=======================================  ============  ============
+insertion, latest sink                   4.766 ns      4.979 ns
+``clk_smp`` skew across the hierarchy    0.455 ns      0.496 ns
+``clk_adp`` skew across the hierarchy    0.613 ns      0.380 ns
+``clk_smp`` to ``clk_adp`` at crossings  0.632 ns      0.331 ns
+top's setup slack, slow corner           +0.028 ns     0 ns
+top's first functional setup path        +0.163 ns     +0.122 ns
+top's hold slack, fast corner            +0.068 ns     +0.061 ns
+flat hold slack, fast corner             +0.068 ns     +0.033 ns
+top with four partitions                 168.958 mW    169.627 mW
+static IR drop, top                      0.219%        0.219%
+=======================================  ============  ============
+
+The clock figures come from ``make clock-figures`` at the slow corner, the
+flat hold from ``make flat-timing`` and the power from sign-off's power
+check at the typical corner on the testbench's workload at 150 MHz. The
+top's setup figure of 0 ns is the lockup latch ``scan_lockup_2_2``, whose
+shift data from ``u_carrier0`` arrives 0.091 ns after the latch opens and
+borrows that time, of up to 3.32 ns. The path on from the latch has
+1.73 ns to spare (run record "Release 3.3"). The scan chains of the top
+hold 2,820 to 2,859 flops each.
+
 Rebuilding a release
 --------------------
 
-This tree builds release 3.2:
+This tree builds release 3.3:
 
 .. code-block:: text
 
@@ -316,12 +361,14 @@ This tree builds release 3.2:
 
 ``make signoff`` builds both levels, signs off the partition with
 ``carrier_taps8`` and the top with ``demod_taps8``, and runs the project's
-own checks. Release 3.1 (commit ``bb60341``) and release 3.0 (commit
-``d94ec26``) rebuild from a worktree of ``bb60341``, with ``make signoff``
-for 3.1 and ``make signoff RELEASE=3.0`` for 3.0. The 3.1 ECO's patches,
-stages and configuration stay in this tree (eco/, flow/eco/, mk/eco.mk,
-``scripts/eco_source``, ``scripts/eco_change``, ``demod_eco31``) but outside
-its build, since their patches are folded into the sources.
+own checks. Release 3.2 (commit ``680932c``) rebuilds the same way from a
+worktree of its own commit. Release 3.1 (commit ``bb60341``) and release
+3.0 (commit ``d94ec26``) rebuild from a worktree of ``bb60341``, with
+``make signoff`` for 3.1 and ``make signoff RELEASE=3.0`` for 3.0. The 3.1
+ECO's patches, stages and configuration stay in this tree (eco/, flow/eco/,
+mk/eco.mk, ``scripts/eco_source``, ``scripts/eco_change``,
+``demod_eco31``) but outside its build, since their patches are folded into
+the sources.
 
 Release 2.1 (commit ``192111b``) rebuilds from its own commit with its
 configurations ``carrier150lp`` and ``demod150lp``, release 2.0 (commit
